@@ -1,0 +1,70 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst
+.. Review findings against the plan and their cover
+.. -----------------------------------------------------------------------------
+
+========================================
+ORR overlapping-reply resolver: review
+========================================
+
+1 Scope
+=======
+
+The plan was read against the customer's requirements by reviewers who had no
+part in it, working concrete cases through it. Each finding below holds for the
+plan as first written. The table gives the failing case, its severity, the fix
+that the specification now carries, and the testbench run (``+test=NAME``) or
+flow run that covers it. Runs are described in the testbench and in runs/.
+
+2 Findings
+==========
+
+The findings of the first reading are listed below.
+
+===  ===========================================================  ========  ===================================================  ===========================
+No.  Failing case                                                 Severity  Fix                                                  Covered by
+===  ===========================================================  ========  ===================================================  ===========================
+1    Buffers rotated only on a completed capture, so a window     serious   Each buffer has its own state and moves on when      ``silence``, ``workload``
+     followed by silence was clustered but never demodulated                its stage ends (specification, section 4.3)
+2    A preamble near the end of a window was dropped as a late    serious   Free buffers record the stream and a later           ``late_preamble``
+     reply B, or opened a window on stale samples                           preamble opens the next window in a free buffer
+3    The centroid loop was not observable, so a loop one sample   serious   Window signature (index, centroids, label CRC)       ``workload``
+     late passed every run                                                  read and compared after every window
+4    The 48-bit confidence words had no room for the decided      serious   17 words a reply, 3 of them decided bits             ``overlap``, ``df_bit``
+     bits
+5    DF17/18 was judged before correction, so a wrong DF bit      moderate  Patterns accepted on zero syndrome with the          ``df_bit``
+     among the five lowest dropped a correctable reply                      corrected DF at 17 or 18
+6    Scan shift through the reset synchronisers reset the block   serious   ``orr_reset_sync`` passes the port in test mode,     scan shift simulation
+                                                                            with case analysis in the shift constraints
+7    A reset of one domain corrupted a register transfer          serious   Held data without reset, refused writes in core      ``reset_transfer``,
+                                                                            reset, image sent again after either reset           ``registers``
+8    The late change could join the wrong clock leaf or chain     moderate  Leaves found by query on the clustering engine's     ECO run
+                                                                            gated clock, a ``clk`` chain, counter cleared at
+                                                                            each first pass
+9    The macro rows left the logic about 100% local density       serious   Candidate SRAMs in the strips, spine from 720 um     placement run
+10   SRAM input hold is longest at the slow corner                serious   Hold repaired at both corners                        sign-off timing
+11   The block could use the whole 3% IR-drop limit               moderate  Grid sized for about half of it, strap pitch in      sign-off ir
+                                                                            the integration notes
+===  ===========================================================  ========  ===================================================  ===========================
+
+The same reading corrected three figures. The late change touches eight update
+adders, not four, and needs about 130 of its 150 cells. The ring ports have
+28.3 ns, not 29.5 ns. The centroid loop estimate is 6.9 ns, not 6.5 ns.
+
+3 Second reading
+================
+
+A second reading of the plan found the cases below.
+
+===  ===========================================================  ========  ===================================================  ===========================
+No.  Failing case                                                 Severity  Fix                                                  Covered by
+===  ===========================================================  ========  ===================================================  ===========================
+12   A buffer freed after a preamble began holds stale samples    serious   A buffer is eligible only after it has stored the    ``dense``
+     at the start of the window that opens in it                            40 samples of the new preamble since it became
+                                                                            free (specification, section 4.3)
+13   Windows that start 9 us apart queue for the one clustering   serious   A window opens only 224 samples or more after the    ``dense``, ``workload``
+     engine, and the third resolves after 7,410 cycles                      last one, so the engine is free at each completion
+14   An asynchronous reset assertion changes a port flip-flop's   serious   Reset asserted and released through the              ``resets``, sign-off
+     data inside its setup window, so a corrupt word can leave              synchroniser, so every flip-flop enters reset on a   recovery and removal
+                                                                            clock edge
+===  ===========================================================  ========  ===================================================  ===========================

@@ -1,0 +1,334 @@
+.. -----------------------------------------------------------------------------
+.. specification.rst
+.. Function, schedule and structure of orr
+.. -----------------------------------------------------------------------------
+
+=============================================
+ORR overlapping-reply resolver: specification
+=============================================
+
+1 Design
+========
+
+``orr`` resolves overlapping 1090 MHz Mode S replies for one receive beam of a
+space-based ADS-B receiver. The payload ASIC carries four instances. The block
+is implemented flat in IHP SG13G2 at 115 MHz with 13 single-port SRAMs. Its
+ports, register map and word formats are defined in the ORR interface document
+(ORR overlapping-reply resolver: ports). This document defines what happens
+between the ports, exactly enough for the reference model to predict every
+downlink word, its cycle, ``resolve_max`` and every window signature.
+
+Each window of 1,024 samples (128 us) passes through capture, clustering,
+demodulation with correction, and the candidate list. Three window buffers pass
+between the first three stages. Each buffer moves on as soon as its stage ends,
+so capture never stops.
+
+2 Clocks, resets and modes
+==========================
+
+The clocks and modes are listed below.
+
+============  ==============================  ===========  ===========
+Name          Kind                            ``func``     ``shift``
+============  ==============================  ===========  ===========
+``clk``       core clock                      8.70 ns      40 ns
+``ring_clk``  ring clock, asynchronous        50 ns        40 ns
+============  ==============================  ===========  ===========
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on both clocks in both
+modes. Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0 and mode ``shift``
+holds both at 1.
+
+Each reset enters through ``orr_reset_sync``, two flip-flops without reset that
+shift in the port level. Assertion and release are both synchronous, so every
+flip-flop of a domain, the port flip-flops included, changes on a clock edge and
+the reset port's assertion is timed like its release. In ``test_mode`` the
+wrapper passes the port straight through. The resulting behaviour and the
+minimum length of 200 ns are given in the interface document, section 8.
+
+The only crossings are between the ring node and the core. Single bits cross
+through ``orr_sync`` (two flip-flops). Configuration and counter images cross as
+held data under a four-phase request and acknowledge handshake. The held data
+changes only while request and acknowledge are both low, and its flip-flops have
+no reset, so that a reset of the sending side can never change data that the
+receiving side may be loading.
+
+All flip-flops are scan flip-flops (``sg13g2_sdfrbp_*``). The core has 8 chains
+and the ring domain 1. Clock gates are ``sg13g2_slgcp_1`` behind
+``orr_clock_gate``, with ``scan_en`` as test enable. They gate the clustering
+engine, the demodulator lanes, the corrector and the counters.
+
+3 Sizes
+=======
+
+The parameter ``LANES`` of ``orr`` sets the number of demodulator lanes. It is
+even, with two lanes for each sample read a cycle, and the two banks of a window
+buffer give at most two samples a cycle, so it is 2 or 4. The plan starts at 4.
+The measured size is recorded in section 7 once synthesis has run.
+
+4 Function
+==========
+
+4.1 Numbers
+-----------
+
+A sample ``x = (xi, xq)`` has two 10-bit two's complement parts. Its magnitude is
+``m = abs(xi) + abs(xq)``, 11 bits unsigned. ``>>>`` is an arithmetic shift to
+the right, which rounds towards minus infinity. ``sat14`` clamps a value to the
+14-bit two's complement range. All arithmetic below is exact in the widths that
+it needs.
+
+4.2 Preamble detection
+----------------------
+
+Let ``n`` be the sample count and ``cs(k) = m(k) + m(k+1) + m(k+2) + m(k+3)``
+the chip sum of four samples. For a candidate start ``s``
+
+* ``P(s) = cs(s) + cs(s+8) + cs(s+28) + cs(s+36)``, the four preamble pulses,
+* ``G(s) = cs(s+4) + cs(s+12) + cs(s+20) + cs(s+32)``, four quiet chips.
+
+When sample ``n = s + 39`` has been accepted, the detector fires for start ``s``
+if all of the following hold.
+
+* At least 40 samples have been accepted since the core reset.
+* CONTROL bit 0 (enable) is 1.
+* ``P(s) >= T``, with ``T`` from THRESHOLD.
+* ``P(s) > 4 G(s)``.
+* Each of the four pulse chips holds at least an eighth of ``P(s)``, that is
+  ``8 cs(s+k) >= P(s)`` for ``k`` = 0, 8, 28 and 36. Without this rule a
+  strong preamble also fires 28 samples early, on its own first two pulses.
+* The detector has not fired for a start in ``s-7`` to ``s-1``.
+
+The decision, and whatever it starts, takes effect before the next sample is
+accepted.
+
+4.3 Windows and buffers
+-----------------------
+
+Each of the three buffers is in one of four states: free, capturing, clustering
+or demodulating. Free and capturing buffers store every accepted sample ``n`` at
+address ``n mod 1024``, in bank ``n mod 2`` and row ``(n mod 1024) div 2``.
+Each free buffer counts the samples that it has stored since it last became free
+or since the core reset, up to 63. It is eligible for a window only when this
+count is at least 40, which means that it holds every sample of the new
+preamble.
+
+When the detector fires for start ``s``, let ``L`` be the start of the most
+recently opened window (none after a reset) and ``d = s - L``.
+
+1. If that window has no reply B and ``8 <= d <= 64``, ``s`` is its reply B
+   with offset ``d``.
+2. Otherwise, if a window exists and ``d < 224``, the preamble is dropped and
+   TOO_SOON counts it.
+3. Otherwise, if a buffer is eligible, the lowest-numbered eligible buffer opens
+   a window with reply A at ``s``. The window takes the next window index
+   (0 after reset, then counting modulo 256) and WINDOWS counts it.
+4. Otherwise the preamble is dropped and NO_BUFFER counts it.
+
+The window holds samples ``s`` to ``s + 1023``. It completes at the edge ``C``
+that accepts sample ``s + 1023``, and its buffer then waits for the clustering
+engine. The spacing of 224 samples (3,136 cycles at the fastest sample rate)
+keeps completions further apart than the clustering engine's 3,082 cycles, so a
+completed window never waits. A buffer becomes free with a count of 0 at the edge
+``S + 600`` that ends the window's second corrector slot (section 5), whether or
+not the window has a reply B. Its count then starts with the sample accepted at
+that edge, if any.
+
+4.4 Clustering
+--------------
+
+The clustering engine holds four centroids ``c[0]`` to ``c[3]`` (none, reply A,
+reply B, both), each with two 14-bit two's complement parts in units of 1/16.
+They start as follows, with ``x(t)`` the stored sample with count ``t``.
+
+* ``c[0] = (0, 0)``
+* ``c[1] = 16 x(sA + 2)``
+* ``c[2] = sat14(16 x(sB + 2) - c[1])`` if reply A has a preamble pulse at
+  ``sB + 2`` (offsets 0-3, 8-11, 28-31 and 36-39 from ``sA``),
+  ``16 x(sB + 2)`` if it has none, and ``(0, 0)`` for a window without reply B
+* ``c[3] = sat14(c[1] + c[2])`` for a window with reply B, and
+  ``sat14(2 c[1])`` for a window without, so that it does not split reply A's
+  pulses with ``c[1]``
+
+The engine then makes three passes over the window's samples ``sA`` to
+``sA + 1023``, one sample a cycle, and the last sample of one pass is followed
+directly by the first of the next. For each sample
+
+* ``d[k] = abs(xi - (ci[k] >>> 4)) + abs(xq - (cq[k] >>> 4))``,
+* the winner ``w`` is the ``k`` with the least ``d[k]``, the lowest ``k`` on a tie,
+* ``ci[w] = ci[w] + (((16 xi) - ci[w]) >>> 4)``, and the same for ``cq[w]``.
+
+Each decision uses the centroids as the previous sample left them. The step is
+1/16 throughout. In the third pass each sample's label is written: the winner
+as cluster, and as margin 0, 1, 2 or 3 where the difference between the second
+least and the least distance is below 4, below 16, below 64, or larger.
+
+When the third pass ends the window's signature is kept for the ring: its
+index, the four final centroids and a CRC over its 1,024 labels in sample order
+(polynomial 0x1021, start value 0xFFFF, each label fed as four bits from bit 3
+down, no reflection, no final inversion).
+
+The resolve time is exactly 3,082 cycles, from ``C`` to the edge that writes the
+last label word. The engine reads the two start samples in the cycles after
+``C + 3`` and then the 3,072 samples of the passes. RESOLVE_MAX keeps the
+longest resolve time.
+
+The label SRAMs alternate by window index, label 0 for even and label 1 for odd.
+
+4.5 Demodulation
+----------------
+
+Each reply ``R`` starts at ``sR`` (``sB = sA + d``). Its reference ``r`` is the
+integer part (``>>> 4``) of ``c[1]`` for reply A and of ``c[2]`` for reply B, and
+the other reply's reference ``o`` is that of ``c[2]`` and ``c[1]``. For each
+sample ``t`` of the window the other reply is present when the label's cluster is
+2 or 3 (for reply A) or 1 or 3 (for reply B). Then
+
+* ``y = x(t) - o`` where the other reply is present, else ``y = x(t)``,
+* ``p(t) = yi ri + yq rq``.
+
+Bit ``k`` (0 to 111) of reply ``R`` has its first chip on samples
+``sR + 64 + 8k`` to ``sR + 67 + 8k`` and its second chip on the next four. With
+``S1`` and ``S2`` the sums of ``p`` over the two chips, the bit is 1 when
+``S1 > S2``, and its confidence is ``min(63, abs(S1 - S2) >> K)``, with ``K`` from
+CONF_SHIFT. A window without reply B demodulates reply A only.
+
+Each reply is written as 17 words to its confidence SRAM (A or B): words 0 to 13
+hold the confidences of bits ``8w`` to ``8w + 7`` and words 14 to 16 the decided
+bits. Demodulation reads two samples a cycle with four lanes and one with two.
+
+4.6 Correction
+--------------
+
+The syndrome of a 112-bit message ``b`` is computed with the Mode S generator
+0xFFF409. A 24-bit register starts at 0; for bits 0 to 87, if its bit 23
+differs from ``b[i]`` it becomes ``(reg << 1) xor 0xFFF409``, else ``reg << 1``,
+both cut to 24 bits. The syndrome is the register xor bits 88 to 111 read as a
+24-bit number with bit 88 most significant. The DF is bits 0 to 4 read with bit 0
+most significant.
+
+1. A zero syndrome accepts the reply as it stands if its DF is 16 or more (a
+   long format, bit 0 set). CLEAN counts it. The DF rule drops the all-zero
+   message that a preamble followed by silence demodulates to.
+2. Otherwise the five bits of lowest confidence are taken, ordered by confidence
+   and then by bit number (``j0`` to ``j4``). Pattern ``p`` from 1 to 31 flips
+   bit ``jq`` for every bit ``q`` set in ``p``. A pattern is accepted when the
+   flipped message has a zero syndrome and its DF is 17 or 18. Of the accepted
+   patterns the one with the least sum of flipped confidences is kept, the
+   lowest ``p`` on a tie. CORRECTED counts it.
+3. A reply with no accepted pattern is dropped and FAILED counts it.
+
+Every reply takes one corrector slot of exactly 300 cycles, reply A first.
+
+4.7 Candidate list and downlink
+-------------------------------
+
+An accepted reply becomes a 160-bit entry (interface document, section 5) in
+the candidate list. The list holds 256 entries besides the two of the output
+queue, 258 together. An entry is held from the edge that writes it until the
+edge at which it moves at the port. A write at an edge before which 258
+entries are held is dropped and OVERFLOW counts it, even where a word moves at
+that same edge. The list feeds
+the two-entry output queue, whose head drives the downlink port, and SENT counts
+every word that moves.
+
+4.8 Timing of counters and configuration
+----------------------------------------
+
+A counter counts its event within 8 cycles of the edge that the schedule gives
+for it, so a clear that lands within 8 cycles of an event may or may not take
+that event with it. A configuration value is read by each stage when the stage
+starts: the detector at every sample, the demodulator at ``demod_start``. A value
+that lands while a window is between those points gives that window either the
+old or the new value, and the testbench changes configuration only while no
+window is in flight.
+
+5 Schedule
+==========
+
+Every stage after capture runs on a fixed schedule from the window's completion
+edge ``C``, because the window spacing keeps each engine free when its work
+arrives. The edges are listed below for ``LANES = 4``, with the values for
+``LANES = 2`` in parentheses.
+
+==============================================  ===========================
+Event                                           Edge
+==============================================  ===========================
+window completes                                ``C``
+last label written, signature kept, demod starts ``C + 3,082``
+demodulation ends, corrector starts (``S``)     ``C + 3,582`` (``C + 4,062``)
+reply A entry written to the candidate list     ``S + 300``
+reply B entry written to the candidate list     ``S + 600``
+buffer free (``buffer_release`` taken)          ``S + 600``
+word moves with ready held at 1                 entry edge + 5
+==============================================  ===========================
+
+6 Units
+=======
+
+6.1 Hierarchy
+-------------
+
+Each unit is one module in its own file. The SRAMs, clock gates and
+synchronisers stand behind wrappers.
+
+=======================  ====================================================  =========================
+Instance                 Function                                              Memories
+=======================  ====================================================  =========================
+``u_reset_sync_core``    core reset synchroniser (``orr_reset_sync``)
+``u_reset_sync_ring``    ring reset synchroniser (``orr_reset_sync``)
+``u_capture``            input registers, magnitude, correlator, window rules
+``u_window_store``       buffer states, descriptors, six banks, read ports      ``u_buffer{0,1,2}_bank{0,1}``
+``u_cluster``            centroid loop, passes, labels, signature               ``u_label0``, ``u_label1``
+``u_demod``              ``LANES`` x ``orr_demod_lane``, bits, confidences      ``u_confidence_a``, ``_b``
+``u_corrector``          syndrome, five lowest, 31 flip patterns
+``u_candidate_list``     256 entries, pointers, overflow                        ``u_entry_low``, ``_mid``,
+                                                                                ``u_entry_high``
+``u_downlink``           two-entry output queue at the east edge
+``u_ring_node``          ring protocol, registers, counters, handshakes
+=======================  ====================================================  =========================
+
+Each wrapper holds its macro as ``u_macro``. ``u_entry_low`` holds entry bits
+63:0, ``u_entry_mid`` bits 127:64 and ``u_entry_high`` bits 159:128.
+
+6.2 Boundaries
+--------------
+
+The signals between the units are named below. A read port returns its data
+two edges after the edge that takes the request: the request is registered, the
+macro is clocked, and its output is registered at the macro's pins.
+
+========================================  ==========================================================
+From, to                                  Signals
+========================================  ==========================================================
+capture to window store                   ``store_write`` with ``store_address[9:0]``,
+                                          ``store_sample[19:0]``; ``open_window`` with
+                                          ``open_buffer[1:0]`` and the descriptor; ``reply_b``
+                                          with ``reply_b_offset[6:0]``
+window store to capture                   ``buffer_eligible[2:0]``
+window store to cluster                   ``cluster_start`` with ``cluster_buffer[1:0]`` and the
+                                          descriptor; read port ``cluster_read``,
+                                          ``cluster_read_address[9:0]``, ``cluster_read_sample``
+cluster to demod                          ``demod_start`` with ``demod_buffer[1:0]``, the descriptor,
+                                          the references of A and B (10 bits a part)
+demod to window store                     read port ``demod_read``, ``demod_read_row_even[8:0]``,
+                                          ``demod_read_row_odd[8:0]``, ``demod_read_even[19:0]``,
+                                          ``demod_read_odd[19:0]``; ``buffer_release`` with
+                                          ``release_buffer[1:0]``
+demod to cluster                          label read port ``label_read``, ``label_read_select``,
+                                          ``label_read_address[7:0]``, ``label_read_data[15:0]``
+corrector to candidate list               ``entry_write``, ``entry_data[159:0]``
+candidate list to downlink                ``entry_valid``, ``entry_take``, ``entry_out[159:0]``
+units to ring node                        one-cycle event pulses for each counter,
+                                          ``signature_valid`` with index, centroids and CRC,
+                                          ``resolve_cycles[15:0]``
+ring node to units                        ``enable``, ``threshold[15:0]``, ``conf_shift[4:0]``
+========================================  ==========================================================
+
+The window descriptor holds the start address (10 bits), the start sample count
+(17 bits), the window index (8 bits), the reply B flag and its offset (7 bits).
+
+7 Measured size
+===============
+
+To be filled from the first synthesis run.
