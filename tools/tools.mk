@@ -1,0 +1,16 @@
+# ------------------------------------------------------------------------------
+# tools.mk
+# Command lines of synthesis, layout, simulation and equivalence
+# ------------------------------------------------------------------------------
+
+# Synthesis: tools/synth.tcl reads RTL_FILES and writes into SYNTH_DIR
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout: a flow script per stage, in OpenROAD's Tcl
+LAYOUT = laypnr -threads 8 -no_splash -exit
+
+# Equivalence of a flow netlist with the RTL: netlist, stages, folder
+EQUIVALENCE = tclsh tools/eqcheck.tcl
+
+# Simulation: a file list and a seed follow
+SIMULATE = poppy sim
