@@ -1,0 +1,189 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl
+# Core outline, macro rows, keep-outs, pins and tracks
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/queries.tcl
+
+set build $::env(FLOW_BUILD)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+
+read_verilog $::env(NETLIST)
+link_design orr
+
+read_sdc constraints/orr_func.sdc
+source $platform/setRC.tcl
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+initialize_floorplan -site $site \
+  -rows $core_rows -sites $core_sites \
+  -core_space [list $margin_y $margin_y $margin_x $margin_x]
+
+# Tracks on the cells' grid: 0.48 um columns and 0.42 um rows on Metal1 to Metal5
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+
+# Signals on Metal2 to Metal5; Metal1 holds the rails and the cells' pins
+set_routing_layers -signal $signal_layers
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Core corners in microns
+set core   [ord::get_core_area]
+set left   [lindex $core 0]
+set bottom [lindex $core 1]
+set right  [lindex $core 2]
+set top    [lindex $core 3]
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc macro_width {inst} {
+  ord::dbu_to_microns [[$inst getMaster] getWidth]
+}
+
+proc macro_height {inst} {
+  ord::dbu_to_microns [[$inst getMaster] getHeight]
+}
+
+# Places a row of macros from west to east, each a channel from the last
+proc place_row {patterns x y orient channel} {
+  global site_width
+  set placed {}
+  foreach pattern $patterns {
+    set inst [find_macro RM_IHPSG13_1P_* $pattern]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    lappend placed $inst
+    set x [snap_up [expr {$x + [macro_width $inst] + $channel}] $site_width]
+  }
+  return $placed
+}
+
+# North strip: bank 0 of the window buffers and candidate 0, flush with the
+# north edge, pins facing south
+set strip_height [macro_height [find_macro RM_IHPSG13_1P_512x32* [lindex $north_strip 0]]]
+set north [place_row $north_strip $left [expr {$top - $strip_height}] $north_orient $strip_channel]
+
+# South strip: bank 1 and candidate 1, flush with the south edge, pins north
+set south [place_row $south_strip $left $bottom $south_orient $strip_channel]
+
+# Spine: labels and confidences back to back at mid-height, the upper row's
+# pins facing north and the lower row's facing south
+set spine_x   [expr {$left + $west_width + $spine_channel}]
+set middle    [expr {$bottom + round(($top - $bottom) / 2 / $row_height) * $row_height}]
+set row_depth [macro_height [find_macro RM_IHPSG13_1P_256x* [lindex $spine_upper 0]]]
+set upper [place_row $spine_upper $spine_x $middle $upper_orient $spine_channel]
+set lower [place_row $spine_lower $spine_x [expr {$middle - $row_depth}] $lower_orient $spine_channel]
+
+# Candidate 2: alone in the east region, centred between spine and east edge
+set last       [lindex $upper end]
+set spine_end  [ord::dbu_to_microns [[$last getBBox] xMax]]
+set high       [find_macro RM_IHPSG13_1P_256x32* $east_macro]
+set high_x     [snap_up [expr {($spine_end + $right - [macro_width $high]) / 2}] $site_width]
+set high_y     [expr {$middle - [macro_height $high] / 2}]
+place_macro -macro_name [$high getName] -location [list $high_x $high_y] -orientation $east_orient
+$high setPlacementStatus FIRM
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+# Rows stop a halo short of every macro. The halo leaves the router room to
+# reach the pin row along each macro's edge and the grid room for its vias.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Channels between macros of one strip end at the core edge with no pins on
+# either side, so cells placed there would be cut off: block them.
+foreach strip [list $north $south] {
+  foreach west_macro [lrange $strip 0 end-1] east_macro [lrange $strip 1 end] {
+    set box_west [$west_macro getBBox]
+    set box_east [$east_macro getBBox]
+    if {[$box_east xMin] > [$box_west xMax]} {
+      create_blockage -region [list \
+        [ord::dbu_to_microns [$box_west xMax]] [ord::dbu_to_microns [$box_west yMin]] \
+        [ord::dbu_to_microns [$box_east xMin]] [ord::dbu_to_microns [$box_west yMax]]]
+    }
+  }
+}
+
+# The spine's channel carries wires between the bands above and below it and
+# takes no cells.
+set box_west [[lindex $upper 0] getBBox]
+set box_east [[lindex $lower 1] getBBox]
+create_blockage -region [list \
+  [ord::dbu_to_microns [$box_west xMax]] [ord::dbu_to_microns [$box_east yMin]] \
+  [ord::dbu_to_microns [$box_east xMin]] [ord::dbu_to_microns [$box_west yMax]]]
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Places groups of ports along an edge from north to south, centred on y
+proc place_edge {groups x center pitch} {
+  global pin_layer group_gap
+  set count 0
+  foreach group $groups {
+    incr count [llength [find_ports $group]]
+  }
+  set length [expr {($count - 1) * $pitch + ([llength $groups] - 1) * $group_gap}]
+  set y [expr {$center + $length / 2}]
+  foreach group $groups {
+    foreach bterm [find_ports $group] {
+      place_pin -pin_name [$bterm getName] -layer $pin_layer -location [list $x $y] \
+        -force_to_die_boundary
+      set y [expr {$y - $pitch}]
+    }
+    set y [expr {$y - $group_gap + $pitch}]
+  }
+}
+
+set die [ord::get_die_area]
+
+# West edge, north to south: ring, scan, clocks and resets, samples
+set west_groups {
+  {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}
+  {scan_en test_mode scan_in[*] scan_out[*]}
+  {clk rst_n}
+  {sample_valid sample_i[*] sample_q[*]}
+}
+place_edge $west_groups [lindex $die 0] $middle $west_pin_pitch
+
+# East edge, north to south: each part of the data bus faces the candidate
+# SRAM that holds it (bits 63:0 north, 159:128 mid-height, 127:64 south), and
+# the handshake sits in the middle.
+proc bits {name first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+set east_groups [list \
+  [bits downlink_data 0 63] \
+  [concat {downlink_valid downlink_ready} [bits downlink_data 128 159]] \
+  [bits downlink_data 64 127]]
+place_edge $east_groups [lindex $die 2] $middle $east_pin_pitch
+
+write_db $build/floorplan.odb

@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------------------
+# queries.tcl
+# Lookups of macros, ports and flip-flops by query
+# ------------------------------------------------------------------------------
+
+# The one macro whose master and instance name match the patterns
+proc find_macro {master_pattern name_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]
+        && [string match $master_pattern [$master getName]]
+        && [string match $name_pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "find_macro: [llength $found] macros of $master_pattern match $name_pattern"
+  }
+  return [lindex $found 0]
+}
+
+# Block terminals of the ports that match the patterns, buses in index order
+proc find_ports {patterns} {
+  set block [ord::get_db_block]
+  set terms {}
+  foreach pattern $patterns {
+    set glob  [string map {[ \\[ ] \\]} $pattern]
+    set names {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $glob [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+    if {![llength $names]} {
+      error "find_ports: no port matches $pattern"
+    }
+    foreach name [lsort -dictionary $names] {
+      lappend terms [$block findBTerm $name]
+    }
+  }
+  return $terms
+}
+
+# Flip-flops of the standard cells, by their clock pin
+proc find_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad]} continue
+    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
