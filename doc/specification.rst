@@ -56,7 +56,8 @@ receiving side may be loading.
 All flip-flops are scan flip-flops (``sg13g2_sdfrbp_*``). The core has 8 chains
 and the ring domain 1. Clock gates are ``sg13g2_slgcp_1`` behind
 ``orr_clock_gate``, with ``scan_en`` as test enable. They gate the clustering
-engine, the demodulator lanes, the corrector and the counters.
+engine, the demodulator lanes, the corrector, the counters, and the ring node's
+two copies of the counter image, which change only when an image moves.
 
 3 Sizes
 =======

@@ -1,0 +1,96 @@
+{
+  "top": "orr",
+  "files": [
+    "rtl/orr_sram_512x32.sv",
+    "rtl/orr_sram_256x16.sv",
+    "rtl/orr_sram_256x48.sv",
+    "rtl/orr_sram_256x64.sv",
+    "rtl/orr_sram_256x32.sv",
+    "rtl/orr_clock_gate.sv",
+    "rtl/orr_sync.sv",
+    "rtl/orr_reset_sync.sv",
+    "rtl/orr_capture.sv",
+    "rtl/orr_window_store.sv",
+    "rtl/orr_cluster.sv",
+    "rtl/orr_demod_lane.sv",
+    "rtl/orr_demod.sv",
+    "rtl/orr_corrector.sv",
+    "rtl/orr_candidate_list.sv",
+    "rtl/orr_downlink.sv",
+    "rtl/orr_ring_node.sv",
+    "rtl/orr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "orr_tb",
+    "files": [
+      "tb/orr_model.sv",
+      "tb/orr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=overlap",
+      "+test=silence",
+      "+test=late_preamble",
+      "+test=df_bit",
+      "+test=full_list",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_transfer",
+      "+test=random_start",
+      "+test=ready_toggle",
+      "+test=dense"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/orr_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/orr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_resolve_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
