@@ -49,6 +49,7 @@
     "top": "orr_tb",
     "files": [
       "tb/orr_model.sv",
+      "tb/orr_tb_pkg.sv",
       "tb/orr_tb.sv"
     ],
     "inc": [],
