@@ -14,3 +14,6 @@ EQUIVALENCE = tclsh tools/eqcheck.tcl
 
 # Simulation: a file list and a seed follow
 SIMULATE = poppy sim
+
+# Netlist simulation with the kit's cell models: top, file list and seed
+SIMULATE_NETLIST = poppy sim --threads 4 --build-threads 4 -nospecify +define+FUNCTIONAL --seed $(3) --top $(1) -f $(2)
