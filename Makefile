@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: all synth place ci-flow eqcheck check-floorplan picture clean FORCE
+.PHONY: all synth place gds handoff ci-flow eqcheck check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -70,20 +70,77 @@ $(eval $(call layout_stage,stitch_scan,$(BUILD)/global_place.odb))
 $(eval $(call layout_stage,detailed_place,$(BUILD)/stitch_scan.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/detailed_place.odb))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,detailed_route,$(BUILD)/global_route.odb))
+$(eval $(call layout_stage,finish,$(BUILD)/detailed_route.odb))
 
 place: detailed_place
+
+# ------------------------------------------------------------------------------
+# GDS: the final DEF with the cells' and SRAMs' own layouts
+# ------------------------------------------------------------------------------
+
+GDS_INPUTS := flow/stream_gds.py flow/settings.tcl
+
+gds: $(BUILD)/final/orr.gds
+
+$(BUILD)/final/orr.gds: $(BUILD)/finish.odb $(GDS_INPUTS)
+	FINAL_DEF=$(BUILD)/final/orr.def FINAL_GDS=$@ \
+	  klayout -zz -r flow/stream_gds.py > $(BUILD)/stream_gds.log 2>&1 || { tail -20 $(BUILD)/stream_gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# LEF abstract, Liberty and SPEF for each corner, netlist, SDC and pin order.
+# Each corner's timing view is written in a session of its own, from the
+# constraints less the chip top's driving cells.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+handoff: $(HANDOFF)/orr_pins.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/orr_$(corner).lib)
+
+$(HANDOFF)/model/orr_func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(HANDOFF)/model $(HANDOFF)/constraints
+	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
+	for file in $(CONSTRAINTS); do sed -e '/^set_driving_cell/d' $$file > $(HANDOFF)/model/$$(basename $$file); done
+
+$(HANDOFF)/orr_%.lib: $(BUILD)/finish.odb $(HANDOFF)/model/orr_func.sdc flow/handoff.tcl flow/settings.tcl
+	CORNER=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF)/handoff_$*.log; exit 1; }
+
+$(HANDOFF)/orr_pins.txt: $(HANDOFF)/orr_typ.lib
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
-# A stitched design held to the floorplan and scan targets of the settings
-CHECK_STAGE ?= stitch_scan
+CHECK_BUILD ?= build/checks
 
-check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
-	CHECK_DB=$(BUILD)/$(CHECK_STAGE).odb $(LAYOUT) scripts/check_floorplan.tcl \
+# A stitched design held to the floorplan and scan targets of the settings;
+# CHECK_DB may name a later database or the final DEF
+CHECK_STAGE ?= stitch_scan
+CHECK_DB    ?= $(BUILD)/$(CHECK_STAGE).odb
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/check_floorplan.tcl \
 	  > $(BUILD)/check_floorplan.log 2>&1 || { cat $(BUILD)/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(BUILD)/check_floorplan.log
+
+# The check on a DEF copy with a square die, clk and rst_n swapped, one macro
+# turned and a wire on TopMetal1, which fails
+FLOORPLAN_FAULTS = \
+  -e 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) [0-9]* )/DIEAREA ( 0 0 ) ( \1 \1 )/' \
+  -e 's/^    - clk + NET clk /    - swap + NET swap /' \
+  -e 's/^    - rst_n + NET rst_n /    - clk + NET clk /' \
+  -e 's/^    - swap + NET swap /    - rst_n + NET rst_n /' \
+  -e 's/^\(    - u_cluster.u_label0.u_macro [A-Za-z0-9_]* + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' \
+  -e 's/^\(    - rst_n ( PIN rst_n ) .*\) ;$$/\1 + ROUTED TopMetal1 ( 50000 50000 ) ( 90000 * ) ;/'
+
+check-floorplan-broken: $(BUILD)/$(CHECK_STAGE).odb
+	@mkdir -p $(CHECK_BUILD)
+	STAGE=$(CHECK_STAGE) $(LAYOUT) flow/write_def.tcl > $(CHECK_BUILD)/write_def.log 2>&1
+	sed $(FLOORPLAN_FAULTS) $(BUILD)/$(CHECK_STAGE).def > $(CHECK_BUILD)/floorplan_broken.def
+	CHECK_DB=$(CHECK_BUILD)/floorplan_broken.def $(LAYOUT) scripts/check_floorplan.tcl \
+	  > $(CHECK_BUILD)/floorplan_broken.log 2>&1 || { grep -E '^(MISS|FAIL)' $(CHECK_BUILD)/floorplan_broken.log; exit 1; }
 
 # Synthesis and the flow through global placement and scan stitching, which
 # stop at an unconstrained endpoint, a constraint that matches nothing, an
@@ -97,6 +154,41 @@ eqcheck: $(BUILD)/stitch_scan.odb
 	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(BUILD)/synth/stages $(BUILD)/eqcheck $(RTL_FILES)
 
 # ------------------------------------------------------------------------------
+# Netlist simulations
+# ------------------------------------------------------------------------------
+
+SCAN_NETLIST  ?= $(BUILD)/stitch_scan.v
+SCAN_REPORT   ?= $(BUILD)/stitch_scan.rpt
+RESET_NETLIST ?= $(BUILD)/synth/orr.v
+
+# Files that scan stitching writes beside its database
+$(BUILD)/stitch_scan.v $(BUILD)/stitch_scan.rpt: $(BUILD)/stitch_scan.odb ;
+
+# A random pattern through all nine chains at the shift period
+scan-sim: $(SCAN_NETLIST) $(SCAN_REPORT)
+	@mkdir -p $(CHECK_BUILD)
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_REPORT=$(SCAN_REPORT) CHECK_BUILD=$(CHECK_BUILD) \
+	  SIMULATION_FILES=$(CHECK_BUILD)/scan_shift.f \
+	  SIMULATION='$(call SIMULATE_NETLIST,scan_shift_tb,$(CHECK_BUILD)/scan_shift.f,1)' \
+	  tclsh scripts/scan_shift_sim.tcl
+
+# The same on a copy with one scan input tied low, which fails
+scan-sim-broken: export SCAN_CUT = 1
+scan-sim-broken: scan-sim
+
+# Control outputs known after both resets, in four states
+xcheck: $(RESET_NETLIST)
+	@mkdir -p $(CHECK_BUILD)
+	RESET_NETLIST=$(RESET_NETLIST) CHECK_BUILD=$(CHECK_BUILD) \
+	  SIMULATION_FILES=$(CHECK_BUILD)/reset_outputs.f \
+	  SIMULATION='$(call SIMULATE_NETLIST,reset_outputs_tb,$(CHECK_BUILD)/reset_outputs.f,1)' \
+	  tclsh scripts/reset_outputs_sim.tcl
+
+# The same on a copy whose core reset port is tied high, which fails
+xcheck-broken: export RESET_TIE = 1
+xcheck-broken: xcheck
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 
@@ -106,6 +198,13 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 	STAGE=$(PICTURE_STAGE) $(LAYOUT) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1
 	PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(BUILD)/$(PICTURE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# The routed block for the documents, cut to 48 colours to stay small
+doc/images/orr_layout.png: $(BUILD)/finish.odb flow/picture.tcl
+	@mkdir -p $(dir $@)
+	PICTURE_DEF=$(BUILD)/final/orr.def PICTURE_PNG=$(BUILD)/final/orr_layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	convert $(BUILD)/final/orr_layout.png -colors 48 PNG8:$@
 
 clean:
 	rm -rf $(BUILD)

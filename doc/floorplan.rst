@@ -10,10 +10,11 @@ ORR overlapping-reply resolver: floorplan
 1 Outline
 =========
 
-The core is sized in ``flow/settings.tcl`` from one cell area, so that the
-outline is fixed at RTL freeze by changing one figure. Utilization is the area
-of standard cells and macros over the core area, and the target is 52% with a
-width to height of 3:2.
+The outline was fixed at RTL freeze from the measured cell area. Utilization
+is the area of standard cells and macros over the core area, as sign-off's
+placement check counts it, and the target is 52% of the final routed block
+with a width to height of about 3:2. The core is sized in
+``flow/settings.tcl`` from one cell area, ``cell_area_um2``.
 
 The 13 macros take 912,123 um2, from the sizes in their LEF files:
 
@@ -27,13 +28,37 @@ RM_IHPSG13_1P_256x64_c2_bm_bist  2      784.48 x 118.78     186,361
 RM_IHPSG13_1P_256x32_c2_bm_bist  1      416.64 x 118.78     49,489
 ===============================  =====  ==================  ============
 
-With the planned 700,000 um2 of placed cells the core area is
-(700,000 + 912,123) / 0.52 = 3,100,237 um2. A 3:2 rectangle of that area is
-2,156.5 x 1,437.6 um, which rounds to 4,493 sites of 0.48 um and 380 rows of
-3.78 um, a core of 2,156.64 x 1,436.40 um. The die adds 10.08 um (21 sites) at
-the west and east and 11.34 um (3 rows) at the south and north for the pins, so
-that the die is 2,176.80 x 1,459.08 um and the Metal1 to Metal5 tracks, at
-0.48 um across and 0.42 um along the rows, start on the die's corner.
+Synthesis gave 22,995 cells, and run F3 reached 504,178 um2 of cells at global
+routing. The RTL as finished gives 23,202 cells. After global routing the
+block still gains hold cells on the SRAM inputs, repaired at both corners on
+global routes, and antenna diodes, so the outline allows 8,000 um2 for the end
+of the flow and is sized for 512,000 um2 of final cells. The core area is then
+(512,000 + 912,123) / 0.52 = 2,738,698 um2.
+
+The width follows from the strips. A strip holds three 512x32 macros and a
+256x64 macro, 2,034.40 um, and three gaps of 1.92 um (section 3), so it is
+2,040.16 um long. At 3:2 the core would be 2,026.8 um wide, and at 1.52 it
+would be 2,040.3 um, 0.1 um wider than the strip. An aspect of 1.54 gives
+2,053.7 x 1,333.5 um, which rounds to 4,278 sites of 0.48 um and 353 rows of
+3.78 um. The die adds 10.08 um (21 sites) at the west and east and 11.34 um
+(3 rows) at the south and north for the pins, so that the Metal1 to Metal5
+tracks, at 0.48 um across and 0.42 um along the rows, start on the die's
+corner. The result is given below.
+
+===========================  ===========================
+Figure                       Value
+===========================  ===========================
+Core                         2,053.44 x 1,334.34 um
+Core aspect                  1.539
+Core area                    2,739,987 um2
+Die                          2,073.60 x 1,357.02 um
+Die aspect                   1.528
+Final cells (run F17)        29,626 cells, 511,969 um2
+Final utilization (run F17)  51.97%
+===========================  ===========================
+
+The final figure counts every cell but the fillers, antenna diodes included.
+The hold repair added 926 cells after the clock trees and on global routes.
 
 2 Macros
 ========
@@ -41,52 +66,98 @@ that the die is 2,176.80 x 1,459.08 um and the Metal1 to Metal5 tracks, at
 Every macro has its signal pins on one long edge, at y = 0 in orientation R0,
 on Metal2, and its supplies VDD!, VDDARRAY! and VSS! as full-height Metal4 bars.
 R0 therefore faces the pins south and MX faces them north. Each macro faces the
-logic that uses it. The placement that ``flow/floorplan.tcl`` made in run F3
-(section 7) is given below in core coordinates, which are the die's less
-10.08 um in x and 11.34 um in y.
+logic that uses it. ``flow/floorplan.tcl`` places them by instance name, and
+their places in run F17 are given below in core coordinates, which are the
+die's less 10.08 um in x and 11.34 um in y.
 
-=====================  ==========================================  ======  ===================
-Row                    Macros, west to east                        Orient  Lower edge y (um)
-=====================  ==========================================  ======  ===================
-North strip            bank 0 of buffers 0, 1 and 2, entry_low     R0      1,245.06 (flush)
-South strip            bank 1 of buffers 0, 1 and 2, entry_mid     MX      0 (flush)
-Spine, upper row       label0, confidence_a                        MX      718.20
-Spine, lower row       label1, confidence_b                        R0      599.42
-East                   entry_high                                  MX      658.81
-=====================  ==========================================  ======  ===================
+=====================  ==========================================  ======  =====================  ===================
+Row                    Macros, west to east                        Orient  x (um)                 Lower edge y (um)
+=====================  ==========================================  ======  =====================  ===================
+North strip            bank 0 of buffers 0, 1 and 2, entry_low     R0      0.42 to 2,040.58       1,143.00 (flush)
+South strip            bank 1 of buffers 0, 1 and 2, entry_mid     MX      0.42 to 2,040.58       0 (flush)
+Spine, upper row       label0, confidence_a                        MX      600.42 to 1,483.94     669.06
+Spine, lower row       label1, confidence_b                        R0      600.42 to 1,483.94     550.28
+East                   entry_high                                  MX      1,560.90 to 1,977.54   609.67
+=====================  ==========================================  ======  =====================  ===================
 
-The strips run from x = 0.42 to 2,125.54 um, which leaves 31.1 um to the east
-core edge. They leave 1,053.7 um of height between them. The spine starts at
-x = 720.42 um, 30 um east of the 690 um west region, and ends at 1,583.78 um.
-Its rows meet at the core's mid-height, y = 718.20 um. entry_high is centred
-between the spine's end and the east edge, from x = 1,662.66 um, which leaves
-about 78 um on each side for the corrector, the candidate list control and the
-downlink queue.
+The strips leave 951.66 um of height between them and 12.86 um to the east
+core edge. The spine's rows meet at y = 669.06 um, the row boundary nearest the
+core's mid-height, and entry_high is centred on it, midway between the spine's
+east end and the east core edge.
 
-The west region is then 690 x 1,053.7 um = 0.727 mm2. It holds the ports of the
-west edge, capture, the ring node, the clustering engine and the demodulator.
+The cells fall into three regions, whose share of the final cells (run F17,
+placed before fill) is given below.
+
+======  ============================  ============  ============  ========
+Region  Extent (x, um)                Area (mm2)    Cells (mm2)   Density
+======  ============================  ============  ============  ========
+West    0 to 600                      0.571         0.205         36%
+Bands   600 to 1,484, spine excepted  0.631         0.185         29%
+East    1,484 to 2,053, entry_high    0.492         0.110         22%
+        excepted
+======  ============================  ============  ============  ========
+
+The plan had the west region hold three quarters of 0.70 mm2 of cells and kept
+it at 0.65 mm2 or more. The cells are smaller than planned and the
+demodulator lanes settle in the bands, so the spine was moved west to give
+the east region room (section 3).
 
 3 Channels and keep-outs
 ========================
 
-Macros of a strip stand 30 um apart, and so do label and confidence SRAMs of
-the spine. A strip's channels end at the core edge with no pins on either side,
-so they are hard placement blockages. The spine's channel is a hard placement
-blockage too, and stays open for routing. It gives the wires between the bands
-above and below the spine 62 columns on Metal2 and 62 on Metal4 at 0.48 um.
-Metal5 crosses the macros in the horizontal direction only.
+The gaps are set from what the rules and the router need, in this order.
 
-Rows stop 10 um short of every macro (``cut_rows``). The halo leaves the router
-room to reach each macro's pin row, 186 to 346 pins along one edge, and the grid
-room for its via arrays. No cell stands within it, which
-``scripts/check_floorplan.tcl`` checks once the cells are in rows.
+- Strips. The SRAMs' LEF views block Metal1 to Metal3 over the whole macro and
+  have no pins on their sides, so the router needs no gap between them. Their
+  GDS draws Metal3 and NWell up to the side edges and Metal1 0.06 um inside
+  them, so abutted macros break M1.b and join their edge shapes. A DRC trial
+  of the kit's main rules on rows of macros found 403 M1.b markers when they
+  abutted and none at gaps of 0.96 and 1.92 um. The strips use 1.92 um, the
+  first whole number of sites past the 1.8 um space between NWells on
+  different nets. The gaps end at the core edge with no pins on either side,
+  so they are hard placement blockages.
+- Spine. Its channel, between the labels and the confidence SRAMs, is 50 um
+  wide, a hard placement blockage, and open for routing. It carries the wires
+  between the bands above and below the spine, which the demodulator lanes
+  make, 104 columns on Metal2 and on Metal4 at 0.48 um. At 30 and 40 um global
+  routing overflowed in it.
+- East region. The spine starts at x = 600 um, 50 um east of a west region
+  kept 550 um wide, so entry_high has 77 um on its west side and 76 um on its
+  east side. With the spine at x = 690 um these gaps were 42 um, and global
+  routing left 176 edges over capacity beside entry_high.
+- Halo. Rows stop 10 um short of every macro (``cut_rows``). The halo leaves the
+  router room to reach each macro's pin row, 186 to 346 pins along one edge,
+  and the grid room for its via arrays. No cell stands within it, which
+  ``scripts/check_floorplan.tcl`` checks once the cells are in rows.
+- Mouths. The placer had filled the ends of the spine and its channel with
+  cells, where the wires between the bands turn. Soft blockages, 30 um past
+  the halo, cover the channel's north and south mouths and the spine's west
+  end, and a soft blockage covers the gap between the spine's east end and
+  entry_high over the spine's height. The placer starts with them empty, and
+  the repairs may place cells there later.
+
+The runs that set the spine are listed below, each judged at global routing.
+
+=====  =======================================================  ===============
+Run    Arrangement                                              Edges over
+                                                                capacity
+=====  =======================================================  ===============
+F7     spine at x = 690 um, channel 30 um                       176
+F8     spine at x = 600 um                                      12
+F9     soft blockages at the channel's mouths and east of       2
+       the spine
+F10    soft blockage at the spine's west end as well            1
+F11    channel 40 um                                            1
+F13    channel 50 um                                            0
+=====  =======================================================  ===============
 
 4 Pins
 ======
 
 All pins are on Metal3 at the die edge. The west edge carries the groups below,
 north to south, at 5.04 um (12 tracks) with 25.2 um between groups, 63 pins
-centred on the core's mid-height, from y = 923.6 to 550.6 um in die coordinates.
+around the spine's middle row boundary, from y = 874.4 to 501.5 um in die
+coordinates.
 
 ======================  ===================================================
 Group                   Ports
@@ -97,11 +168,12 @@ Clock and reset         clk, rst_n
 Samples                 sample_valid, sample_i[9:0], sample_q[9:0]
 ======================  ===================================================
 
-The east edge carries the 162 downlink pins at 5.04 um, from y = 1,160.5 to
-308.7 um. Each part of the data bus faces the SRAM that holds it: bits 63:0
+The east edge carries the 162 downlink pins at 5.04 um, from y = 1,111.3 to
+259.6 um. Each part of the data bus faces the SRAM that holds it: bits 63:0
 (entry_low) at the north end, then downlink_valid, downlink_ready and bits
 159:128 (entry_high) at mid-height, and bits 127:64 (entry_mid) at the south
-end, each part in bit order from north to south.
+end, each part in bit order from north to south. Every switching port meets a
+buffer of its own, placed by ``buffer_ports`` before the first repair.
 
 5 Power grid
 ============
@@ -133,71 +205,131 @@ Pitch (um)  Run    VDD drop (mV)   VSS drop (mV)   Global-route edges over capac
 
 At 75.6 um the estimate stays under the 1.5% that the block may take of the 3%
 limit, with room for the difference between the assumed activity and the
-workload's. It is an estimate with default activity, not the sign-off figure.
+workload's. It is an estimate with default activity on the outline of the
+plan, not the sign-off figure, and it was not computed again on the outline
+of section 1.
 
-6 Scan
+6 Clock trees
+=============
+
+``flow/cts.tcl`` builds one tree for ``clk`` and one for ``ring_clk`` from the
+settings below, which follow from the floorplan.
+
+=========================  ================  ===================================================
+Setting                    Value             Reason
+=========================  ================  ===================================================
+Leaf fanout                8                 the Liberty fanout limit, which binds clocks too
+Leaf span                  60 um             at 2,600 flip-flops per mm2 eight take a 55 um square
+Skew bound                 0.15 ns           keeps port registers near the mean arrival
+Root                       at the clock pin  the chip top's driver sees one short wire and one input
+Root and tree cells        sg13g2_buf_2 to   strong enough for the 2 mm trunks to the east SRAMs
+                           sg13g2_buf_16
+=========================  ================  ===================================================
+
+The tree builder puts each root among the sinks, so the script moves it to the
+core edge at its pin's height and fails if it stands more than 40 um from the
+pin. A buffer distance of 200 um was tried and dropped, because it made the
+tree 23 levels deep with 3.3 ns of latency (run F5). The SRAM clock pins are
+sinks of the same tree as the flip-flops.
+
+The leaves behind the clustering engine's clock gate keep room for the six
+flip-flops of the late change. The script finds these leaf nets by a query
+down from the gate's GCLK pin and fails unless they keep at least 6 free sinks
+below the fanout limit in all. Where the tree fills them, it splits the
+fullest leaf with a copy of its driver on the same input net, so that no level
+is added. In run F17 the 420 registers behind the gate hang on 97 leaves with
+356 free sinks, and nothing was split.
+
+The trees of run F17 are given below, at the slow corner on placed wires.
+
+==========  =====  ================  =============  ===========
+Clock       Sinks  Tree cells        Latency (ns)   Skew (ns)
+==========  =====  ================  =============  ===========
+clk         4,030  966               1.39 to 1.52   0.132
+ring_clk    410    111               1.04 to 1.06   0.019
+==========  =====  ================  =============  ===========
+
+Sign-off measured 0.180 ns of skew and a mean latency of 1.44 ns at the slow
+corner, and a clock slew of 55 ps at the typical corner, on extracted wires.
+
+7 Scan
 ======
 
 ``flow/scan.tcl`` swaps each flip-flop for its scan twin in the database after
 the floorplan, with each scan input on its own output until stitching.
 ``flow/stitch_scan.tcl`` then orders the chains after global placement. The
-4,427 flip-flops of run F3 split into 4,017 on clk and 410 on ring_clk. The clk
+4,427 flip-flops split into 4,017 on clk and 410 on ring_clk. The clk
 flip-flops are cut into 8 horizontal bands of equal count, 502 or 503 each,
 and each chain runs east along the upper half of its band and back west along
 the lower half, so that both ends lie near the scan ports. The ring flip-flops
 form chain 8 in the same way. A chain never ends on a flip-flop whose data comes
 from the other clock or from a reset port. Timing-driven global placement
-buffers scan_en (839 buffers and inverters in run F3), and any net of that tree
-with more than 8 loads would be split by location.
+buffers scan_en (785 buffers and inverters in run F17), and any net of that
+tree with more than 8 loads would be split by location.
 
-7 Runs
+8 Routing and finishing
+=======================
+
+Signals are routed on Metal2 to Metal5. Metal1 holds the rails and the cells'
+pins, and TopMetal1 only the grid. Global routing holds back 65% of Metal2,
+50% of Metal3 and 15% of Metal4 and Metal5 for pin access and detailed
+routing. Antenna diodes (``sg13g2_antennanp``) are placed on global routes with
+a 10% margin on the ratios, and the router mends what is left with jumpers.
+Fillers are ``sg13g2_fill_*`` alone, because decap cells break rule M1.b.
+
+``flow/stream_gds.py`` merges the final DEF with the standard cells' and the
+SRAMs' GDS in KLayout. The platform's layer map puts pin shapes on datatype 2
+beside the drawing on datatype 0, so no pin shape is copied to another
+datatype.
+
+Run F17 gave the figures below. Slack is at the slow corner (1.08 V, 125 C) for
+setup and at the fast corner (1.32 V, -40 C) for hold, with 5% OCV derates and
+the specification's uncertainties.
+
+=================================  ================  ================
+Figure                             Flow              Sign-off timing
+=================================  ================  ================
+Global-route edges over capacity   0
+Router violations                  0
+Antenna violations                 0
+Setup WNS, func                    1.179 ns          1.180 ns
+Hold WNS, func                     0.052 ns          0.032 ns
+Setup WNS, shift                   18.645 ns         18.636 ns
+Hold WNS, shift                    0.052 ns          0.032 ns
+=================================  ================  ================
+
+The flow's figures come from an extraction at nominal RC. Sign-off extracts
+its own parasitics, with the slow corner at maximum and the fast corner at
+minimum RC, and only its timing checks were run (slack, electrical, clocks,
+sdc, constrained and exceptions). Placement, routing, antennas, grid, drop,
+DRC and LVS were not run by sign-off on this block.
+
+9 Runs
 ======
 
-All runs below used ``make`` in this repository on the RTL of ``rtl/files.f``
-with 4 demodulator lanes, at 8 threads.
+All runs used ``make`` in this repository with 4 demodulator lanes, at 8
+threads. Runs F1 to F4 used the RTL before its freeze, and runs F5 on the RTL
+as finished (23,202 cells after synthesis). Each run and its figures stand in
+``runs/runs.csv``, and runs that decided something have a record beside it.
 
 =====  ====================================================================
 Run    What changed
 =====  ====================================================================
-F1     ``make global_route`` in ``build/flow``, TopMetal1 pitch 100.8 um
+F1     ``make global_route``, TopMetal1 pitch 100.8 um
 F2     as F1 in a scratch build folder, pitch 50.4 um
-F3     as F1, pitch 75.6 um, the settings of this repository
-F4     as F3 in ``build/flow/trial_outline``, compact outline (section 8)
+F3     as F1, pitch 75.6 um, on the outline of the plan
+F4     a compact trial outline with abutted strips
+F5     outline of section 1, tree with a 200 um buffer distance
+F6     tree without the buffer distance
+F7     roots moved to their pins
+F8     spine moved west to x = 600 um
+F9     soft blockages in the spine's mouths
+F10    soft blockage at the spine's west end
+F11    spine channel 40 um
+F12    Metal2 capacity cut in the spine channel, taken back
+F13    spine channel 50 um, routed to GDS
+F14    port buffers and a hold margin of 0.15 ns
+F15    a hold margin of 0.20 ns, taken back
+F16    the settings of F14 again
+F17    the settings of this repository, with F14's figures
 =====  ====================================================================
-
-Run F3 gave the figures below. Slack is at the slow corner (1.08 V, 125 C) with
-5% OCV derates and 0.26 ns of setup uncertainty, in function mode unless named.
-
-=======================  ===========  ============  ===========  =================
-Stage                    Cells        Cell area     Utilization  Worst setup slack
-=======================  ===========  ============  ===========  =================
-Synthesis                22,995       387,932 um2   42.0%        not laid out
-Scan swap                22,995       452,332 um2   44.0%        not timed
-Detailed placement       27,567       483,619 um2   45.1%        +1.250 ns
-Clock trees              28,773       502,090 um2   45.7%        +1.227 ns
-Global route             28,990       504,178 um2   45.7%        +1.218 ns
-=======================  ===========  ============  ===========  =================
-
-At detailed placement the shift mode had +19.06 ns of setup slack. After the
-clock trees hold was met at both corners, with +0.10 ns at the fast corner, as
-the repair aims 0.1 ns past it for the SRAM inputs. The worst setup paths are
-SRAM reads into the registers at the macro pins, 6.77 ns of access with derate.
-
-8 Outline at RTL freeze
-=======================
-
-The measured cells are smaller than planned. At global route they take
-504,178 um2, and the core of section 1 is then 45.7% used, not 52%. At 52% and
-3:2 with about 510,000 um2 of final cells, the core would be
-(510,000 + 912,123) / 0.52 = 2,734,852 um2, or 2,025 x 1,350 um. The strips,
-2,124.4 um long with their 30 um channels, do not fit in that width.
-
-Two settings fit 52%. Without channels in the strips, which are blocked to
-cells anyway, a strip is 2,034.4 um long, and a core 1.52 times as wide as it
-is high is 2,039.04 x 1,341.90 um. Run F4 laid this out with ``cell_area_um2`` 510,000,
-``aspect`` 1.52, ``strip_channel`` 0 and ``west_width`` 650: utilization at
-detailed placement was 51.0%, worst setup slack +1.271 ns there and +1.349 ns at
-global route, and 145 global-route edges were over their adjusted capacity
-(17 in run F3), all with free tracks left. Keeping the channels needs a core at
-least 2,136 um wide, an aspect of about 1.66. The committed settings keep the
-planned 700,000 um2 until the outline is frozen.

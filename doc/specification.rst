@@ -103,6 +103,14 @@ if all of the following hold.
 The decision, and whatever it starts, takes effect before the next sample is
 accepted.
 
+The detector looks only at the preamble's own 40 samples, so it also fires
+inside a reply where five data bits read 1, 1, 1, 0, 0, about three times a
+reply. Such a fire within 224 samples of its window's start is dropped by the
+spacing rule. A later one opens a window that the corrector drops as FAILED,
+and it can take a buffer or the spacing from a true reply that follows. A test
+of the quiet 5 to 8 us after the pulses would reject these, at the cost of
+24 more samples of latency and history. It is not part of this revision.
+
 4.3 Windows and buffers
 -----------------------
 

@@ -10,6 +10,10 @@ source flow/read_design.tcl
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
+# Every switching port meets a buffer of its own, so that the chip top sees
+# one known input and one known driver at each pin
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 

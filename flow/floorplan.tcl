@@ -136,6 +136,32 @@ create_blockage -region [list \
   [ord::dbu_to_microns [$box_west xMax]] [ord::dbu_to_microns [$box_east yMin]] \
   [ord::dbu_to_microns [$box_east xMin]] [ord::dbu_to_microns [$box_west yMax]]]
 
+# Wires between the bands turn round the spine's ends and pass through its
+# channel. The placer filled these mouths with cells, and global routing
+# overflowed there, so they keep cells out at first: the spine channel's
+# mouths and the spine's west end to a depth past the halo, and the gap
+# between the spine and candidate 2.
+proc microns_box {box} {
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
+}
+
+lassign [microns_box $box_west] - - channel_west spine_top
+lassign [microns_box $box_east] channel_east spine_bottom - -
+create_blockage -soft -region [list \
+  [expr {$channel_west - $macro_halo}] $spine_top \
+  [expr {$channel_east + $macro_halo}] [expr {$spine_top + $macro_halo + $mouth_depth}]]
+create_blockage -soft -region [list \
+  [expr {$channel_west - $macro_halo}] [expr {$spine_bottom - $macro_halo - $mouth_depth}] \
+  [expr {$channel_east + $macro_halo}] $spine_bottom]
+
+create_blockage -soft -region [list \
+  [expr {$spine_x - $macro_halo - $mouth_depth}] [expr {$spine_bottom - $macro_halo}] \
+  $spine_x [expr {$spine_top + $macro_halo}]]
+
+set high_west [ord::dbu_to_microns [[$high getBBox] xMin]]
+create_blockage -soft -region [list \
+  $spine_end [expr {$spine_bottom - $macro_halo}] $high_west [expr {$spine_top + $macro_halo}]]
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------

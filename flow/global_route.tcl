@@ -1,48 +1,77 @@
 # ------------------------------------------------------------------------------
 # global_route.tcl
-# Global routes, congestion and timing on routed estimates
+# Global routes, repair on routed estimates, antenna cells
 # ------------------------------------------------------------------------------
 
 set stage_input cts
 set ::clock_tree_built 1
 source flow/read_design.tcl
 
-foreach lib $fast_libs {
-  read_liberty $lib
-}
-define_scene fast -mode func -liberty $fast_libs
+# ------------------------------------------------------------------------------
+# Routes
+# ------------------------------------------------------------------------------
 
-# Metal2 carries most pin access beside the rails, so it keeps the most room
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
 set_routing_layers -signal $signal_layers
 
+file delete $build/global_route_congestion.rpt
 global_route -congestion_report_file $build/global_route_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# Diodes go in now, so that detailed routing starts from legal places
+repair_antennas $antenna_cell -ratio_margin 10
+detailed_placement
+global_route -start_incremental
+tee -variable route_messages {global_route -end_incremental}
 global_connect
+check_placement
+
+set antennas [check_antennas -report_file $build/global_route_antennas.rpt]
 
 write_db $build/global_route.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Edges over their adjusted capacity, as the last incremental route left them
+set overflow 0
+regexp {(\d+) gcell edges exceed the adjusted capacity} $route_messages -> overflow
 
 estimate_parasitics -global_routing
 set reports $build/global_route
 file mkdir $reports
-foreach scene {slow fast} {
+
+set scenes {slow fast slow_shift fast_shift}
+foreach scene $scenes {
   report_checks -scenes $scene -path_delay max -group_path_count 10 -sort_by_slack > $reports/$scene.setup.rpt
   report_checks -scenes $scene -path_delay min -group_path_count 10 -sort_by_slack > $reports/$scene.hold.rpt
 }
+report_design_area > $reports/area.rpt
+
 set summary [open $reports/summary.rpt w]
-puts $summary "func mode, global routes, propagated clocks; times in ns"
-foreach scene {slow fast} {
-  puts $summary [format "%-5s  setup wns %7.3f  tns %9.3f  hold wns %7.3f  tns %9.3f" $scene \
+puts $summary "global routes, propagated clocks; times in ns"
+foreach scene $scenes {
+  puts $summary [format "%-10s  setup wns %7.3f  tns %9.3f  hold wns %7.3f  tns %9.3f" $scene \
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
     [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
+puts $summary "gcell edges over adjusted capacity $overflow"
+puts $summary "antenna violations on global routes $antennas"
 close $summary

@@ -12,4 +12,9 @@ foreach lef $sram_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 1.0 $::env(PICTURE_PNG)
+# Fillers, rails and the top straps would hide the cells and their wires
+save_image -resolution 3.0 \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option {Layers/Metal1 false} \
+  -display_option {Layers/TopMetal1 false} \
+  $::env(PICTURE_PNG)

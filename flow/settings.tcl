@@ -26,13 +26,20 @@ set sram_names {512x32 256x16 256x48 256x64 256x32}
 
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typ_libs  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set sram_lefs {}
+set sram_gds  {}
 foreach shape $sram_names {
   set macro RM_IHPSG13_1P_${shape}_c2_bm_bist
   lappend slow_libs [view lib ${macro}_slow_1p08V_125C.lib]
+  lappend typ_libs  [view lib ${macro}_typ_1p20V_25C.lib]
   lappend fast_libs [view lib ${macro}_fast_1p32V_m55C.lib]
   lappend sram_lefs [view lef $macro.lef]
+  lappend sram_gds  [view gds $macro.gds]
 }
+
+set cell_gds  $platform/gds/sg13g2_stdcell.gds
+set layer_map $platform/sg13g2.map
 
 set site       CoreSite
 set site_width 0.48
@@ -43,12 +50,13 @@ set row_height 3.78
 # ------------------------------------------------------------------------------
 
 # Utilization is standard cells plus macros over the core. The cell area is
-# the placed figure that the outline is sized for, and the one value to change
-# when the outline is frozen (floorplan document, sections 1 and 8).
-set cell_area_um2  700000.0
+# the final routed figure that the outline is sized for: 504,000 um2 at global
+# routing and about 8,000 um2 of hold cells and antenna diodes after it
+# (floorplan document, section 1).
+set cell_area_um2  512000.0
 set macro_area_um2 912123.0
 set utilization    0.52
-set aspect         1.5
+set aspect         1.54
 
 set core_area_um2 [expr {($cell_area_um2 + $macro_area_um2) / $utilization}]
 set core_sites    [expr {round(sqrt($core_area_um2 * $aspect) / $site_width)}]
@@ -64,12 +72,17 @@ set margin_y [expr {3 * $row_height}]
 # Floorplan: macros
 # ------------------------------------------------------------------------------
 
-# Gaps between macros, the west region kept free of macros, and the keep-out
-# around each macro
-set strip_channel 30.0
-set spine_channel 30.0
-set west_width    690.0
+# Gaps between macros, the west region kept free of macros, the keep-out
+# around each macro and the depth of the soft blockages in the spine's mouths
+# (floorplan document, section 3). The SRAMs draw Metal3 and NWell up to their
+# side edges, so two macros of a strip stand 1.92 um (4 sites) apart, past the
+# 1.8 um NWell space. The spine then starts at x = 600 um, which leaves
+# candidate 2 about 77 um on each side.
+set strip_channel 1.92
+set spine_channel 50.0
+set west_width    550.0
 set macro_halo    10.0
+set mouth_depth   30.0
 
 # Macro rows, as {instance pattern} lists in placement order from west to east
 set north_strip {*buffer0_bank0* *buffer1_bank0* *buffer2_bank0* *entry_low*}
@@ -100,7 +113,23 @@ set group_gap      25.2
 # ------------------------------------------------------------------------------
 
 set signal_layers Metal2-Metal5
+set bottom_layer  Metal2
 set top_layer     Metal5
+
+# Share of each layer's tracks that global routing holds back. Metal2 carries
+# most pin access beside the rails, so it keeps the most room.
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# Antenna cells, and fillers without decap, which break rule M1.b
+set antenna_cell sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+set route_seed 1
+
+# Extraction rules that sign-off reads too, and the spread of resistance and
+# capacitance at its slow and fast corners
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set rc_factors       {slow 1.12 typ 1.00 fast 0.88}
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -120,6 +149,34 @@ set macro_m5_pitch   30.0
 
 set place_density 0.60
 set place_seed    1
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the leaves. At 2,600 flip-flops per mm2
+# between the strips, eight take a square of about 55 um, so a leaf may reach
+# 60 um to gather them. The roots stand at the clock pins on the west edge,
+# and trunks run up to 2 mm east to the candidate SRAMs (floorplan document,
+# section 6).
+set clock_root_cell       sg13g2_buf_16
+set clock_cells           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_fanout     8
+set clock_leaf_span       60.0
+set clock_root_reach      40.0
+set clock_max_skew        0.15
+
+# Free sinks that the clustering engine's gated leaves keep for the late change
+set eco_free_sinks 6
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Hold is aimed past zero because the SRAM inputs hold long at both corners.
+# From global routes to sign-off's extraction at the fast corner, the worst
+# SRAM input lost 0.09 to 0.12 ns of hold slack (runs F13 and F14).
+set hold_margin 0.15
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -3,8 +3,8 @@
 # Placed design held to the floorplan and scan targets
 # ------------------------------------------------------------------------------
 
-# Reads CHECK_DB, a database from scan stitching onwards. CHECK_SIDES may
-# replace expected pin sides, as "group side ..." pairs.
+# Reads CHECK_DB, a database or DEF from scan stitching onwards. CHECK_SIDES
+# may replace expected pin sides, as "group side ..." pairs.
 
 source flow/settings.tcl
 source flow/queries.tcl
@@ -12,7 +12,15 @@ source flow/queries.tcl
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $::env(CHECK_DB)
+set from_def [expr {[file extension $::env(CHECK_DB)] eq ".def"}]
+if {$from_def} {
+  foreach lef [concat [list $tech_lef $cell_lef] $sram_lefs] {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DB)
+} else {
+  read_db $::env(CHECK_DB)
+}
 read_sdc -mode func constraints/orr_func.sdc
 define_scene slow -mode func -liberty $slow_libs
 
@@ -37,14 +45,26 @@ proc microns {value} {
 # Outline and utilization
 # ------------------------------------------------------------------------------
 
-set core   [$block getCoreArea]
-set width  [microns [$core dx]]
-set height [microns [$core dy]]
+# A DEF carries no core outline, and its rows stop short of the macros at
+# the core edges, so the core is the die less the settings' margins there.
+set die [$block getDieArea]
+if {$from_def} {
+  set width  [expr {[microns [$die dx]] - 2 * $margin_x}]
+  set height [expr {[microns [$die dy]] - 2 * $margin_y}]
+} else {
+  set core   [$block getCoreArea]
+  set width  [microns [$core dx]]
+  set height [microns [$core dy]]
+}
 judge [expr {abs($width - $core_width) < 0.01 && abs($height - $core_height) < 0.01}] \
   [format "core %.2f x %.2f um, settings %.2f x %.2f um" $width $height $core_width $core_height]
-judge [expr {abs($width / $height - $aspect) < 0.05}] \
-  [format "aspect %.3f, target %.2f" [expr {$width / $height}] $aspect]
 
+# The outline is the die, about 3:2
+set outline [expr {[$die dx] / double([$die dy])}]
+judge [expr {$outline >= 1.45 && $outline <= 1.55}] \
+  [format "outline %.2f x %.2f um, aspect %.3f, 1.45 to 1.55" [microns [$die dx]] [microns [$die dy]] $outline]
+
+# Cells without fill and decap cells, which are spacers
 set cell_area  0.0
 set macro_area 0.0
 set macros     {}
@@ -55,15 +75,29 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
 }
-set used [expr {($cell_area + $macro_area) / ($width * $height)}]
-judge [expr {$used <= $utilization + 0.01}] \
-  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), at most %.1f%%" \
-    [expr {100 * $used}] $cell_area $macro_area [expr {100 * $utilization}]]
+
+# Signal and clock nets with wires; none before detailed routing
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+
+# Utilization is cells and macros over the core, 52% within a point once
+# routed. Before routing the repair and hold cells are still to come, so only
+# the upper bound holds.
+set used  [expr {($cell_area + $macro_area) / ($width * $height)}]
+set lower [expr {$routed ? 0.51 : 0.0}]
+judge [expr {$used >= $lower && $used <= 0.53 && $utilization == 0.52}] \
+  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), %s 53%%, settings %.0f%%" \
+    [expr {100 * $used}] $cell_area $macro_area [expr {$routed ? "51 to" : "at most"}] \
+    [expr {100 * $utilization}]]
 judge [expr {abs($macro_area - $macro_area_um2) < 1}] \
   [format "macro area %.0f um2, settings %.0f um2" $macro_area $macro_area_um2]
 
@@ -185,16 +219,24 @@ if {[info exists ::env(CHECK_SIDES)]} {
   }
 }
 
-set die [$block getDieArea]
+proc pin_box {bterm} {
+  lindex [[lindex [$bterm getBPins] 0] getBoxes] 0
+}
+
+proc pin_edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set pin [pin_box $bterm]
+  expr {[$pin xMin] <= [$die xMin] ? "west"
+      : [$pin xMax] >= [$die xMax] ? "east"
+      : [$pin yMin] <= [$die yMin] ? "south"
+      : [$pin yMax] >= [$die yMax] ? "north" : "inside"}
+}
+
 foreach group [dict keys $sides] {
   lassign [dict get $sides $group] side patterns
   set wrong {}
   foreach bterm [find_ports $patterns] {
-    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set edge [expr {[$pin xMin] <= [$die xMin] ? "west"
-                  : [$pin xMax] >= [$die xMax] ? "east"
-                  : [$pin yMin] <= [$die yMin] ? "south"
-                  : [$pin yMax] >= [$die yMax] ? "north" : "inside"}]
+    set edge [pin_edge $bterm]
     if {$edge ne $side} {
       lappend wrong "[$bterm getName] $edge"
     }
@@ -203,11 +245,94 @@ foreach group [dict keys $sides] {
 }
 
 # ------------------------------------------------------------------------------
+# Pins: order from north to south
+# ------------------------------------------------------------------------------
+
+# Order of the floorplan document, section 4, each bus with bit 0 northmost
+proc bit_names {name first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+set west_order {
+  ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]
+  scan_en test_mode scan_in[*] scan_out[*]
+  clk rst_n
+  sample_valid sample_i[*] sample_q[*]
+}
+set orders [dict create \
+  west [lmap bterm [find_ports $west_order] { $bterm getName }] \
+  east [concat [bit_names downlink_data 0 63] {downlink_valid downlink_ready} \
+          [bit_names downlink_data 128 159] [bit_names downlink_data 64 127]]]
+
+foreach side {west east} {
+  set placed {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [pin_edge $bterm] eq $side} {
+      set box [pin_box $bterm]
+      lappend placed [list [$bterm getName] [expr {[$box yMin] + [$box yMax]}]]
+    }
+  }
+  set placed [lsort -integer -decreasing -index 1 $placed]
+  set names  [lmap pin $placed { lindex $pin 0 }]
+  set shared [expr {[llength $placed] - [llength [lsort -unique -index 1 $placed]]}]
+  set wanted [dict get $orders $side]
+  set first  -1
+  for {set index 0} {$index < max([llength $names], [llength $wanted])} {incr index} {
+    if {[lindex $names $index] ne [lindex $wanted $index]} {
+      set first $index
+      break
+    }
+  }
+  set text "[llength $names] $side pins"
+  if {$first < 0} {
+    append text " in the documented order"
+  } else {
+    append text ", place $first holds [lindex $names $first] where the floorplan document has [lindex $wanted $first]"
+  }
+  if {$shared} {
+    append text ", $shared on a place already taken"
+  }
+  judge [expr {$first < 0 && !$shared}] "$text"
+}
+
+# ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
 
-set top [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
-judge [expr {$top eq $top_layer && $top eq "Metal5"}] "signal routing up to $top, limit Metal5"
+# Routed wires where there are any, else the router's setting in the database
+set limit [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
+if {$routed} {
+  set shape [odb::dbShape]
+  set walk  [odb::dbWireShapeItr]
+  set high  {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    $walk begin [$net getWire]
+    while {[$walk next $shape]} {
+      if {[$shape isVia]} {
+        set via   [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $limit} {
+        lappend high "[$net getName] [$layer getName]"
+        break
+      }
+    }
+  }
+  judge [expr {![llength $high]}] \
+    "[llength $high] of $routed routed signal nets above Metal5 [lrange $high 0 3]"
+} else {
+  set top  [[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]]
+  set name [expr {$top eq "NULL" ? "no layer (a DEF holds none)" : [$top getName]}]
+  judge [expr {$name eq $top_layer && $name eq "Metal5"}] \
+    "nothing routed, signal routing set up to $name, limit Metal5"
+}
 
 set high {}
 foreach net [$block getNets] {

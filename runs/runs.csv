@@ -1,0 +1,21 @@
+run,date,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,note
+F1,2026-12-22,global_route,,,,14,,,TopMetal1 pitch 100.8 um; slack and area not kept
+F2,2026-12-22,global_route,,,,28,,,TopMetal1 pitch 50.4 um; slack and area not kept
+F3,2026-12-22,global_route,1.218,0.000,0.100,17,,504178,pitch 75.6 um; outline of the plan for 700000 um2 of cells
+F4,2026-12-22,global_route,1.349,0.000,0.098,145,,503530,compact trial outline with abutted strips; congestion east of the spine
+F5,2026-12-22,cts (stopped),,,,,,,outline at RTL freeze; -distance_between_buffers 200 gave 23 tree levels and 3.3 ns latency; root 194 um from clk pin
+F6,2026-12-22,cts (stopped),,,,,,,no buffer distance; latency 1.50 to 1.65 ns; root 638 um from clk pin
+F7,2026-12-22,global_route,1.265,0.000,0.100,176,,,roots moved to their pins; spine 690 um from the west edge; congestion beside candidate 2
+F8,2026-12-22,global_route,1.311,0.000,0.100,12,,,spine moved to x = 600 um
+F9,2026-12-22,global_route,1.220,0.000,0.100,2,,,soft blockages in the spine channel mouths and east of the spine
+F10,2026-12-22,global_route,1.273,0.000,0.100,1,,,soft blockage at the spine's west end too
+F11,2026-12-22,global_route,1.307,0.000,0.100,1,,,spine channel 40 um
+F12,2026-12-22,global_route,1.266,0.000,0.100,6,,,Metal2 capacity cut in the spine channel; taken back
+F13,2026-12-22,finish,1.165,0.000,0.034,0,0,510899,spine channel 50 um; GDS; sign-off timing failed port_buffers and left 0.012 ns of hold
+F14,2026-12-22,finish,1.179,0.000,0.052,0,0,511969,buffer_ports and hold margin 0.15 ns; sign-off timing passed with setup 1.180 ns and hold 0.032 ns
+F15,2026-12-22,finish,1.165,0.000,0.125,0,0,531362,hold margin 0.20 ns; 19400 um2 more cells and 52.7% utilization; taken back
+F16,2026-12-22,finish,1.179,0.000,0.052,0,0,511969,settings of F14 again; same figures
+F17,2026-12-22,finish,1.179,0.000,0.052,0,0,511969,settings comments only; same figures as F14; sign-off timing passed with setup 1.180 ns and hold 0.032 ns
+F18,2026-12-23,floorplan,,,,,,,floorplan script tidied; same floorplan database, so no later stage ran again
+T1,2026-12-22,cts (scratch),,,,,,,leaf check asked for 400 free sinks; 6 leaves split and it passed
+T2,2026-12-22,cts (scratch),,,,,,,leaf check asked for 100000 free sinks; stopped with no leaf left to split
