@@ -1184,8 +1184,8 @@ module orr_tb;
     endfunction
 
     task automatic test_df_bit();
-        orr_reply_t   replies[6];
-        logic [111:0] messages[6];
+        orr_reply_t   replies[7];
+        logic [111:0] messages[7];
         logic [159:0] word;
         longint       position;
         int           failed_before;
@@ -1206,6 +1206,8 @@ module orr_tb;
         replies[4] = shaped_reply(20, '{12, 50, 60, 70, 80}, '{45, 60, 60, 60, 60}, '{55, 40, 40, 40, 40});
         // DF17 with a wrong DF bit among ties of zero confidence
         replies[5] = shaped_reply(17, '{2, 3, 5, 6}, '{49, 50, 50, 50}, '{51, 50, 50, 50});
+        // DF17 whose wrong bit, high in the message, has the fifth lowest confidence
+        replies[6] = shaped_reply(17, '{100, 20, 33, 71, 90}, '{40, 52, 54, 56, 58}, '{60, 48, 46, 44, 42});
 
         position = air_position + 200;
         foreach (replies[k]) begin
@@ -1230,6 +1232,10 @@ module orr_tb;
         require(count_delivered(messages[4], 1'b0) == 0, "DF20 not corrected");
         require(int'(model.failed) >= failed_before + 2, "FAILED counts the dropped replies");
         $display("INFO %s: reply 5 delivered %0d", test_name, count_delivered(messages[5], 1'b0));
+        word = delivered_word(messages[6]);
+        $display("INFO %s: reply 6 delivered %0d, %s", test_name, count_delivered(messages[6], 1'b0), word_text(word));
+        require(count_delivered(messages[6], 1'b0) == 1 && word[21:17] == 5'b10000,
+                "reply 6 corrected by flipping its fifth lowest confidence");
     endtask
 
     // -------------------------------------------------------------------------
@@ -1735,11 +1741,23 @@ module orr_tb;
         logic [111:0] second;
         longint       position;
 
-        // Preambles alone, so that nothing of one lies on another's quiet chips
+        // Signature of every window, as the next one may complete while the last is still in its slots
+        follow_on = 1'b1;
+        fork
+            signature_reader();
+        join_none
+
+        // Preambles alone, so that nothing of one lies on another's quiet chips. The second window completes
+        // while the first is still in its corrector slots.
         position = air_position + 200;
         for (int k = 0; k < 36; k++) begin
             add_preamble(position, PROBE_MAGNITUDE, stimulus.range(0, 15));
-            position = position + ((k % 4 == 3) ? stimulus.range(150, 220) : stimulus.range(226, 330));
+            if (k == 0) begin
+                position = position + 230;
+            end
+            else begin
+                position = position + ((k % 4 == 3) ? stimulus.range(150, 220) : stimulus.range(226, 330));
+            end
         end
 
         // A pair once the buffers are free again
@@ -1747,8 +1765,11 @@ module orr_tb;
                    stimulus.range(0, 15), 300, first, second);
 
         wait_idle();
+        follow_on = 1'b0;
         check_core_registers(1'b0);
         print_totals();
+        $display("INFO %s: %0d signatures read of %0d kept", test_name, signatures_read, signatures_kept);
+        require(signatures_read == signatures_kept, "a signature read after every window");
         require(model.no_buffer > 0, "a preamble found no free buffer");
         require(model.too_soon > 0, "a preamble came too soon");
         require(model.windows >= 10, "windows at close to the minimum spacing");
