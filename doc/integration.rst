@@ -66,11 +66,15 @@ least 200 ns with both clocks running. ``scan_en`` and ``test_mode`` are held at
 
 The supplies ``VDD`` and ``VSS`` leave the block as TopMetal1 stripes of 2.2 um
 at a pitch of 75.6 um for each net. The chip top joins them from TopMetal2
-straps that cross the stripes, and the block draws nothing on TopMetal2. The
-block's static drop was estimated against sources on every TopMetal1 stripe. A
-chip top that feeds the stripes at fewer points adds its own drop to the
-block's, and the 3% limit is shared between the two levels: the block takes at
-most 1.5%.
+straps that cross the stripes, and the block draws nothing on TopMetal2.
+
+The 3% limit on static drop is shared between the block and the chip top,
+because their drops add, and the block takes at most 1.5% of it. Sign-off feeds
+each stripe where the chip's straps are assumed to cross it: one TopMetal2
+strap of each supply at y = 230, 680 and 1,130 um over the block, 450 um apart,
+which gives three feed points on each of the 27 stripes of a supply. The
+block's drop at those points is given in the README. A chip top with fewer or
+narrower straps over the block must check its share again.
 
 6 Revisions
 ===========
