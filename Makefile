@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: all synth place gds handoff ci-flow eqcheck check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE
+.PHONY: all synth place gds handoff ci-flow eqcheck check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -208,3 +208,19 @@ doc/images/orr_layout.png: $(BUILD)/finish.odb flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Early sign-off input and the whole sign-off
+# ------------------------------------------------------------------------------
+
+# The stitched, placed design as DEF, for the early constraint check
+early-def: $(BUILD)/stitch_scan.odb
+	STAGE=stitch_scan $(LAYOUT) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1
+
+# Every view to GDS, the sign-off command, and the project's own checks on the
+# final netlist and DEF
+signoff: gds handoff
+	signoff run signoff/orr.toml
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/orr.v
+	$(MAKE) xcheck RESET_NETLIST=$(BUILD)/final/orr.v
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final/orr.def

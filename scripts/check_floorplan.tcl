@@ -368,7 +368,8 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# Scan inputs and ports that a net reaches, through buffers and inverters
+# Scan inputs and ports that a net reaches, through buffers, inverters and the
+# delay cells of hold repair
 proc scan_loads {net} {
   set flops {}
   set ports {}
@@ -378,7 +379,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend flops $inst
-    } elseif {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
       lassign [scan_loads [[$inst getFirstOutput] getNet]] more_flops more_ports
       lappend flops {*}$more_flops
       lappend ports {*}$more_ports
