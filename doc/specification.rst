@@ -337,7 +337,28 @@ ring node to units                        ``enable``, ``threshold[15:0]``, ``con
 The window descriptor holds the start address (10 bits), the start sample count
 (17 bits), the window index (8 bits), the reply B flag and its offset (7 bits).
 
-7 Measured size
-===============
+7 Measured size and freeze
+==========================
 
-To be filled from the first synthesis run.
+The first synthesis of the whole RTL with four lanes gave 22,995 cells
+(flow run F3), against about 23,000 in the plan before timing repair. The
+figures of the routed block follow, from flow run F17 and sign-off run S2.
+
+======================================  ============
+Figure                                  Value
+======================================  ============
+cells after synthesis (sign-off count)  23,189
+placed cells, without fill              29,626
+of which flip-flops                     4,427
+placed cell area                        511,969 um2
+macro area                              912,123 um2
+core (floorplan)                        2,053.44 x 1,334.34 um
+die                                     2,073.60 x 1,357.02 um
+utilization of the floorplan core       51.97%
+======================================  ============
+
+Each lane costs about 1,270 cells (synthesis of the demodulator with two and
+with four lanes), so two lanes would give about 27,100 placed cells and four
+give 29,626. Four lanes come nearest the planned 31,000 and stay at 4. The RTL
+was frozen at commit ``22496f6`` with this outline. A later change of the RTL
+needs a reason from a report, a review or a failing test.

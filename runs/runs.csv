@@ -19,3 +19,5 @@ F17,2026-12-22,finish,1.179,0.000,0.052,0,0,511969,settings comments only; same 
 F18,2026-12-23,floorplan,,,,,,,floorplan script tidied; same floorplan database, so no later stage ran again
 T1,2026-12-22,cts (scratch),,,,,,,leaf check asked for 400 free sinks; 6 leaves split and it passed
 T2,2026-12-22,cts (scratch),,,,,,,leaf check asked for 100000 free sinks; stopped with no leaf left to split
+S1,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off of F17: FAIL on crossings (unlisted) and rtl (two write enables by name); drop 0.07% with every pin shape a source
+S2,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off with --record after crossings and pairing entries and chip strap sources: SIGNOFF PASS; drop 1.04%

@@ -1,0 +1,16 @@
+name,figure,value
+orr,bench_latency_cycles,4187
+orr,bench_resolve_cycles,3082
+orr,cell_area_um2,511969
+orr,core_area_um2,2.47608e+06
+orr,die_area_um2,2.81392e+06
+orr,excepted_endpoints,1252
+orr,exceptions,14
+orr,hold_slack_ns,0.031851
+orr,max_delays_ns,98.7
+orr,period_ns,8.7
+orr,power_mw,20.0815
+orr,setup_slack_ns,1.18028
+orr,synth_cells,23189
+orr,timed_endpoints,23307
+orr,wire_length_um,1.59947e+06
