@@ -34,16 +34,16 @@ No.  Failing case                                                 Severity  Fix 
      bits
 5    DF17/18 was judged before correction, so a wrong DF bit      moderate  Patterns accepted on zero syndrome with the          ``df_bit``
      among the five lowest dropped a correctable reply                      corrected DF at 17 or 18
-6    Scan shift through the reset synchronisers reset the block   serious   ``orr_reset_sync`` passes the port in test mode,     scan shift simulation
+6    Scan shift through the reset synchronisers reset the block   serious   ``orr_reset_sync`` passes the port in test mode,     ``make scan-sim``
                                                                             with case analysis in the shift constraints
 7    A reset of one domain corrupted a register transfer          serious   Held data without reset, refused writes in core      ``reset_transfer``,
                                                                             reset, image sent again after either reset           ``registers``
 8    The late change could join the wrong clock leaf or chain     moderate  Leaves found by query on the clustering engine's     ECO run
                                                                             gated clock, a ``clk`` chain, counter cleared at
                                                                             each first pass
-9    The macro rows left the logic about 100% local density       serious   Candidate SRAMs in the strips, spine from 720 um     placement run
-10   SRAM input hold is longest at the slow corner                serious   Hold repaired at both corners                        sign-off timing
-11   The block could use the whole 3% IR-drop limit               moderate  Grid sized for about half of it, strap pitch in      sign-off ir
+9    The macro rows left the logic about 100% local density       serious   Candidate SRAMs in the strips, spine from 720 um     flow run F17, sign-off S2
+10   SRAM input hold is longest at the slow corner                serious   Hold repaired at both corners                        sign-off S2 slack
+11   The block could use the whole 3% IR-drop limit               moderate  Grid sized for about half of it, strap pitch in      sign-off S2 ir
                                                                             the integration notes
 ===  ===========================================================  ========  ===================================================  ===========================
 
@@ -64,7 +64,7 @@ No.  Failing case                                                 Severity  Fix 
                                                                             free (specification, section 4.3)
 13   Windows that start 9 us apart queue for the one clustering   serious   A window opens only 224 samples or more after the    ``dense``, ``workload``
      engine, and the third resolves after 7,410 cycles                      last one, so the engine is free at each completion
-14   An asynchronous reset assertion changes a port flip-flop's   serious   Reset asserted and released through the              ``resets``, sign-off
+14   An asynchronous reset assertion changes a port flip-flop's   serious   Reset asserted and released through the              ``resets``, sign-off S2
      data inside its setup window, so a corrupt word can leave              synchroniser, so every flip-flop enters reset on a   recovery and removal
                                                                             clock edge
 ===  ===========================================================  ========  ===================================================  ===========================

@@ -3,9 +3,9 @@
 .. Notes for the chip top that instantiates orr
 .. -----------------------------------------------------------------------------
 
-==========================================
+===========================================
 ORR overlapping-reply resolver: integration
-==========================================
+===========================================
 
 1 Design
 ========

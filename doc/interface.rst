@@ -24,28 +24,28 @@ section 4.
 The ports are listed below. Inputs are sampled and outputs change on the rising
 edge of the clock named in the table.
 
-=====================  =====  ==========  ====  =========================================
-Port                   Dir    Clock       Edge  Function
-=====================  =====  ==========  ====  =========================================
-``clk``                in                 west  core clock, 115 MHz
-``rst_n``              in                 west  core reset, active low
-``ring_clk``           in                 west  register ring clock, 20 MHz
-``ring_rst_n``         in                 west  ring reset, active low
-``sample_valid``       in     clk         west  a sample is on ``sample_i``/``sample_q``
-``sample_i[9:0]``      in     clk         west  in-phase sample, two's complement
-``sample_q[9:0]``      in     clk         west  quadrature sample, two's complement
-``ring_in_valid``      in     ring_clk    west  a ring byte is on ``ring_in_data``
-``ring_in_data[7:0]``  in     ring_clk    west  ring byte from the previous node
-``ring_out_valid``     out    ring_clk    west  a ring byte is on ``ring_out_data``
-``ring_out_data[7:0]`` out    ring_clk    west  ring byte to the next node
-``downlink_valid``     out    clk         east  a message word is on ``downlink_data``
-``downlink_data``      out    clk         east  160-bit message word (section 5)
-``downlink_ready``     in     clk         east  the formatter takes the word
-``scan_en``            in                 west  scan shift enable, 0 in function
-``test_mode``          in                 west  scan test mode, 0 in function
-``scan_in[8:0]``       in                 west  scan chain inputs
-``scan_out[8:0]``      out                west  scan chain outputs
-=====================  =====  ==========  ====  =========================================
+======================  =====  ==========  ====  =========================================
+Port                    Dir    Clock       Edge  Function
+======================  =====  ==========  ====  =========================================
+``clk``                 in                 west  core clock, 115 MHz
+``rst_n``               in                 west  core reset, active low
+``ring_clk``            in                 west  register ring clock, 20 MHz
+``ring_rst_n``          in                 west  ring reset, active low
+``sample_valid``        in     clk         west  a sample is on ``sample_i``/``sample_q``
+``sample_i[9:0]``       in     clk         west  in-phase sample, two's complement
+``sample_q[9:0]``       in     clk         west  quadrature sample, two's complement
+``ring_in_valid``       in     ring_clk    west  a ring byte is on ``ring_in_data``
+``ring_in_data[7:0]``   in     ring_clk    west  ring byte from the previous node
+``ring_out_valid``      out    ring_clk    west  a ring byte is on ``ring_out_data``
+``ring_out_data[7:0]``  out    ring_clk    west  ring byte to the next node
+``downlink_valid``      out    clk         east  a message word is on ``downlink_data``
+``downlink_data``       out    clk         east  160-bit message word (section 5)
+``downlink_ready``      in     clk         east  the formatter takes the word
+``scan_en``             in                 west  scan shift enable, 0 in function
+``test_mode``           in                 west  scan test mode, 0 in function
+``scan_in[8:0]``        in                 west  scan chain inputs
+``scan_out[8:0]``       out                west  scan chain outputs
+======================  =====  ==========  ====  =========================================
 
 Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``. In function
 mode ``scan_en`` and ``test_mode`` must be 0 and ``scan_out`` is not defined.

@@ -264,7 +264,7 @@ arrives. The edges are listed below for ``LANES = 4``, with the values for
 Event                                           Edge
 ==============================================  ===========================
 window completes                                ``C``
-last label written, signature kept, demod starts ``C + 3,082``
+last label written and signature kept           ``C + 3,082``
 demodulation ends, corrector starts (``S``)     ``C + 3,582`` (``C + 4,062``)
 reply A entry written to the candidate list     ``S + 300``
 reply B entry written to the candidate list     ``S + 600``
