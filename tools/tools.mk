@@ -17,3 +17,6 @@ SIMULATE = poppy sim
 
 # Netlist simulation with the kit's cell models: top, file list and seed
 SIMULATE_NETLIST = poppy sim --threads 4 --build-threads 4 -nospecify +define+FUNCTIONAL --seed $(3) --top $(1) -f $(2)
+
+# Testbench on RTL with the kit's SRAM models: top, file list, test and seed
+SIMULATE_BENCH = poppy sim --threads 4 --build-threads 4 +define+FUNCTIONAL --seed $(4) --top $(1) -f $(2) +test=$(3)
