@@ -224,3 +224,106 @@ signoff: gds handoff
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) xcheck RESET_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final/orr.def
+
+# ------------------------------------------------------------------------------
+# Centroid step ECO
+# ------------------------------------------------------------------------------
+
+# The RTL and testbench changes are patches in eco/, applied to copies of rtl/
+# and tb/. The layout change is flow/eco.tcl on the base's routed database,
+# which it only reads.
+ECO_BUILD     := build/eco
+ECO_RTL       := $(ECO_BUILD)/rtl
+ECO_TB        := $(ECO_BUILD)/tb
+ECO_RTL_PATCH := eco/centroid_step.patch
+ECO_TB_PATCH  := eco/centroid_step_tb.patch
+ECO_TESTS     ?= workload overlap silence late_preamble df_bit full_list registers resets \
+                 reset_transfer random_start ready_toggle dense early_step
+SRAM_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+.PHONY: eco eco-rtl eco-bench eco-bench-broken eco-eqcheck eco-scan-sim
+
+eco-rtl: $(ECO_RTL)/files.f $(ECO_TB)/bench.f
+
+$(ECO_RTL)/files.f: rtl/files.f $(RTL_SOURCES) $(ECO_RTL_PATCH)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp rtl/*.sv $(ECO_RTL)/
+	cd $(ECO_RTL) && patch -p1 --quiet < $(CURDIR)/$(ECO_RTL_PATCH)
+	sed 's:^rtl/:$(ECO_RTL)/:' rtl/files.f > $@
+
+$(ECO_TB)/orr_tb.sv: $(wildcard tb/*.sv tb/models/*.v) $(ECO_TB_PATCH)
+	rm -rf $(ECO_TB)
+	mkdir -p $(ECO_TB)
+	cp -r tb/. $(ECO_TB)/
+	cd $(ECO_TB) && patch -p1 --quiet < $(CURDIR)/$(ECO_TB_PATCH)
+
+# Testbench file lists: the SRAM and clock gate models, an RTL file list and
+# the patched testbench
+define bench_list
+	{ echo $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	  for macro in 512x32 256x16 256x48 256x64 256x32; do \
+	    echo $(SRAM_MODELS)/RM_IHPSG13_1P_$${macro}_c2_bm_bist.v; \
+	  done; \
+	  echo $(ECO_TB)/models/sg13g2_slgcp_1.v; \
+	  cat $(1); \
+	  echo $(ECO_TB)/orr_model.sv; \
+	  echo $(ECO_TB)/orr_tb_pkg.sv; \
+	  echo $(ECO_TB)/orr_tb.sv; } > $@
+endef
+
+$(ECO_TB)/bench.f: $(ECO_RTL)/files.f $(ECO_TB)/orr_tb.sv
+	$(call bench_list,$(ECO_RTL)/files.f)
+
+$(ECO_TB)/bench_base_rtl.f: rtl/files.f $(ECO_TB)/orr_tb.sv
+	$(call bench_list,rtl/files.f)
+
+# Each test passes on exit 0 and the testbench's own PASS line
+define run_bench
+	@mkdir -p $(ECO_BUILD)/bench
+	@failed=0; \
+	for test in $(2); do \
+	  log=$(ECO_BUILD)/bench/$(3)$$test.log; \
+	  if $(call SIMULATE_BENCH,orr_tb,$(1),$$test,1) > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	    echo "PASS  $$test"; \
+	  else \
+	    echo "FAIL  $$test: $$(grep -m1 '^BENCH\|rror' $$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+endef
+
+eco-bench: $(ECO_TB)/bench.f
+	$(call run_bench,$(ECO_TB)/bench.f,$(ECO_TESTS),)
+
+# The changed testbench on the base RTL, which must fail
+eco-bench-broken: $(ECO_TB)/bench_base_rtl.f
+	$(call run_bench,$(ECO_TB)/bench_base_rtl.f,early_step,base_rtl_)
+
+# Synthesis of the changed RTL, by the flow's own synthesis script
+$(ECO_BUILD)/synth/orr.v: $(ECO_RTL)/files.f tools/synth.tcl flow/settings.tcl $(CONSTRAINTS)
+	@mkdir -p $(ECO_BUILD)/synth
+	RTL_FILES=$(ECO_RTL)/files.f SYNTH_DIR=$(ECO_BUILD)/synth $(SYNTHESIZE) > $(ECO_BUILD)/synth/synth.log 2>&1
+
+# The change on the routed base, and its views
+$(ECO_BUILD)/eco.odb: $(BUILD)/finish.odb $(ECO_BUILD)/synth/orr.v flow/eco.tcl $(FLOW_COMMON)
+	ECO_BUILD=$(ECO_BUILD) ECO_NETLIST=$(ECO_BUILD)/synth/orr.v \
+	  $(LAYOUT) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+
+$(ECO_BUILD)/final/orr.def $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/stitch_scan.rpt: $(ECO_BUILD)/eco.odb ;
+
+$(ECO_BUILD)/final/orr.gds: $(ECO_BUILD)/final/orr.def $(GDS_INPUTS)
+	FINAL_DEF=$(ECO_BUILD)/final/orr.def FINAL_GDS=$@ \
+	  klayout -zz -r flow/stream_gds.py > $(ECO_BUILD)/stream_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/stream_gds.log; exit 1; }
+
+eco: $(ECO_BUILD)/final/orr.gds
+
+# The ECO netlist against the changed RTL
+eco-eqcheck: $(ECO_BUILD)/final/orr.v
+	$(EQUIVALENCE) $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/synth/stages $(ECO_BUILD)/eqcheck $(ECO_RTL)/files.f
+
+# Shift through every chain of the ECO netlist, with its chain table. The
+# netlist is up to date here, so the inner make leaves its database alone.
+eco-scan-sim: $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/stitch_scan.rpt
+	$(MAKE) -o $(ECO_BUILD)/eco.odb scan-sim SCAN_NETLIST=$(ECO_BUILD)/final/orr.v \
+	  SCAN_REPORT=$(ECO_BUILD)/stitch_scan.rpt CHECK_BUILD=$(ECO_BUILD)/checks

@@ -1,0 +1,177 @@
+--- a/orr_model.sv
++++ b/orr_model.sv
+@@ -45,6 +45,7 @@
+   localparam int     PARITY_FIRST     = 88;
+   localparam int     LOWEST           = 5;
+   localparam int     CONFIDENCE_LIMIT = 63;
++  localparam int     EARLY_SAMPLES    = 32;
+ 
+   localparam longint WINDOW_LAST      = 1023;
+   localparam longint RESOLVE_CYCLES   = 3082;
+@@ -89,6 +90,7 @@
+     int unsigned    overflow;
+     int unsigned    sent;
+     int unsigned    resolve_max;
++    int unsigned    early_changed;
+     longint         busy_until;
+ 
+     // Core configuration
+@@ -407,6 +409,11 @@
+       int             sample_b_q;
+       longint         demod_end;
+       orr_signature_t signature;
++      int             start_i[4];
++      int             start_q[4];
++      int             sixteenth_i[4];
++      int             sixteenth_q[4];
++      int             sixteenth_crc;
+ 
+       // Window samples
+       for (int t = 0; t < WINDOW_LENGTH; t++) begin
+@@ -446,11 +453,30 @@
+         centroid_q[3] = saturate14(2 * centroid_q[1]);
+       end
+ 
+-      // Three passes, labels on the last
++      // The same passes with a step of 1/16 throughout, as before the early
++      // step, to count the windows whose signature the early step changes
++      start_i       = centroid_i;
++      start_q       = centroid_q;
++      sixteenth_crc = 'hFFFF;
++      for (int pass = 0; pass < 3; pass++) begin
++        for (int t = 0; t < WINDOW_LENGTH; t++) begin
++          centroid_step(window_i[t], window_q[t], 4, winner, margin);
++          if (pass == 2) begin
++            sixteenth_crc = label_crc(sixteenth_crc, 4 * margin + winner);
++          end
++        end
++      end
++      sixteenth_i = centroid_i;
++      sixteenth_q = centroid_q;
++      centroid_i  = start_i;
++      centroid_q  = start_q;
++
++      // Three passes, labels on the last. The first samples of the first
++      // pass take a step of 1/4, the others 1/16.
+       crc = 'hFFFF;
+       for (int pass = 0; pass < 3; pass++) begin
+         for (int t = 0; t < WINDOW_LENGTH; t++) begin
+-          centroid_step(window_i[t], window_q[t], winner, margin);
++          centroid_step(window_i[t], window_q[t], (pass == 0 && t < EARLY_SAMPLES) ? 2 : 4, winner, margin);
+           if (pass == 2) begin
+             label_cluster[t] = winner;
+             crc              = label_crc(crc, 4 * margin + winner);
+@@ -458,6 +484,10 @@
+         end
+       end
+ 
++      if (crc != sixteenth_crc || centroid_i != sixteenth_i || centroid_q != sixteenth_q) begin
++        early_changed++;
++      end
++
+       // Signature
+       signature.index = window.index[7:0];
+       for (int k = 0; k < 4; k++) begin
+@@ -488,7 +518,8 @@
+     // Clustering
+     // -------------------------------------------------------------------------
+ 
+-    function void centroid_step(int sample_i, int sample_q, output int winner, output int margin);
++    // The winner moves by 2 ** -shift of its distance to the sample
++    function void centroid_step(int sample_i, int sample_q, int shift, output int winner, output int margin);
+       int distance[4];
+       int least;
+       int second;
+@@ -531,9 +562,9 @@
+         margin = 3;
+       end
+ 
+-      // Step of 1/16
+-      centroid_i[winner] = centroid_i[winner] + ((16 * sample_i - centroid_i[winner]) >>> 4);
+-      centroid_q[winner] = centroid_q[winner] + ((16 * sample_q - centroid_q[winner]) >>> 4);
++      // Step of 1/4 or 1/16
++      centroid_i[winner] = centroid_i[winner] + ((16 * sample_i - centroid_i[winner]) >>> shift);
++      centroid_q[winner] = centroid_q[winner] + ((16 * sample_q - centroid_q[winner]) >>> shift);
+     endfunction
+ 
+     function int label_crc(int crc, int label);
+--- a/orr_tb.sv
++++ b/orr_tb.sv
+@@ -1009,6 +1009,7 @@
+                  signatures_read, latency_windows);
+         require(signatures_read == signatures_kept && signatures_kept >= pairs / 2, "a signature read after every window");
+         require(latency_windows >= pairs / 2, "latency measured on most windows");
++        $display("INFO %s: early step changed %0d of %0d signatures", test_name, model.early_changed, signatures_kept);
+     endtask
+ 
+     // -------------------------------------------------------------------------
+@@ -1777,6 +1778,53 @@
+     endtask
+ 
+     // -------------------------------------------------------------------------
++    // Test: step of 1/4 on the first 32 samples of a window
++    // -------------------------------------------------------------------------
++
++    // Lone replies with three times their amplitude at samples 31 and 32 of
++    // the window, the last sample of the step of 1/4 and the first of 1/16.
++    // Only the both-cluster takes these two samples, so its final centroid,
++    // which the signature holds, shows the step that each of them took.
++    task automatic test_early_step();
++        longint      position;
++        int          magnitude;
++        int          phase;
++        int          part_i;
++        int          part_q;
++        orr_reply_t  reply;
++
++        follow_on = 1'b1;
++        fork
++            signature_reader();
++        join_none
++
++        position = air_position + 200;
++        for (int w = 0; w < 6; w++) begin
++            magnitude = stimulus.range(100, 140);
++            phase     = stimulus.range(0, 15);
++            reply     = new_reply(17, magnitude, phase);
++            record_reply(position, reply);
++
++            // Sample 31 ends a preamble pulse, sample 32 is quiet
++            phase_parts(2 * magnitude, phase, part_i, part_q);
++            air.add(position + 31, part_i, part_q);
++            phase_parts(3 * magnitude, phase, part_i, part_q);
++            air.add(position + 32, part_i, part_q);
++
++            position = position + REPLY_SAMPLES + stimulus.range(200, 400);
++        end
++
++        wait_idle();
++        follow_on = 1'b0;
++        check_core_registers(1'b0);
++        print_totals();
++        $display("INFO %s: %0d signatures read of %0d kept, early step changed %0d", test_name, signatures_read,
++                 signatures_kept, model.early_changed);
++        require(signatures_read == signatures_kept && signatures_kept == 6, "a signature read after each of 6 windows");
++        require(model.early_changed == 6, "the early step changes every signature");
++    endtask
++
++    // -------------------------------------------------------------------------
+     // Run
+     // -------------------------------------------------------------------------
+ 
+@@ -1864,6 +1912,7 @@
+             "random_start":   watchdog_cycle = 200_000;
+             "ready_toggle":   watchdog_cycle = 300_000;
+             "dense":          watchdog_cycle = 300_000;
++            "early_step":     watchdog_cycle = 200_000;
+             default: begin
+                 fail($sformatf("unknown test %s", test_name));
+                 finish_run();
+@@ -1887,6 +1936,7 @@
+             "random_start":   test_random_start();
+             "ready_toggle":   test_ready_toggle();
+             "dense":          test_dense();
++            "early_step":     test_early_step();
+             default: begin
+             end
+         endcase
