@@ -224,6 +224,10 @@ signoff: gds handoff
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) xcheck RESET_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final/orr.def
+	$(MAKE) eco
+	signoff run signoff/orr_eco.toml --out build/signoff/orr_eco
+	$(MAKE) eco-eqcheck
+	$(MAKE) eco-scan-sim
 
 # ------------------------------------------------------------------------------
 # Centroid step ECO
@@ -238,7 +242,7 @@ ECO_TB        := $(ECO_BUILD)/tb
 ECO_RTL_PATCH := eco/centroid_step.patch
 ECO_TB_PATCH  := eco/centroid_step_tb.patch
 ECO_TESTS     ?= workload overlap silence late_preamble df_bit full_list registers resets \
-                 reset_transfer random_start ready_toggle dense early_step
+                 reset_transfer random_start ready_toggle dense
 SRAM_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 .PHONY: eco eco-rtl eco-bench eco-bench-broken eco-eqcheck eco-scan-sim
@@ -298,7 +302,7 @@ eco-bench: $(ECO_TB)/bench.f
 
 # The changed testbench on the base RTL, which must fail
 eco-bench-broken: $(ECO_TB)/bench_base_rtl.f
-	$(call run_bench,$(ECO_TB)/bench_base_rtl.f,early_step,base_rtl_)
+	$(call run_bench,$(ECO_TB)/bench_base_rtl.f,silence,base_rtl_)
 
 # Synthesis of the changed RTL, by the flow's own synthesis script
 $(ECO_BUILD)/synth/orr.v: $(ECO_RTL)/files.f tools/synth.tcl flow/settings.tcl $(CONSTRAINTS)

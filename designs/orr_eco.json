@@ -67,8 +67,7 @@
       "+test=reset_transfer",
       "+test=random_start",
       "+test=ready_toggle",
-      "+test=dense",
-      "+test=early_step"
+      "+test=dense"
     ]
   },
   "spec": "doc/specification.rst",

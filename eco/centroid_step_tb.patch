@@ -105,7 +105,7 @@
      endtask
  
      // -------------------------------------------------------------------------
-@@ -1777,6 +1778,53 @@
+@@ -1777,6 +1778,63 @@
      endtask
  
      // -------------------------------------------------------------------------
@@ -123,6 +123,14 @@
 +        int          part_i;
 +        int          part_q;
 +        orr_reply_t  reply;
++        int          kept_before;
++        int          read_before;
++        int          changed_before;
++
++        // Counts from here on, since the run takes this test after another
++        kept_before    = signatures_kept;
++        read_before    = signatures_read;
++        changed_before = model.early_changed;
 +
 +        follow_on = 1'b1;
 +        fork
@@ -151,27 +159,34 @@
 +        print_totals();
 +        $display("INFO %s: %0d signatures read of %0d kept, early step changed %0d", test_name, signatures_read,
 +                 signatures_kept, model.early_changed);
-+        require(signatures_read == signatures_kept && signatures_kept == 6, "a signature read after each of 6 windows");
-+        require(model.early_changed == 6, "the early step changes every signature");
++        // The reader also reads the earlier test's last signature once at its start
++        require(signatures_read - read_before == 6 + int'(kept_before > 0) && signatures_kept - kept_before == 6,
++                "a signature read after each of 6 windows");
++        require(model.early_changed - changed_before == 6, "the early step changes every signature");
 +    endtask
 +
 +    // -------------------------------------------------------------------------
      // Run
      // -------------------------------------------------------------------------
  
-@@ -1864,6 +1912,7 @@
-             "random_start":   watchdog_cycle = 200_000;
-             "ready_toggle":   watchdog_cycle = 300_000;
-             "dense":          watchdog_cycle = 300_000;
-+            "early_step":     watchdog_cycle = 200_000;
-             default: begin
-                 fail($sformatf("unknown test %s", test_name));
-                 finish_run();
-@@ -1887,6 +1936,7 @@
-             "random_start":   test_random_start();
-             "ready_toggle":   test_ready_toggle();
-             "dense":          test_dense();
-+            "early_step":     test_early_step();
-             default: begin
-             end
-         endcase
+@@ -1854,7 +1912,7 @@
+         case (test_name)
+             "workload":       watchdog_cycle = 1_000_000;
+             "overlap":        watchdog_cycle = 700_000;
+-            "silence":        watchdog_cycle = 150_000;
++            "silence":        watchdog_cycle = 350_000;
+             "late_preamble":  watchdog_cycle = 400_000;
+             "df_bit":         watchdog_cycle = 200_000;
+             "full_list":      watchdog_cycle = 2_500_000;
+@@ -1877,7 +1935,10 @@
+         case (test_name)
+             "workload":       test_workload();
+             "overlap":        test_overlap();
+-            "silence":        test_silence();
++            "silence":        begin
++                test_silence();
++                test_early_step();
++            end
+             "late_preamble":  test_late_preamble();
+             "df_bit":         test_df_bit();
+             "full_list":      test_full_list();

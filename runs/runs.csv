@@ -21,3 +21,4 @@ T1,2026-12-22,cts (scratch),,,,,,,leaf check asked for 400 free sinks; 6 leaves 
 T2,2026-12-22,cts (scratch),,,,,,,leaf check asked for 100000 free sinks; stopped with no leaf left to split
 S1,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off of F17: FAIL on crossings (unlisted) and rtl (two write enables by name); drop 0.07% with every pin shape a source
 S2,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off with --record after crossings and pairing entries and chip strap sources: SIGNOFF PASS; drop 1.04%
+E1,2026-12-23,eco (routed),0.104,0.000,0.032,0,0,,centroid step ECO on F17: 625 cells added (target 150), 169 removed, 0 moved; equivalent to the changed RTL; frozen and slack pass

@@ -60,8 +60,16 @@ Known limits that stay open are listed here, each with its reason.
   design has 23,189.
 - The slow and fast SPEF of the hand-off are the nominal extraction scaled by
   12%, the same rule sign-off uses for the kit's nominal-only RC deck.
-- The late change (centroid step) is delivered as a separate revision; see
-  `eco/` and `runs/` for its state.
+- The late change (centroid step 1/4 for the first 32 samples of each first
+  pass) is a script on the base routed database, `make eco`, with its RTL and
+  bench changes as patches in `eco/` and its own configuration
+  `signoff/orr_eco.toml`. Its netlist is proved equal to the changed RTL, and
+  pins, outline, clock tree and placement of the base are unchanged, with setup
+  +0.104 ns and hold +0.032 ns (run E1). It adds 625 cells against the target
+  of 150. Synthesis of the base folds the 1/16 step into one adder for each
+  centroid part, so no adder input is left for a step select and all eight
+  update adders are rebuilt; three attempts are recorded in `runs/E1_eco.rst`,
+  and the item stands in `signoff/pending`. Its whole sign-off is run E2.
 
 ## Layout of the repository
 
