@@ -113,6 +113,13 @@ RTL with 31 or 33 early samples, or with a count cleared only by reset, failed
 these, since only 8 of its 37 signatures depend on the early step at all.
 ``make eco-scan-sim`` shifted all nine chains of the final netlist.
 
+The first whole sign-off of the change failed its design check on 13 runs,
+one more than sign-off allows. The early-step test was then moved into the
+``silence`` run, after the silence test, counting its signatures from its own
+start, and the bench passed its 12 runs (``make eco-bench``); the same run on
+the base RTL failed with 15 errors (``make eco-bench-broken``). The whole
+sign-off of the change is run E2.
+
 4 Misses and unchecked
 ======================
 
