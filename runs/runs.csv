@@ -22,3 +22,4 @@ T2,2026-12-22,cts (scratch),,,,,,,leaf check asked for 100000 free sinks; stoppe
 S1,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off of F17: FAIL on crossings (unlisted) and rtl (two write enables by name); drop 0.07% with every pin shape a source
 S2,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off with --record after crossings and pairing entries and chip strap sources: SIGNOFF PASS; drop 1.04%
 E1,2026-12-23,eco (routed),0.104,0.000,0.032,0,0,,centroid step ECO on F17: 625 cells added (target 150), 169 removed, 0 moved; equivalent to the changed RTL; frozen and slack pass
+E2,2026-12-23,sign-off,0.104,0.000,0.032,0,0,516410,whole sign-off of the ECO with --record: SIGNOFF OPEN, 29 passed, goals open on cells_added 625 of 150

@@ -69,7 +69,9 @@ Known limits that stay open are listed here, each with its reason.
   of 150. Synthesis of the base folds the 1/16 step into one adder for each
   centroid part, so no adder input is left for a step select and all eight
   update adders are rebuilt; three attempts are recorded in `runs/E1_eco.rst`,
-  and the item stands in `signoff/pending`. Its whole sign-off is run E2.
+  and the item stands in `signoff/pending`. Its whole sign-off, run E2, gave
+  SIGNOFF OPEN: 29 checks passed, DRC and LVS clean, drop within the limit,
+  and only the cells_added goal open. The ECO revision is therefore not signed off.
 
 ## Layout of the repository
 
