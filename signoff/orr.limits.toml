@@ -78,3 +78,12 @@ load_ff = 20
 [[goal]]
 figure = "bench_resolve_cycles"
 max    = 3200
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: about 3:2 at 52% utilization
+# (die 2,073.60 x 1,357.02 um)
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 2814000
