@@ -88,8 +88,10 @@ the chip sum of four samples. For a candidate start ``s``
 * ``P(s) = cs(s) + cs(s+8) + cs(s+28) + cs(s+36)``, the four preamble pulses,
 * ``G(s) = cs(s+4) + cs(s+12) + cs(s+20) + cs(s+32)``, four quiet chips.
 
-When sample ``n = s + 39`` has been accepted, the detector fires for start ``s``
-if all of the following hold.
+The quiet chips of a start are the six chips at ``s+4``, ``s+12``, ``s+16``,
+``s+20``, ``s+24`` and ``s+32``, which cover the preamble's gaps from 0.5 to
+1.0 us, 1.5 to 3.5 us and 4.0 to 4.5 us. When sample ``n = s + 39`` has been
+accepted, the detector fires for start ``s`` if all of the following hold.
 
 * At least 40 samples have been accepted since the core reset.
 * CONTROL bit 0 (enable) is 1.
@@ -98,18 +100,39 @@ if all of the following hold.
 * Each of the four pulse chips holds at least an eighth of ``P(s)``, that is
   ``8 cs(s+k) >= P(s)`` for ``k`` = 0, 8, 28 and 36. Without this rule a
   strong preamble also fires 28 samples early, on its own first two pulses.
+* Each of the six quiet chips holds less than half the mean pulse chip, that
+  is ``8 cs(s+q) < P(s)`` for ``q`` = 4, 12, 16, 20, 24 and 32.
 * The detector has not fired for a start in ``s-7`` to ``s-1``.
 
 The decision, and whatever it starts, takes effect before the next sample is
 accepted.
 
-The detector looks only at the preamble's own 40 samples, so it also fires
-inside a reply where five data bits read 1, 1, 1, 0, 0, about three times a
-reply. Such a fire within 224 samples of its window's start is dropped by the
-spacing rule. A later one opens a window that the corrector drops as FAILED,
-and it can take a buffer or the spacing from a true reply that follows. A test
-of the quiet 5 to 8 us after the pulses would reject these, at the cost of
-24 more samples of latency and history. It is not part of this revision.
+The sum test ``P > 4 G`` keeps a clean preamble's fire on its first sample. The
+test of each quiet chip keeps reply data from firing. In pulse-position data
+each bit has one pulse in its two chips, and the chips at ``s+16`` to ``s+23``
+(or ``s+12`` to ``s+19`` and ``s+20`` to ``s+27``, half a bit later) are the two
+chips of one bit, so a lone reply's data never fires for any payload. A test of
+the quiet 5 to 8 us after the pulses is therefore not needed.
+
+The same test sets how much stronger a reply B must be to fire inside reply A,
+whose pulses fall into B's quiet chips. The table gives the amplitude ratio of
+B to A for which the detector is specified to fire for B.
+
+=========================================  ==================================
+Case                                       Detector
+=========================================  ==================================
+B at least 5 times A (14 dB), offset       fires for B, for every format,
+8 to 64 samples                            payload and phase of either reply
+Any other ratio or offset                  fires for B or not, as the rule
+                                           gives for the samples
+=========================================  ==================================
+
+At a ratio of 4 the rule misses B for some formats and phases at offsets 60 and
+64, where chips of reply A's downlink format lie among B's quiet chips, so 5 is
+specified. The testbench's ``overlap`` run checks the ratio of 5 and measures how
+often B fires at smaller ratios. A strong reply B whose pulses fall into reply A's own quiet
+chips (offsets below 40) stops A from firing, so that B opens the window as its
+reply A and reply A is lost.
 
 4.3 Windows and buffers
 -----------------------

@@ -328,7 +328,7 @@ package orr_model_pkg;
                + chip_sum[chip_slot(start + 20)]
                + chip_sum[chip_slot(start + 32)];
 
-        if (pulses >= core_threshold && pulses > 4 * quiet && pulses_even(start, pulses)
+        if (pulses >= core_threshold && pulses > 4 * quiet && pulses_even(start, pulses) && gaps_quiet(start, pulses)
             && !(fired && start - last_fire <= 7)) begin
           fired     = 1'b1;
           last_fire = start;
@@ -796,6 +796,16 @@ package orr_model_pkg;
           && 8 * chip_sum[chip_slot(start + 8)]  >= pulses
           && 8 * chip_sum[chip_slot(start + 28)] >= pulses
           && 8 * chip_sum[chip_slot(start + 36)] >= pulses;
+    endfunction
+
+    // Every quiet chip holds less than half the mean pulse chip
+    function bit gaps_quiet(longint start, int pulses);
+      return 8 * chip_sum[chip_slot(start + 4)]  < pulses
+          && 8 * chip_sum[chip_slot(start + 12)] < pulses
+          && 8 * chip_sum[chip_slot(start + 16)] < pulses
+          && 8 * chip_sum[chip_slot(start + 20)] < pulses
+          && 8 * chip_sum[chip_slot(start + 24)] < pulses
+          && 8 * chip_sum[chip_slot(start + 32)] < pulses;
     endfunction
 
     function bit preamble_pulse(int offset);
