@@ -63,6 +63,55 @@ foreach port {clk ring_clk} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# SRAM clock pins one level up
+# ------------------------------------------------------------------------------
+
+# The tree gives each SRAM a leaf buffer of its own. The SRAM's clock pin moves
+# to that buffer's input, so the SRAM sees the clock one buffer earlier. Hold
+# into the SRAM, which has the block's least margin, gains that delay without
+# delay cells, and so does setup of its read, which binds. Its inputs have
+# about 5 ns of setup to spare. The parent's fanout stays as it was.
+proc single_sink_driver {net} {
+  set driver NULL
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads != 1 || $driver eq "NULL" || [[$driver getMaster] getName] ni $::clock_cells} {
+    return NULL
+  }
+  return $driver
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend srams $inst
+  }
+}
+
+set raised {}
+foreach inst $srams {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "CLOCK"} continue
+    set leaf   [$pin getNet]
+    set driver [single_sink_driver $leaf]
+    if {$driver eq "NULL"} continue
+    set parent [[$driver getFirstInput] getNet]
+    $pin disconnect
+    $pin connect $parent
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+    lappend raised [$inst getName]
+  }
+}
+puts "cts: [llength $raised] SRAM clock pins raised one level"
+
 estimate_parasitics -placement
 detailed_placement
 
@@ -201,6 +250,7 @@ define_scene fast_shift -mode shift -liberty $fast_libs
 # SRAM inputs hold long at the slow corner too, so hold is aimed past zero
 estimate_parasitics -placement
 repair_timing -setup
+set_clock_uncertainty -hold $sram_repair_hold_uncertainty [get_pins [find_macro_clock_pins]]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -25,6 +25,7 @@ global_route -congestion_report_file $build/global_route_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup
+set_clock_uncertainty -hold $sram_repair_hold_uncertainty [get_pins [find_macro_clock_pins]]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

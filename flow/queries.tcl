@@ -54,3 +54,18 @@ proc find_flops {} {
   }
   return $flops
 }
+
+# Clock pins of the SRAMs, as timing pin names
+proc find_macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}

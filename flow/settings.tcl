@@ -178,6 +178,11 @@ set eco_free_sinks 6
 # SRAM input lost 0.09 to 0.12 ns of hold slack (runs F13 and F14).
 set hold_margin 0.15
 
+# The SRAM inputs lose a further 0.1 ns or so of hold from the repair's
+# estimates to extraction, so their clock pins carry a larger hold uncertainty
+# while hold is repaired: the constraints' 0.05 ns and 0.10 ns more.
+set sram_repair_hold_uncertainty 0.15
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------

@@ -23,3 +23,5 @@ S1,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off of F17: FAIL 
 S2,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off with --record after crossings and pairing entries and chip strap sources: SIGNOFF PASS; drop 1.04%
 E1,2026-12-23,eco (routed),0.104,0.000,0.032,0,0,,centroid step ECO on F17: 625 cells added (target 150), 169 removed, 0 moved; equivalent to the changed RTL; frozen and slack pass
 E2,2026-12-23,sign-off,0.104,0.000,0.032,0,0,516410,whole sign-off of the ECO with --record: SIGNOFF OPEN, 29 passed, goals open on cells_added 625 of 150
+F19,2026-12-23,finish,1.248,0.000,0.063,0,0,510017,F17 placement; SRAM clock pins moved to their leaf buffer input; fewer hold buffers; runs/F19_F20_sram_hold.rst
+F20,2026-12-23,finish,1.248,0.000,0.118,0,0,512724,F19 and hold uncertainty 0.15 ns at the SRAM clock pins during repair; worst hold now on downlink_data
