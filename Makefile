@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: all synth place gds handoff ci-flow eqcheck check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
+.PHONY: all synth place gds handoff cell-count ci-flow eqcheck check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -205,6 +205,10 @@ doc/images/orr_layout.png: $(BUILD)/finish.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final/orr.def PICTURE_PNG=$(BUILD)/final/orr_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/final/orr_layout.png -colors 48 PNG8:$@
+
+# Standard cells from synthesis to the final layout, by what added them
+cell-count: $(BUILD)/final/orr.gds
+	python3 scripts/cell_count.py $(NETLIST) $(BUILD)/final/orr.def | tee $(BUILD)/cell_count.txt
 
 clean:
 	rm -rf $(BUILD)
