@@ -61,6 +61,7 @@ module orr_capture (
     logic [14:0] quiet_sum;
     logic        sum_valid;
     logic        pulses_even;
+    logic        gaps_quiet;
 
     // Window rules
     logic        detected;
@@ -181,12 +182,22 @@ module orr_capture (
                       && {chips[8], 3'd0}  >= {1'b0, pulse_sum}
                       && {chips[0], 3'd0}  >= {1'b0, pulse_sum};
 
+    // Every quiet chip must stay under half the mean pulse chip, so that reply
+    // data never fires.
+    assign gaps_quiet = {chips[32], 3'd0} < {1'b0, pulse_sum}
+                     && {chips[24], 3'd0} < {1'b0, pulse_sum}
+                     && {chips[20], 3'd0} < {1'b0, pulse_sum}
+                     && {chips[16], 3'd0} < {1'b0, pulse_sum}
+                     && {chips[12], 3'd0} < {1'b0, pulse_sum}
+                     && {chips[4], 3'd0}  < {1'b0, pulse_sum};
+
     assign detected = sum_valid
                    && history_full
                    && enable
                    && {1'b0, pulse_sum} >= threshold
                    && {2'd0, pulse_sum} > {quiet_sum, 2'd0}
                    && pulses_even
+                   && gaps_quiet
                    && hold_off == 3'd0;
 
     // The hold-off keeps every fired start at least 8 from the last window,
