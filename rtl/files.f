@@ -8,6 +8,7 @@ rtl/orr_sync.sv
 rtl/orr_reset_sync.sv
 rtl/orr_capture.sv
 rtl/orr_window_store.sv
+rtl/orr_centroid_step.sv
 rtl/orr_cluster.sv
 rtl/orr_demod_lane.sv
 rtl/orr_demod.sv

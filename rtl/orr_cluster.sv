@@ -160,13 +160,6 @@ module orr_cluster (
         return forward[10] ? backward : forward[9:0];
     endfunction
 
-    // c + ((16 x - c) >>> 4)
-    function automatic logic signed [13:0] approach(input logic signed [9:0] value, input logic signed [13:0] centre);
-        logic signed [14:0] difference;
-        difference = {value[9], value, 4'd0} - {centre[13], centre};
-        return centre + 14'(difference >>> 4);
-    endfunction
-
     // Four label bits, bit 3 first
     function automatic logic [15:0] crc_update(input logic [15:0] value, input logic [3:0] bits);
         logic [15:0] result;
@@ -297,8 +290,19 @@ module orr_cluster (
     // winner only steers the last multiplexer in front of each centroid.
     for (genvar k = 0; k < 4; k++) begin : g_candidate
         assign distance[k] = {1'b0, separation(sample_i, centroid_i[k][13:4])} + {1'b0, separation(sample_q, centroid_q[k][13:4])};
-        assign moved_i[k]  = approach(sample_i, centroid_i[k]);
-        assign moved_q[k]  = approach(sample_q, centroid_q[k]);
+
+        // c + ((16 x - c) >>> 4)
+        orr_centroid_step u_step_i (
+            .value  (sample_i),
+            .centre (centroid_i[k]),
+            .moved  (moved_i[k])
+        );
+
+        orr_centroid_step u_step_q (
+            .value  (sample_q),
+            .centre (centroid_q[k]),
+            .moved  (moved_q[k])
+        );
     end
 
     // Four-way minimum, lowest index on a tie. ahead_jk: j wins over k.
