@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: all synth place gds handoff ci-flow eqcheck check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
+.PHONY: all synth place gds handoff ci-flow eqcheck check-floorplan check-floorplan-broken cluster-rtl-equiv cluster-rtl-equiv-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -152,6 +152,36 @@ EQUIVALENCE_NETLIST ?= $(BUILD)/stitch_scan.v
 
 eqcheck: $(BUILD)/stitch_scan.odb
 	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(BUILD)/synth/stages $(BUILD)/eqcheck $(RTL_FILES)
+
+# ------------------------------------------------------------------------------
+# Clustering engine against its RTL at freeze
+# ------------------------------------------------------------------------------
+
+# The update adders keep their step operand for the late change. Registers
+# pair by name, so the proof covers every cycle from reset.
+FROZEN_RTL    := 22496f6
+CLUSTER_CHECK := $(CHECK_BUILD)/cluster_equiv
+CLUSTER_FILES := rtl/orr_centroid_step.sv rtl/orr_cluster.sv
+
+# Current files, log name
+define cluster_equiv
+	@mkdir -p $(CLUSTER_CHECK)
+	git show $(FROZEN_RTL):rtl/orr_cluster.sv > $(CLUSTER_CHECK)/orr_cluster_frozen.sv
+	CLUSTER_FROZEN=$(CLUSTER_CHECK)/orr_cluster_frozen.sv CLUSTER_FILES="$(1)" \
+	  yosys -q -l $(CLUSTER_CHECK)/$(2).log -c scripts/cluster_rtl_equiv.tcl > /dev/null 2>&1 \
+	  || { grep -E 'ERROR|Of those|Unproven' $(CLUSTER_CHECK)/$(2).log | head -4; exit 1; }
+	@grep 'Of those' $(CLUSTER_CHECK)/$(2).log
+endef
+
+cluster-rtl-equiv: $(CLUSTER_FILES) scripts/cluster_rtl_equiv.tcl
+	$(call cluster_equiv,$(CLUSTER_FILES),equiv)
+
+# The same with a copy whose step is 1/8, which fails
+cluster-rtl-equiv-broken: $(CLUSTER_FILES) scripts/cluster_rtl_equiv.tcl
+	@mkdir -p $(CLUSTER_CHECK)
+	sed 's/difference\[14:4\]}/difference[13:3]}/' rtl/orr_centroid_step.sv > $(CLUSTER_CHECK)/orr_centroid_step_broken.sv
+	! cmp -s rtl/orr_centroid_step.sv $(CLUSTER_CHECK)/orr_centroid_step_broken.sv
+	$(call cluster_equiv,$(CLUSTER_CHECK)/orr_centroid_step_broken.sv rtl/orr_cluster.sv,equiv_broken)
 
 # ------------------------------------------------------------------------------
 # Netlist simulations
