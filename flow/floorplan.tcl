@@ -24,6 +24,11 @@ foreach lib $slow_libs {
 read_verilog $::env(NETLIST)
 link_design orr
 
+# The centroid update adders' difference nets carry the step operand. Repair
+# leaves them as synthesis kept them, so that a later step select finds them
+# by name.
+set_dont_touch [get_nets u_cluster.g_candidate*.u_step_*.difference*]
+
 read_sdc constraints/orr_func.sdc
 source $platform/setRC.tcl
 
