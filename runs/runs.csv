@@ -23,3 +23,5 @@ S1,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off of F17: FAIL 
 S2,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off with --record after crossings and pairing entries and chip strap sources: SIGNOFF PASS; drop 1.04%
 E1,2026-12-23,eco (routed),0.104,0.000,0.032,0,0,,centroid step ECO on F17: 625 cells added (target 150), 169 removed, 0 moved; equivalent to the changed RTL; frozen and slack pass
 E2,2026-12-23,sign-off,0.104,0.000,0.032,0,0,516410,whole sign-off of the ECO with --record: SIGNOFF OPEN, 29 passed, goals open on cells_added 625 of 150
+K0,2026-12-23,finish,1.202,0.000,0.043,0,0,516685,RTL before the kept step nets (preamble rule of specification 4.2 in); centroid slack 1.40 ns placed and 1.27 ns routed
+K1,2026-12-23,finish,1.073,0.000,0.058,0,0,516320,update adders with kept difference and step nets; all 104 nets in the final DEF; centroid slack 1.35 ns placed and 1.13 ns routed; worst path downlink_ready in both
