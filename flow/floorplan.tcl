@@ -27,7 +27,11 @@ link_design orr
 # The centroid update adders' difference nets carry the step operand. Repair
 # leaves them as synthesis kept them, so that a later step select finds them
 # by name.
-set_dont_touch [get_nets u_cluster.g_candidate*.u_step_*.difference*]
+set step_nets [get_nets u_cluster.g_candidate*.u_step_*.difference*]
+if {![llength $step_nets]} {
+  error "floorplan: no difference net of the centroid update adders"
+}
+set_dont_touch $step_nets
 
 read_sdc constraints/orr_func.sdc
 source $platform/setRC.tcl
