@@ -16,12 +16,14 @@ F14,2026-12-22,finish,1.179,0.000,0.052,0,0,511969,buffer_ports and hold margin 
 F15,2026-12-22,finish,1.165,0.000,0.125,0,0,531362,hold margin 0.20 ns; 19400 um2 more cells and 52.7% utilization; taken back
 F16,2026-12-22,finish,1.179,0.000,0.052,0,0,511969,settings of F14 again; same figures
 F17,2026-12-22,finish,1.179,0.000,0.052,0,0,511969,settings comments only; same figures as F14; sign-off timing passed with setup 1.180 ns and hold 0.032 ns
-F18,2026-12-23,floorplan,,,,,,,floorplan script tidied; same floorplan database, so no later stage ran again
+F18,2026-12-23,floorplan,,,,,,,"floorplan script tidied; same floorplan database, so no later stage ran again"
 T1,2026-12-22,cts (scratch),,,,,,,leaf check asked for 400 free sinks; 6 leaves split and it passed
 T2,2026-12-22,cts (scratch),,,,,,,leaf check asked for 100000 free sinks; stopped with no leaf left to split
 S1,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off of F17: FAIL on crossings (unlisted) and rtl (two write enables by name); drop 0.07% with every pin shape a source
 S2,2026-12-23,sign-off,1.180,0.000,0.032,0,0,511969,whole sign-off with --record after crossings and pairing entries and chip strap sources: SIGNOFF PASS; drop 1.04%
-E1,2026-12-23,eco (routed),0.104,0.000,0.032,0,0,,centroid step ECO on F17: 625 cells added (target 150), 169 removed, 0 moved; equivalent to the changed RTL; frozen and slack pass
-E2,2026-12-23,sign-off,0.104,0.000,0.032,0,0,516410,whole sign-off of the ECO with --record: SIGNOFF OPEN, 29 passed, goals open on cells_added 625 of 150
+E1,2026-12-23,eco (routed),0.104,0.000,0.032,0,0,,"centroid step ECO on F17: 625 cells added (target 150), 169 removed, 0 moved; equivalent to the changed RTL; frozen and slack pass"
+E2,2026-12-23,sign-off,0.104,0.000,0.032,0,0,516410,"whole sign-off of the ECO with --record: SIGNOFF OPEN, 29 passed, goals open on cells_added 625 of 150"
 F19,2026-12-23,finish,1.248,0.000,0.063,0,0,510017,F17 placement; SRAM clock pins moved to their leaf buffer input; fewer hold buffers; runs/F19_F20_sram_hold.rst
 F20,2026-12-23,finish,1.248,0.000,0.118,0,0,512724,F19 and hold uncertainty 0.15 ns at the SRAM clock pins during repair; worst hold now on downlink_data
+K0,2026-12-23,finish,1.202,0.000,0.043,0,0,516685,RTL before the kept step nets (preamble rule of specification 4.2 in); centroid slack 1.40 ns placed and 1.27 ns routed
+K1,2026-12-23,finish,1.073,0.000,0.058,0,0,516320,update adders with kept difference and step nets; all 104 nets in the final DEF; centroid slack 1.35 ns placed and 1.13 ns routed; worst path downlink_ready in both
