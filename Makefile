@@ -91,23 +91,53 @@ $(BUILD)/final/orr.gds: $(BUILD)/finish.odb $(GDS_INPUTS)
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# LEF abstract, Liberty and SPEF for each corner, netlist, SDC and pin order.
+# Each revision's views come from its own final database: GDS, LEF abstract,
+# Liberty and SPEF for each corner, netlist with scan, standalone SDC for each
+# mode and corner, the clock arrivals those SDC files hold, and the pin order.
 # Each corner's timing view is written in a session of its own, from the
 # constraints less the chip top's driving cells.
-HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
 
-handoff: $(HANDOFF)/orr_pins.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/orr_$(corner).lib)
+# Views of one revision: database, GDS, folder
+handoff_files = $(3)/orr.gds $(3)/orr.lef $(3)/orr.v $(3)/orr_pins.csv $(3)/orr_clock_arrival.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(3)/orr_$(corner).lib $(3)/orr_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(3)/orr_$(mode)_$(corner).sdc))
 
-$(HANDOFF)/model/orr_func.sdc: $(CONSTRAINTS)
-	@mkdir -p $(HANDOFF)/model $(HANDOFF)/constraints
-	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
-	for file in $(CONSTRAINTS); do sed -e '/^set_driving_cell/d' $$file > $(HANDOFF)/model/$$(basename $$file); done
+define handoff_views
+$(3)/model/orr_func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(3)/model $(3)/work
+	for file in $(CONSTRAINTS); do sed -e '/^set_driving_cell/d' $$$$file > $(3)/model/$$$$(basename $$$$file); done
 
-$(HANDOFF)/orr_%.lib: $(BUILD)/finish.odb $(HANDOFF)/model/orr_func.sdc flow/handoff.tcl flow/settings.tcl
-	CORNER=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF)/handoff_$*.log; exit 1; }
+$(3)/orr_%.lib: $(1) $(3)/model/orr_func.sdc flow/handoff.tcl flow/settings.tcl
+	HANDOFF_DB=$(1) HANDOFF_DIR=$(3) CORNER=$$* \
+	  $$(LAYOUT) flow/handoff.tcl > $(3)/work/handoff_$$*.log 2>&1 || { tail -20 $(3)/work/handoff_$$*.log; exit 1; }
 
-$(HANDOFF)/orr_pins.txt: $(HANDOFF)/orr_typ.lib
+$(3)/orr_%.spef: $(3)/orr_%.lib ;
+
+$(3)/orr.lef $(3)/orr.v $(3)/orr_pins.csv: $(3)/orr_typ.lib ;
+
+$(foreach mode,$(HANDOFF_MODES),
+$(3)/orr_$(mode)_%.sdc: $(3)/orr_%.lib flow/handoff_sdc.tcl flow/settings.tcl $(CONSTRAINTS)
+	HANDOFF_DB=$(1) HANDOFF_DIR=$(3) CORNER=$$* MODE=$(mode) \
+	  $$(LAYOUT) flow/handoff_sdc.tcl > $(3)/work/sdc_$(mode)_$$*.log 2>&1 || { tail -20 $(3)/work/sdc_$(mode)_$$*.log; exit 1; }
+)
+
+$(3)/orr_clock_arrival.csv: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(3)/orr_$(mode)_$(corner).sdc))
+	{ echo "mode,corner,clock,early_ns,late_ns,reference_pin"; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    cat $(3)/work/arrival_$$$${mode}_$$$${corner}.csv; done; done; } > $$@
+
+$(3)/orr.gds: $(2)
+	@mkdir -p $(3)
+	cp $(2) $$@
+endef
+
+HANDOFF := $(BUILD)/handoff
+
+$(eval $(call handoff_views,$(BUILD)/finish.odb,$(BUILD)/final/orr.gds,$(HANDOFF)))
+
+handoff: $(call handoff_files,,,$(HANDOFF))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -331,3 +361,15 @@ eco-eqcheck: $(ECO_BUILD)/final/orr.v
 eco-scan-sim: $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/stitch_scan.rpt
 	$(MAKE) -o $(ECO_BUILD)/eco.odb scan-sim SCAN_NETLIST=$(ECO_BUILD)/final/orr.v \
 	  SCAN_REPORT=$(ECO_BUILD)/stitch_scan.rpt CHECK_BUILD=$(ECO_BUILD)/checks
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the late change
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-handoff
+
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+
+$(eval $(call handoff_views,$(ECO_BUILD)/eco.odb,$(ECO_BUILD)/final/orr.gds,$(ECO_HANDOFF)))
+
+eco-handoff: $(call handoff_files,,,$(ECO_HANDOFF))
