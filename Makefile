@@ -363,13 +363,30 @@ eco-scan-sim: $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/stitch_scan.rpt
 	  SCAN_REPORT=$(ECO_BUILD)/stitch_scan.rpt CHECK_BUILD=$(ECO_BUILD)/checks
 
 # ------------------------------------------------------------------------------
-# Hand-off views of the late change
+# Hand-off views of the late change, and their checks
 # ------------------------------------------------------------------------------
 
-.PHONY: eco-handoff
+.PHONY: eco-handoff check-revisions check-revisions-broken
 
 ECO_HANDOFF := $(ECO_BUILD)/handoff
 
 $(eval $(call handoff_views,$(ECO_BUILD)/eco.odb,$(ECO_BUILD)/final/orr.gds,$(ECO_HANDOFF)))
 
 eco-handoff: $(call handoff_files,,,$(ECO_HANDOFF))
+
+ACCEPTANCE := build/acceptance
+
+# Both revisions' abstracts and pin orders alike in outline, pins and layers
+check-revisions: $(HANDOFF)/orr_pins.csv $(ECO_HANDOFF)/orr_pins.csv
+	tclsh scripts/acceptance/revisions.tcl $(HANDOFF) $(ECO_HANDOFF)
+
+# The same against a copy of the late change's abstract with downlink_valid
+# moved two pitches north, which fails
+check-revisions-broken: $(HANDOFF)/orr_pins.csv $(ECO_HANDOFF)/orr_pins.csv
+	rm -rf $(ACCEPTANCE)/moved_pin
+	mkdir -p $(ACCEPTANCE)/moved_pin
+	cp $(ECO_HANDOFF)/orr_pins.csv $(ACCEPTANCE)/moved_pin/
+	awk '/^  PIN downlink_valid$$/ { pin = 1 } /^  END downlink_valid$$/ { pin = 0 } \
+	  pin && $$1 == "RECT" { $$3 += 10.08; $$5 += 10.08 } { print }' \
+	  $(ECO_HANDOFF)/orr.lef > $(ACCEPTANCE)/moved_pin/orr.lef
+	tclsh scripts/acceptance/revisions.tcl $(HANDOFF) $(ACCEPTANCE)/moved_pin
