@@ -363,10 +363,10 @@ eco-scan-sim: $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/stitch_scan.rpt
 	  SCAN_REPORT=$(ECO_BUILD)/stitch_scan.rpt CHECK_BUILD=$(ECO_BUILD)/checks
 
 # ------------------------------------------------------------------------------
-# Hand-off views of the late change, and their checks
+# Hand-off views of the late change, and the chip top's acceptance run
 # ------------------------------------------------------------------------------
 
-.PHONY: eco-handoff check-revisions check-revisions-broken
+.PHONY: eco-handoff check-revisions check-revisions-broken acceptance acceptance-base acceptance-eco acceptance-broken
 
 ECO_HANDOFF := $(ECO_BUILD)/handoff
 
@@ -374,7 +374,14 @@ $(eval $(call handoff_views,$(ECO_BUILD)/eco.odb,$(ECO_BUILD)/final/orr.gds,$(EC
 
 eco-handoff: $(call handoff_files,,,$(ECO_HANDOFF))
 
-ACCEPTANCE := build/acceptance
+# Port slack from the views may differ from the flat sign-off's by 25 ps,
+# half the hold uncertainty, so a port that meets its budget on the views
+# keeps most of that margin flat. The views carry the router's own extraction
+# and delay calculation and the model's table interpolation, sign-off its own
+# extraction and timer.
+ACCEPTANCE      := build/acceptance
+SLACK_TOLERANCE := 0.025
+PYTHON_EXE      ?= python3
 
 # Both revisions' abstracts and pin orders alike in outline, pins and layers
 check-revisions: $(HANDOFF)/orr_pins.csv $(ECO_HANDOFF)/orr_pins.csv
@@ -390,3 +397,39 @@ check-revisions-broken: $(HANDOFF)/orr_pins.csv $(ECO_HANDOFF)/orr_pins.csv
 	  pin && $$1 == "RECT" { $$3 += 10.08; $$5 += 10.08 } { print }' \
 	  $(ECO_HANDOFF)/orr.lef > $(ACCEPTANCE)/moved_pin/orr.lef
 	tclsh scripts/acceptance/revisions.tcl $(HANDOFF) $(ACCEPTANCE)/moved_pin
+
+# Flat port slack of each revision, from sign-off's own timing
+build/signoff_slack/report.json: $(BUILD)/final/orr.gds signoff/orr.toml $(CONSTRAINTS)
+	signoff run signoff/orr.toml --only slack --out build/signoff_slack -j 4
+
+build/signoff_eco_slack/report.json: $(ECO_BUILD)/final/orr.gds signoff/orr_eco.toml $(CONSTRAINTS)
+	signoff run signoff/orr_eco.toml --only slack --out build/signoff_eco_slack -j 4
+
+# Acceptance of one revision: name, views, flat timing, pin check, floorplan
+# of four copies and port timing against the flat sign-off at each corner
+define acceptance_run
+	REVISION=$(1) VIEWS=$(2) FLAT_TIMING=$(3) ACCEPTANCE_DIR=$(ACCEPTANCE)/$(1) \
+	  CORNERS='$(HANDOFF_CORNERS)' SLACK_TOLERANCE=$(SLACK_TOLERANCE) \
+	  LAYOUT='$(LAYOUT)' PYTHON='$(PYTHON_EXE)' tclsh scripts/acceptance/run.tcl
+endef
+
+ACCEPTANCE_SCRIPTS := $(wildcard scripts/acceptance/*)
+
+acceptance-base: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,base,$(HANDOFF),build/signoff_slack)
+
+acceptance-eco: $(call handoff_files,,,$(ECO_HANDOFF)) build/signoff_eco_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,eco,$(ECO_HANDOFF),build/signoff_eco_slack)
+
+acceptance: acceptance-base acceptance-eco check-revisions
+
+# The base's views with downlink_ready renamed in the Liberty views, the
+# netlist and the GDS (a name of the same length there), which fails
+acceptance-broken: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	rm -rf $(ACCEPTANCE)/renamed_pin
+	mkdir -p $(ACCEPTANCE)/renamed_pin/views
+	cp $(call handoff_files,,,$(HANDOFF)) $(ACCEPTANCE)/renamed_pin/views/
+	sed -i 's/"downlink_ready"/"downlink_rdy"/' $(ACCEPTANCE)/renamed_pin/views/orr_*.lib
+	sed -i 's/\<downlink_ready\>/downlink_rdy/g' $(ACCEPTANCE)/renamed_pin/views/orr.v
+	LC_ALL=C sed -i 's/downlink_ready/downlink_readY/g' $(ACCEPTANCE)/renamed_pin/views/orr.gds
+	$(call acceptance_run,renamed_pin,$(ACCEPTANCE)/renamed_pin/views,build/signoff_slack)
