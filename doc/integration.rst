@@ -18,28 +18,108 @@ treats it as a macro with the timing views listed below.
 2 Views
 =======
 
-``make handoff`` writes every view into ``build/handoff/`` from the final
-database. The views are listed below.
+2.1 Files
+---------
 
-=========================  =======================================================
-File                       Content
-=========================  =======================================================
-``orr.gds``                layout, cells and SRAMs merged
-``orr.lef``                abstract: outline, pins, obstructions on Metal1 to
-                           Metal5, supply pins on TopMetal1
-``orr_slow.lib``           timing view at 1.08 V, 125 C
-``orr_typ.lib``            timing view at 1.20 V, 25 C
-``orr_fast.lib``           timing view at 1.32 V, -40 C
-``orr.v``                  final netlist with scan
-``orr_slow.spef``, ...     parasitics of each corner
-``orr_func.sdc``,          constraints by mode, as signed off
-``orr_shift.sdc``
-``orr_pins.csv``           pin order: pin, edge, position along the edge, layer
-=========================  =======================================================
+``make handoff`` writes the base revision's views into ``build/flow/handoff/``
+from its final database, and ``make eco-handoff`` writes the late change's views
+into ``build/eco/handoff/`` from its own. Both folders hold the files below.
+
+============================  ====================================================
+File                          Content
+============================  ====================================================
+``orr.gds``                   layout, cells and SRAMs merged
+``orr.lef``                   abstract: outline, pins, obstructions on Metal1 to
+                              TopMetal1, supply pins on TopMetal1
+``orr_slow.lib``              timing view at 1.08 V, 125 C
+``orr_typ.lib``               timing view at 1.20 V, 25 C
+``orr_fast.lib``              timing view at 1.32 V, -40 C
+``orr.v``                     final netlist with scan, without fillers
+``orr_<corner>.spef``         parasitics of each corner (section 2.2)
+``orr_<mode>_<corner>.sdc``   constraints of each mode (``func``, ``shift``) at
+                              each corner, standalone (section 2.3)
+``orr_clock_arrival.csv``     clock arrivals that the constraints hold
+``orr_pins.csv``              pin order: pin, direction, edge, position along the
+                              edge, layer (section 3)
+============================  ====================================================
 
 Each Liberty view is written in a session of its own from constraints without
 the driving-cell lines, so that the fast view carries the fast clock-to-output
-delays.
+delays. The views model function mode. Scan shift at the chip top is timed
+flat, with the netlist, a SPEF and the ``shift`` constraints.
+
+2.2 Parasitics
+--------------
+
+Each corner's SPEF comes from one extraction of the routed layout with the
+nominal rules of the kit's flow (``IHP_rcx_patterns.rules``), with the via
+resistance of the technology LEF (20 ohm a cut on Via1 to Via4). Capacitance,
+coupling included, is then scaled for each corner and resistance stays
+nominal, as listed below.
+
+======  ===========  ==========
+Corner  Capacitance  Resistance
+======  ===========  ==========
+slow    x 1.12       nominal
+typ     x 1.00       nominal
+fast    x 0.88       nominal
+======  ===========  ==========
+
+This is the rule by which sign-off times its slow and fast corners, so the
+views carry the parasitics under which the block was signed off. The kit also
+holds minimum and maximum decks for the extractor. They come from its open
+extraction set, which the kit's own flow configuration leaves switched off, and
+they move resistance and capacitance by about 15% each from their own nominal,
+so views made from them would model corners that sign-off never timed.
+
+2.3 Constraints
+---------------
+
+The block's constraints set every port budget against the clock's mean arrival
+at the block's registers, which a helper of the sign-off installation finds on
+the routed layout. The hand-off constraints source nothing. They are the
+block's constraints as read at one corner, written out with each port delay as
+a number: an input delay is the budget plus the clock arrival at the register
+nearest the mean, and an output delay is the budget less that arrival. A
+``-max`` delay takes the late arrival and a ``-min`` delay the early one, as
+sign-off's timer applies them. The arrivals of the base in function mode are
+listed below (``make handoff`` on the database of run F17). Those of the late
+change differ by 3 ps at most, and those of ``shift`` mode are the same.
+
+======  ============  ===========  ==========
+Corner  Clock         Early (ns)   Late (ns)
+======  ============  ===========  ==========
+slow    ``clk``       1.379        1.524
+slow    ``ring_clk``  0.928        1.026
+typ     ``clk``       0.884        0.977
+typ     ``ring_clk``  0.591        0.653
+fast    ``clk``       0.601        0.664
+fast    ``ring_clk``  0.399        0.441
+======  ============  ===========  ==========
+
+The written constraints keep the block's exceptions but not the comments that
+give their reasons, which are these.
+
+=============================================  ================================================
+Exception                                      Reason
+=============================================  ================================================
+``set_max_delay`` one ``clk`` period with      the only crossings are synchronizers and data
+clock latency ignored, and no hold check,      held still under a four-phase handshake, so one
+between ``clk`` and ``ring_clk``               core period bounds them
+``set_max_delay`` one period of its own        each reset reaches only the first stage of its
+clock with clock latency ignored, and no       two-flip-flop synchronizer, at any time
+hold check, from ``rst_n`` and ``ring_rst_n``
+=============================================  ================================================
+
+2.4 Timing with the views
+-------------------------
+
+The chip top drives each input through the equivalent of ``sg13g2_buf_4``,
+loads each output with at most 20 fF, and applies the specification's 5%
+derates to the views' delay arcs as to its own cells. The acceptance run does
+the same (section 7). The reset pins take a bound that the Liberty views cannot
+express, because each view folds the clock latency into the reset pin's setup
+arc. Their margin is the flat figure of section 7.4.
 
 3 Pins
 ======
@@ -50,13 +130,22 @@ the order of ``orr_pins.csv`` and of the floorplan document, section 4. The
 chip top adds no flip-flop on the downlink route to the formatter, which is
 why that port has 5.65 ns of external delay.
 
+Of the 225 signal pins, 63 are on the west edge and 162 on the east edge, at a
+pitch of 5.04 um within each group. The pin order lists the west edge first,
+then the east edge, each from north to south, with the position of each pin's
+centre in um from the die's south-west corner. ``VDD`` and ``VSS`` are not in
+it (section 5). The acceptance run holds the LEF, the three Liberty views, the
+netlist, the pin order and the GDS labels to the same names, directions,
+layers and edges, and the LEF to the edges of the interface document,
+section 2.
+
 4 Clocks and resets
 ===================
 
 ``clk`` (115 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other.
 Port budgets count from the mean arrival of each clock at the block's
 registers, so the chip top balances its own flip-flops on the same interface to
-that arrival (the Liberty views give the insertion delay). Both resets are
+that arrival (section 2.3 gives it at each corner). Both resets are
 asynchronous at the pins and are synchronised inside, each held low for at
 least 200 ns with both clocks running. ``scan_en`` and ``test_mode`` are held at
 0 in function mode.
@@ -82,3 +171,153 @@ narrower straps over the block must check its share again.
 Two revisions are delivered: the base, for the engineering model, and a later
 functional change, for flight. Both have the same outline, pins and clock tree,
 so the chip top can take either without a change of its own floorplan.
+
+``make check-revisions`` compares the two revisions' abstracts and pin orders:
+the outline of 2,073.60 x 1,357.02 um, all 227 pins with their direction, use
+and shapes, the six obstructed layers and the pin order. It passed on the base
+of run F17 and the late change of run E1, whose abstracts differ only in the
+shapes of their obstructions. ``make check-revisions-broken`` runs it on a copy
+of the late change's abstract with ``downlink_valid`` moved 10.08 um north, and
+fails as it should::
+
+    FAIL  pin downlink_valid shapes: {Metal3 2072.88 768.5 2073.6 768.7} against {Metal3 2072.88 778.58 2073.6 778.78}
+
+7 Acceptance run
+================
+
+7.1 Top
+-------
+
+The acceptance run is a chip top reduced to what touches the block. Its
+netlist (``scripts/acceptance/acceptance_top.v``) holds four copies of ``orr``,
+one for each beam, and gives every pin of each copy a port of its own. The
+clock ports stand for leaves of the chip's clock tree, and the ring is not
+chained between the copies. Its floorplan script places the copies from the
+LEF in two columns and two rows, all in orientation R0, with channels of
+100.80 um and 102.06 um on a die of 4,348.80 x 2,921.94 um.
+
+Its constraints (``scripts/acceptance/acceptance_top.sdc``) time each copy's
+ports against a virtual clock for the chip's own registers, with the budgets
+listed below counted from the block's clock arrival at the corner timed
+(section 2.3).
+
+==================================  ==========  ========  =======
+Ports                               Clock       Max (ns)  Min (ns)
+==================================  ==========  ========  =======
+``sample_valid``, ``sample_*``      clk         3.90      0.0
+``ring_in_*``, ``ring_out_*``       ring_clk    20.0      0.0
+``downlink_ready``, ``downlink_*``  clk         5.65      0.0
+``scan_in``, ``scan_out`` 0 to 7    clk         2.0       0.0
+``scan_in``, ``scan_out`` 8         ring_clk    2.0       0.0
+``rst_n``, ``ring_rst_n``           own clock   0.0       none
+==================================  ==========  ========  =======
+
+The first three rows are the specification's budgets, the scan rows the
+block's own function-mode budgets. Drivers, loads, uncertainty and derates are
+as in section 2.4 and the specification.
+
+7.2 Steps
+---------
+
+``make acceptance`` runs the steps below for each revision and then the
+revision check of section 6. Every step runs even after a failed one, and a
+step that stops without a verdict fails.
+
+===========  ==============================================================
+Step         Passes when
+===========  ==============================================================
+GDS labels   every pin label of the GDS lies on a pin shape of its layer
+Pins         names, directions, layers, edges and positions agree in the
+             LEF, the Liberty view of each corner, the netlist, the pin
+             order and the GDS, and the edges are the interface document's
+Floorplan    four copies lie inside the die and overlap nothing
+Model        at each corner, every port slack of the Liberty view at the top
+             is within 25 ps of the flat sign-off's and not negative
+Flat         at each corner and in each mode, the netlist with the corner's
+             SPEF and the mode's constraints gives every port slack within
+             25 ps of the flat sign-off's
+===========  ==============================================================
+
+The flat sign-off figures are the port slacks of sign-off's own slack check,
+run on the same database into a folder of its own (``build/signoff_slack``,
+``build/signoff_eco_slack``). The tolerance of 25 ps is half the hold
+uncertainty, so a port that meets its budget on the views keeps most of that
+margin flat. It covers what differs between the two analyses: the views carry
+the router's extraction and delay calculation and the model's interpolation
+between table points, the flat sign-off its own extraction and timer.
+
+7.3 Results
+-----------
+
+Both revisions passed: ``make acceptance`` on the base of run F17 and the late
+change of run E1, against sign-off's slack check on the same databases, which
+measured setup slack of 1.180 ns and 0.104 ns and hold slack of 0.032 ns, as
+runs S2 and E2 did. The port timing of the base is compared below, by port
+group: the worst setup slack at the slow corner and the worst hold slack at the
+fast corner, flat and on the Liberty view at the top, and the range of the
+difference (view less flat) over all pins, checks and the three corners.
+
+==============  ====  ==========  ==========  =========  =========  ==============
+Group           Pins  Setup flat  Setup view  Hold flat  Hold view  Difference
+                      slow (ns)   slow (ns)   fast (ns)  fast (ns)  (ps)
+==============  ====  ==========  ==========  =========  =========  ==============
+Samples         21    3.360       3.356       0.235      0.234      -4.4 to +2.2
+Ring in         9     28.636      28.635      0.153      0.152      -3.5 to +1.8
+Ring out        9     28.889      28.881      0.206      0.210      -14.6 to +11.7
+Downlink ready  1     1.231       1.226       0.190      0.189      -4.8 to 0.0
+Downlink out    161   1.863       1.854       0.168      0.171      -18.0 to +14.9
+Scan in         9     5.240       5.239       0.125      0.125      -7.5 to +4.0
+Scan out        9     5.085       5.068       0.179      0.182      -17.0 to +15.4
+==============  ====  ==========  ==========  =========  =========  ==============
+
+The late change's figures lie within 2 ps of these, except its scan outputs,
+whose worst setup slack is 4.872 ns flat and 4.860 ns on the view
+(``scan_out[6]``, driven by a centroid register of the clustering engine). Its
+differences range from -18.1 to +15.0 ps. The flat step gave every port slack within
+15.8 ps of sign-off's in both modes, at all three corners, for both revisions.
+The differences are largest on outputs, whose arcs through the view add up
+the clock tree, the port register and the output buffer.
+
+7.4 Not compared
+----------------
+
+The pins below are timed but left out of the model comparison, for the reasons
+given. ``scan_en`` and ``test_mode`` are held constant in function mode and are
+untimed in both analyses.
+
+==========================  ==================================================
+Pins                        Reason
+==========================  ==================================================
+``clk``, ``ring_clk``       clock pins, with no budget
+``rst_n``, ``ring_rst_n``   the block bounds them by one period with clock
+                            latency ignored, which the view folds into its
+                            arcs, so the top times them as plain inputs and
+                            reads 1.10 ns and 0.67 ns more slack than flat at
+                            the slow corner (7.548 against 6.453 ns, 49.018
+                            against 48.344 ns for the base). The flat step
+                            compares them within 16 ps.
+==========================  ==================================================
+
+7.5 A bad view
+--------------
+
+``make acceptance-broken`` copies the base's views, renames ``downlink_ready``
+in the three Liberty views, the netlist and the GDS, and runs the acceptance
+on the copy. It fails in every step that reads those views, as these lines of
+its output show; the GDS and floorplan steps, which read no renamed pin of
+their own, pass.
+
+::
+
+    FAIL  downlink_ready missing from orr_slow.lib
+    FAIL  downlink_ready missing from the netlist
+    FAIL  downlink_ready has no label in the GDS
+    FAIL  downlink_rdy in the netlist is no signal pin of the LEF
+    FAIL  pins: 10 faults
+    FAIL  downlink_ready setup: flat 1.230699, model timed on 0 copies
+    FAIL  timing slow: 2 faults over 436 port checks
+    FAIL  downlink_ready setup timed in the flat sign-off, not here
+    FAIL  flat func slow: 2 faults over 438 port checks
+    ACCEPTANCE FAIL renamed_pin: build/acceptance/renamed_pin
+
+The floorplan step has not been seen to fail on a bad input.
