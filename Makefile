@@ -91,23 +91,53 @@ $(BUILD)/final/orr.gds: $(BUILD)/finish.odb $(GDS_INPUTS)
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# LEF abstract, Liberty and SPEF for each corner, netlist, SDC and pin order.
+# Each revision's views come from its own final database: GDS, LEF abstract,
+# Liberty and SPEF for each corner, netlist with scan, standalone SDC for each
+# mode and corner, the clock arrivals those SDC files hold, and the pin order.
 # Each corner's timing view is written in a session of its own, from the
 # constraints less the chip top's driving cells.
-HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
 
-handoff: $(HANDOFF)/orr_pins.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/orr_$(corner).lib)
+# Views of one revision: database, GDS, folder
+handoff_files = $(3)/orr.gds $(3)/orr.lef $(3)/orr.v $(3)/orr_pins.csv $(3)/orr_clock_arrival.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(3)/orr_$(corner).lib $(3)/orr_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(3)/orr_$(mode)_$(corner).sdc))
 
-$(HANDOFF)/model/orr_func.sdc: $(CONSTRAINTS)
-	@mkdir -p $(HANDOFF)/model $(HANDOFF)/constraints
-	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
-	for file in $(CONSTRAINTS); do sed -e '/^set_driving_cell/d' $$file > $(HANDOFF)/model/$$(basename $$file); done
+define handoff_views
+$(3)/model/orr_func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(3)/model $(3)/work
+	for file in $(CONSTRAINTS); do sed -e '/^set_driving_cell/d' $$$$file > $(3)/model/$$$$(basename $$$$file); done
 
-$(HANDOFF)/orr_%.lib: $(BUILD)/finish.odb $(HANDOFF)/model/orr_func.sdc flow/handoff.tcl flow/settings.tcl
-	CORNER=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF)/handoff_$*.log; exit 1; }
+$(3)/orr_%.lib: $(1) $(3)/model/orr_func.sdc flow/handoff.tcl flow/settings.tcl
+	HANDOFF_DB=$(1) HANDOFF_DIR=$(3) CORNER=$$* \
+	  $$(LAYOUT) flow/handoff.tcl > $(3)/work/handoff_$$*.log 2>&1 || { tail -20 $(3)/work/handoff_$$*.log; exit 1; }
 
-$(HANDOFF)/orr_pins.txt: $(HANDOFF)/orr_typ.lib
+$(3)/orr_%.spef: $(3)/orr_%.lib ;
+
+$(3)/orr.lef $(3)/orr.v $(3)/orr_pins.csv: $(3)/orr_typ.lib ;
+
+$(foreach mode,$(HANDOFF_MODES),
+$(3)/orr_$(mode)_%.sdc: $(3)/orr_%.lib flow/handoff_sdc.tcl flow/settings.tcl $(CONSTRAINTS)
+	HANDOFF_DB=$(1) HANDOFF_DIR=$(3) CORNER=$$* MODE=$(mode) \
+	  $$(LAYOUT) flow/handoff_sdc.tcl > $(3)/work/sdc_$(mode)_$$*.log 2>&1 || { tail -20 $(3)/work/sdc_$(mode)_$$*.log; exit 1; }
+)
+
+$(3)/orr_clock_arrival.csv: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(3)/orr_$(mode)_$(corner).sdc))
+	{ echo "mode,corner,clock,early_ns,late_ns,reference_pin"; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    cat $(3)/work/arrival_$$$${mode}_$$$${corner}.csv; done; done; } > $$@
+
+$(3)/orr.gds: $(2)
+	@mkdir -p $(3)
+	cp $(2) $$@
+endef
+
+HANDOFF := $(BUILD)/handoff
+
+$(eval $(call handoff_views,$(BUILD)/finish.odb,$(BUILD)/final/orr.gds,$(HANDOFF)))
+
+handoff: $(call handoff_files,,,$(HANDOFF))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -365,3 +395,75 @@ eco-eqcheck: $(ECO_BUILD)/final/orr.v
 eco-scan-sim: $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/stitch_scan.rpt
 	$(MAKE) -o $(ECO_BUILD)/eco.odb scan-sim SCAN_NETLIST=$(ECO_BUILD)/final/orr.v \
 	  SCAN_REPORT=$(ECO_BUILD)/stitch_scan.rpt CHECK_BUILD=$(ECO_BUILD)/checks
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the late change, and the chip top's acceptance run
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-handoff check-revisions check-revisions-broken acceptance acceptance-base acceptance-eco acceptance-broken
+
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+
+$(eval $(call handoff_views,$(ECO_BUILD)/eco.odb,$(ECO_BUILD)/final/orr.gds,$(ECO_HANDOFF)))
+
+eco-handoff: $(call handoff_files,,,$(ECO_HANDOFF))
+
+# Port slack from the views may differ from the flat sign-off's by 25 ps,
+# half the hold uncertainty, so a port that meets its budget on the views
+# keeps most of that margin flat. The views carry the router's own extraction
+# and delay calculation and the model's table interpolation, sign-off its own
+# extraction and timer.
+ACCEPTANCE      := build/acceptance
+SLACK_TOLERANCE := 0.025
+PYTHON_EXE      ?= python3
+
+# Both revisions' abstracts and pin orders alike in outline, pins and layers
+check-revisions: $(HANDOFF)/orr_pins.csv $(ECO_HANDOFF)/orr_pins.csv
+	tclsh scripts/acceptance/revisions.tcl $(HANDOFF) $(ECO_HANDOFF)
+
+# The same against a copy of the late change's abstract with downlink_valid
+# moved two pitches north, which fails
+check-revisions-broken: $(HANDOFF)/orr_pins.csv $(ECO_HANDOFF)/orr_pins.csv
+	rm -rf $(ACCEPTANCE)/moved_pin
+	mkdir -p $(ACCEPTANCE)/moved_pin
+	cp $(ECO_HANDOFF)/orr_pins.csv $(ACCEPTANCE)/moved_pin/
+	awk '/^  PIN downlink_valid$$/ { pin = 1 } /^  END downlink_valid$$/ { pin = 0 } \
+	  pin && $$1 == "RECT" { $$3 += 10.08; $$5 += 10.08 } { print }' \
+	  $(ECO_HANDOFF)/orr.lef > $(ACCEPTANCE)/moved_pin/orr.lef
+	tclsh scripts/acceptance/revisions.tcl $(HANDOFF) $(ACCEPTANCE)/moved_pin
+
+# Flat port slack of each revision, from sign-off's own timing
+build/signoff_slack/report.json: $(BUILD)/final/orr.gds signoff/orr.toml $(CONSTRAINTS)
+	signoff run signoff/orr.toml --only slack --out build/signoff_slack -j 4
+
+build/signoff_eco_slack/report.json: $(ECO_BUILD)/final/orr.gds signoff/orr_eco.toml $(CONSTRAINTS)
+	signoff run signoff/orr_eco.toml --only slack --out build/signoff_eco_slack -j 4
+
+# Acceptance of one revision: name, views, flat timing, pin check, floorplan
+# of four copies and port timing against the flat sign-off at each corner
+define acceptance_run
+	REVISION=$(1) VIEWS=$(2) FLAT_TIMING=$(3) ACCEPTANCE_DIR=$(ACCEPTANCE)/$(1) \
+	  CORNERS='$(HANDOFF_CORNERS)' SLACK_TOLERANCE=$(SLACK_TOLERANCE) \
+	  LAYOUT='$(LAYOUT)' PYTHON='$(PYTHON_EXE)' tclsh scripts/acceptance/run.tcl
+endef
+
+ACCEPTANCE_SCRIPTS := $(wildcard scripts/acceptance/*)
+
+acceptance-base: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,base,$(HANDOFF),build/signoff_slack)
+
+acceptance-eco: $(call handoff_files,,,$(ECO_HANDOFF)) build/signoff_eco_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,eco,$(ECO_HANDOFF),build/signoff_eco_slack)
+
+acceptance: acceptance-base acceptance-eco check-revisions
+
+# The base's views with downlink_ready renamed in the Liberty views, the
+# netlist and the GDS (a name of the same length there), which fails
+acceptance-broken: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	rm -rf $(ACCEPTANCE)/renamed_pin
+	mkdir -p $(ACCEPTANCE)/renamed_pin/views
+	cp $(call handoff_files,,,$(HANDOFF)) $(ACCEPTANCE)/renamed_pin/views/
+	sed -i 's/"downlink_ready"/"downlink_rdy"/' $(ACCEPTANCE)/renamed_pin/views/orr_*.lib
+	sed -i 's/\<downlink_ready\>/downlink_rdy/g' $(ACCEPTANCE)/renamed_pin/views/orr.v
+	LC_ALL=C sed -i 's/downlink_ready/downlink_readY/g' $(ACCEPTANCE)/renamed_pin/views/orr.gds
+	$(call acceptance_run,renamed_pin,$(ACCEPTANCE)/renamed_pin/views,build/signoff_slack)
