@@ -56,6 +56,12 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# A count by unit keeps each module's cells apart, with optimisation over the
+# borders as in the flat build
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+  set_keep_hierarchy -all -across
+}
+
 read_rtl -top orr {*}$sources
 link_design orr
 
