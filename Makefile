@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: all synth place gds handoff cell-count ci-flow eqcheck check-floorplan check-floorplan-broken cluster-rtl-equiv cluster-rtl-equiv-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
+.PHONY: all synth place gds handoff cell-count unit-cells ci-flow eqcheck check-floorplan check-floorplan-broken cluster-rtl-equiv cluster-rtl-equiv-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -265,6 +265,14 @@ doc/images/orr_layout.png: $(BUILD)/finish.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final/orr.def PICTURE_PNG=$(BUILD)/final/orr_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/final/orr_layout.png -colors 48 PNG8:$@
+
+# Standard cells of each unit, from a synthesis that keeps the units apart
+UNITS_BUILD := build/units
+
+unit-cells: $(RTL_SOURCES) tools/synth.tcl
+	@mkdir -p $(UNITS_BUILD)
+	SYNTH_BY_UNIT=1 RTL_FILES=$(RTL_FILES) SYNTH_DIR=$(UNITS_BUILD) $(SYNTHESIZE) > $(UNITS_BUILD)/synth.log 2>&1
+	python3 scripts/unit_cells.py $(UNITS_BUILD)/cells.txt orr | tee $(UNITS_BUILD)/units.txt
 
 # Standard cells from synthesis to the final layout, by what added them
 cell-count: $(BUILD)/final/orr.gds
