@@ -46,12 +46,16 @@ module orr_window_store (
     localparam logic [1:0] DEMODULATING = 2'd3;
     localparam logic [5:0] ELIGIBLE     = 6'd40;
 
+    // One-bit flags per buffer are packed vectors, because the sign-off's RTL
+    // reader numbers an unpacked array's elements from the far end and paired
+    // element 0 of a one-bit array with the netlist's flip-flop of element 2.
+
     // Buffer states and descriptors
     logic [1:0]         state       [BUFFERS];
     logic [5:0]         stored      [BUFFERS];
     logic [16:0]        start_count [BUFFERS];
     logic [7:0]         index       [BUFFERS];
-    logic               has_reply_b [BUFFERS];
+    logic [BUFFERS-1:0] has_reply_b;
     logic [6:0]         offset      [BUFFERS];
     logic [1:0]         latest_buffer;
     logic [9:0]         next_address;
@@ -61,7 +65,7 @@ module orr_window_store (
 
     // Macro requests
     logic [1:0]         bank_enable  [BUFFERS];
-    logic               bank_write   [BUFFERS];
+    logic [BUFFERS-1:0] bank_write;
     logic [1:0][8:0]    bank_address [BUFFERS];
     logic [19:0]        write_sample;
 
@@ -125,7 +129,7 @@ module orr_window_store (
         if (!rst_n) begin
             start_count   <= '{default: '0};
             index         <= '{default: '0};
-            has_reply_b   <= '{default: 1'b0};
+            has_reply_b   <= '0;
             offset        <= '{default: '0};
             latest_buffer <= '0;
         end else begin
@@ -186,7 +190,7 @@ module orr_window_store (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_enable  <= '{default: '0};
-            bank_write   <= '{default: 1'b0};
+            bank_write   <= '0;
             bank_address <= '{default: '0};
             write_sample <= '0;
         end else begin
