@@ -134,8 +134,8 @@ module orr_cluster (
     logic [15:0]        crc;
 
     // Label macros
-    logic               label_enable  [2];
-    logic               label_write   [2];
+    logic [1:0]         label_enable;
+    logic [1:0]         label_write;
     logic [7:0]         label_address [2];
     logic [15:0]        label_data;
     logic [15:0]        label_macro   [2];
@@ -414,8 +414,8 @@ module orr_cluster (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            label_enable  <= '{default: 1'b0};
-            label_write   <= '{default: 1'b0};
+            label_enable  <= '0;
+            label_write   <= '0;
             label_address <= '{default: '0};
             label_data    <= '0;
         end else begin
