@@ -12,6 +12,10 @@ LAYOUT = laypnr -threads 8 -no_splash -exit
 # Equivalence of a flow netlist with the RTL: netlist, stages, folder
 EQUIVALENCE = tclsh tools/eqcheck.tcl
 
+# Equivalence of two RTL versions of a module: top, golden and candidate file
+# lists, folder
+EQUIVALENCE_RTL = tclsh tools/rtl_eqcheck.tcl
+
 # Simulation: a file list and a seed follow
 SIMULATE = poppy sim
 
