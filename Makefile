@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: all synth place gds handoff ci-flow eqcheck check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
+.PHONY: all synth place gds handoff ci-flow eqcheck rtl-equiv rtl-equiv-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -152,6 +152,32 @@ EQUIVALENCE_NETLIST ?= $(BUILD)/stitch_scan.v
 
 eqcheck: $(BUILD)/stitch_scan.odb
 	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(BUILD)/synth/stages $(BUILD)/eqcheck $(RTL_FILES)
+
+# A module against its text at an earlier commit, RTL against RTL, with the
+# other modules as they are now. The broken target takes a copy of the window
+# store whose buffer 0 gets buffer 2's write enable on one bank, which fails.
+RTL_EQUIV_MODULE ?= orr_window_store
+RTL_EQUIV_BASE   ?= 8eeb433
+RTL_EQUIV_BUILD   = build/rtl_equiv/$(RTL_EQUIV_MODULE)
+
+# Folder and the candidate's text of the module
+define rtl_equiv
+	@mkdir -p $(1)
+	git show $(RTL_EQUIV_BASE):rtl/$(RTL_EQUIV_MODULE).sv > $(1)/base.sv
+	sed 's:^rtl/$(RTL_EQUIV_MODULE)\.sv$$:$(1)/base.sv:' $(RTL_FILES) > $(1)/golden.f
+	sed 's:^rtl/$(RTL_EQUIV_MODULE)\.sv$$:$(2):' $(RTL_FILES) > $(1)/candidate.f
+	$(EQUIVALENCE_RTL) $(RTL_EQUIV_MODULE) $(1)/golden.f $(1)/candidate.f $(1)/proof
+endef
+
+rtl-equiv:
+	$(call rtl_equiv,$(RTL_EQUIV_BUILD),rtl/$(RTL_EQUIV_MODULE).sv)
+
+rtl-equiv-broken: RTL_EQUIV_MODULE = orr_window_store
+rtl-equiv-broken:
+	@mkdir -p $(RTL_EQUIV_BUILD)_broken
+	sed '0,/write_enable (bank_write\[0\])/s//write_enable (bank_write[2])/' rtl/orr_window_store.sv \
+	  > $(RTL_EQUIV_BUILD)_broken/orr_window_store.sv
+	$(call rtl_equiv,$(RTL_EQUIV_BUILD)_broken,$(RTL_EQUIV_BUILD)_broken/orr_window_store.sv)
 
 # ------------------------------------------------------------------------------
 # Netlist simulations
