@@ -57,22 +57,12 @@ file copy $stages $inputs/stages
 # Job
 # ------------------------------------------------------------------------------
 
-# An x in the reference may take any value only where the findings name one.
-set golden_x free
-set handle [open $inputs/findings.txt]
-foreach line [split [read $handle] \n] {
-  if {[lindex $line 0] in {x undriven full_case parallel_case}} {
-    set golden_x dont_care
-  }
-}
-close $handle
-
 set liberty [join [lmap lib $libs { format "'inputs/%s'" [file tail $lib] }] ", "]
 
 set handle [open tools/eqcheck_job.yaml]
 set job    [read $handle]
 close $handle
-set job [string map [list @LIBERTY@ $liberty @GOLDEN_X@ $golden_x] $job]
+set job [string map [list @LIBERTY@ $liberty] $job]
 set handle [open $work/job.yaml w]
 puts -nonewline $handle $job
 close $handle
