@@ -31,9 +31,9 @@ foreach lib $libs {
 # ------------------------------------------------------------------------------
 
 # eqcheck takes word-level cells only on its golden side. The candidate is
-# therefore synthesized, with every register kept under its own name, and each
-# reference is proved against that netlist register by register; the pairings
-# of the two proofs join into one of the golden with the candidate.
+# therefore synthesized, with every register kept, and each reference is proved
+# against that netlist from reset. Together the two proofs give the golden and
+# the candidate the same outputs and macro pins in every cycle after reset.
 exec gatesyn ref --top $top {*}$lib_words --findings $inputs/golden_findings.txt \
   -o $inputs/golden.v -f $golden_list >@ stdout 2>@ stderr
 exec gatesyn ref --top $top {*}$lib_words --findings $inputs/candidate_findings.txt \
