@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: all synth place gds handoff cell-count unit-cells ci-flow eqcheck rtl-equiv rtl-equiv-broken check-floorplan check-floorplan-broken cluster-rtl-equiv cluster-rtl-equiv-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
+.PHONY: all synth place gds handoff cell-count unit-cells ci-flow eqcheck rtl-equiv rtl-equiv-module rtl-equiv-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -183,11 +183,14 @@ EQUIVALENCE_NETLIST ?= $(BUILD)/stitch_scan.v
 eqcheck: $(BUILD)/stitch_scan.odb
 	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(BUILD)/synth/stages $(BUILD)/eqcheck $(RTL_FILES)
 
-# A module against its text at an earlier commit, RTL against RTL, with the
-# other modules as they are now. The broken target takes a copy of the window
-# store whose buffer 0 gets buffer 2's write enable on one bank, which fails.
-RTL_EQUIV_MODULE ?= orr_window_store
-RTL_EQUIV_BASE   ?= 8eeb433
+# The modules changed since the RTL freeze against their text at the freeze,
+# RTL against RTL, with the other modules as they are now: the window store's
+# packed write enables, and the clustering engine's kept step operands. The
+# broken target takes a copy of the window store whose buffer 0 gets buffer
+# 2's write enable on one bank, which fails.
+RTL_EQUIV_MODULES ?= orr_window_store orr_cluster
+RTL_EQUIV_MODULE  ?= orr_window_store
+RTL_EQUIV_BASE    ?= 22496f6
 RTL_EQUIV_BUILD   = build/rtl_equiv/$(RTL_EQUIV_MODULE)
 
 # Folder and the candidate's text of the module
@@ -200,6 +203,11 @@ define rtl_equiv
 endef
 
 rtl-equiv:
+	for module in $(RTL_EQUIV_MODULES); do \
+	  $(MAKE) --no-print-directory rtl-equiv-module RTL_EQUIV_MODULE=$$module || exit 1; \
+	done
+
+rtl-equiv-module:
 	$(call rtl_equiv,$(RTL_EQUIV_BUILD),rtl/$(RTL_EQUIV_MODULE).sv)
 
 rtl-equiv-broken: RTL_EQUIV_MODULE = orr_window_store
@@ -208,36 +216,6 @@ rtl-equiv-broken:
 	sed '0,/write_enable (bank_write\[0\])/s//write_enable (bank_write[2])/' rtl/orr_window_store.sv \
 	  > $(RTL_EQUIV_BUILD)_broken/orr_window_store.sv
 	$(call rtl_equiv,$(RTL_EQUIV_BUILD)_broken,$(RTL_EQUIV_BUILD)_broken/orr_window_store.sv)
-
-# ------------------------------------------------------------------------------
-# Clustering engine against its RTL at freeze
-# ------------------------------------------------------------------------------
-
-# The update adders keep their step operand for the late change. Registers
-# pair by name, so the proof covers every cycle from reset.
-FROZEN_RTL    := 22496f6
-CLUSTER_CHECK := $(CHECK_BUILD)/cluster_equiv
-CLUSTER_FILES := rtl/orr_centroid_step.sv rtl/orr_cluster.sv
-
-# Current files, log name
-define cluster_equiv
-	@mkdir -p $(CLUSTER_CHECK)
-	git show $(FROZEN_RTL):rtl/orr_cluster.sv > $(CLUSTER_CHECK)/orr_cluster_frozen.sv
-	CLUSTER_FROZEN=$(CLUSTER_CHECK)/orr_cluster_frozen.sv CLUSTER_FILES="$(1)" \
-	  yosys -q -l $(CLUSTER_CHECK)/$(2).log -c scripts/cluster_rtl_equiv.tcl > /dev/null 2>&1 \
-	  || { grep -E 'ERROR|Of those|Unproven' $(CLUSTER_CHECK)/$(2).log | head -4; exit 1; }
-	@grep 'Of those' $(CLUSTER_CHECK)/$(2).log
-endef
-
-cluster-rtl-equiv: $(CLUSTER_FILES) scripts/cluster_rtl_equiv.tcl
-	$(call cluster_equiv,$(CLUSTER_FILES),equiv)
-
-# The same with a copy whose step is 1/8, which fails
-cluster-rtl-equiv-broken: $(CLUSTER_FILES) scripts/cluster_rtl_equiv.tcl
-	@mkdir -p $(CLUSTER_CHECK)
-	sed 's/difference\[14:4\]}/difference[13:3]}/' rtl/orr_centroid_step.sv > $(CLUSTER_CHECK)/orr_centroid_step_broken.sv
-	! cmp -s rtl/orr_centroid_step.sv $(CLUSTER_CHECK)/orr_centroid_step_broken.sv
-	$(call cluster_equiv,$(CLUSTER_CHECK)/orr_centroid_step_broken.sv rtl/orr_cluster.sv,equiv_broken)
 
 # ------------------------------------------------------------------------------
 # Netlist simulations

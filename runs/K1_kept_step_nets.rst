@@ -47,11 +47,13 @@ the loads that synthesis gave them. Bits 4 to 13 drive only adder inputs. Bit
 step keeps apart. Without ``dont_touch`` on the step, a trial synthesis folded
 them into three.
 
-The function is unchanged. ``make cluster-rtl-equiv`` proves the clustering
-engine equal to its RTL at freeze (commit ``22496f6``), with registers paired
-by name and the SRAM macros and the clock gate cut out at their pins: 1,336
-equivalences proved, none open. ``make cluster-rtl-equiv-broken`` runs the
-same proof on a copy with a 1/8 step and fails with 112 equivalences open.
+The function is unchanged. At the time of these runs a Yosys proof with
+registers paired by name showed the clustering engine equal to its RTL at
+freeze (commit ``22496f6``): 1,336 equivalences proved, none open, and 112
+open on a copy with a 1/8 step. That proof was later replaced by
+``make rtl-equiv``, which proves the engine and the window store equal to
+their text at freeze with registers free, after the label enables became
+packed vectors, whose names a pairing by name no longer matches.
 
 3 Runs
 ======
