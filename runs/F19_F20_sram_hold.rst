@@ -26,15 +26,15 @@ and repeat the stages from the clock trees on.
 The figures are the flow's own at the finish stage, with extracted wires at
 nominal RC.
 
-==============================  ===========  ===========  ===========
-Figure                          F17          F19          F20
-==============================  ===========  ===========  ===========
-setup slack, slow (ns)          +1.179       +1.248       +1.248
-hold slack, fast (ns)           +0.052       +0.063       +0.118
-worst hold endpoint             SRAM address SRAM address ``downlink_data``
-cell area (um2)                 511,969      510,017      512,724
-router DRC markers              0            0            0
-==============================  ===========  ===========  ===========
+==============================  ===============  ===============  ===================
+Figure                          F17              F19              F20
+==============================  ===============  ===============  ===================
+setup slack, slow (ns)          +1.179           +1.248           +1.248
+hold slack, fast (ns)           +0.052           +0.063           +0.118
+worst hold endpoint             SRAM address     SRAM address     ``downlink_data``
+cell area (um2)                 511,969          510,017          512,724
+router DRC markers              0                0                0
+==============================  ===============  ===============  ===================
 
 In F19 the earlier SRAM clock went into fewer hold buffers rather than into
 margin, because the repair stops at its target. F20 keeps both changes: the worst

@@ -3,9 +3,9 @@
 .. Whole sign-off of the base revision, runs S1 and S2
 .. -----------------------------------------------------------------------------
 
-==============================================
+===============================================
 Run record: whole sign-off of the base revision
-==============================================
+===============================================
 
 1 First run
 ===========
