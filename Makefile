@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: all synth place gds handoff cell-count unit-cells ci-flow eqcheck rtl-equiv rtl-equiv-module rtl-equiv-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
+.PHONY: acceptance-broken-outline all synth place gds handoff cell-count unit-cells ci-flow eqcheck rtl-equiv rtl-equiv-module rtl-equiv-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -453,8 +453,11 @@ build/signoff_eco_slack/report.json: $(ECO_BUILD)/final/orr.gds signoff/orr_eco.
 
 # Acceptance of one revision: name, views, flat timing, pin check, floorplan
 # of four copies and port timing against the flat sign-off at each corner
+# The outline frozen with the RTL (specification, section 7)
+PLANNED_OUTLINE := 2073.60 1357.02
+
 define acceptance_run
-	REVISION=$(1) VIEWS=$(2) FLAT_TIMING=$(3) ACCEPTANCE_DIR=$(ACCEPTANCE)/$(1) \
+	REVISION=$(1) VIEWS=$(2) FLAT_TIMING=$(3) ACCEPTANCE_DIR=$(ACCEPTANCE)/$(1) PLANNED_OUTLINE='$(PLANNED_OUTLINE)' \
 	  CORNERS='$(HANDOFF_CORNERS)' SLACK_TOLERANCE=$(SLACK_TOLERANCE) \
 	  LAYOUT='$(LAYOUT)' PYTHON='$(PYTHON_EXE)' tclsh scripts/acceptance/run.tcl
 endef
@@ -479,3 +482,12 @@ acceptance-broken: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report
 	sed -i 's/\<downlink_ready\>/downlink_rdy/g' $(ACCEPTANCE)/renamed_pin/views/orr.v
 	LC_ALL=C sed -i 's/downlink_ready/downlink_readY/g' $(ACCEPTANCE)/renamed_pin/views/orr.gds
 	$(call acceptance_run,renamed_pin,$(ACCEPTANCE)/renamed_pin/views,build/signoff_slack)
+
+# The base's views with an abstract 10.08 um wider than the planned outline,
+# which fails the floorplan step
+acceptance-broken-outline: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	rm -rf $(ACCEPTANCE)/wide_outline
+	mkdir -p $(ACCEPTANCE)/wide_outline/views
+	cp $(call handoff_files,,,$(HANDOFF)) $(ACCEPTANCE)/wide_outline/views/
+	awk '$$1 == "SIZE" { $$2 += 10.08 } { print }' $(HANDOFF)/orr.lef > $(ACCEPTANCE)/wide_outline/views/orr.lef
+	$(call acceptance_run,wide_outline,$(ACCEPTANCE)/wide_outline/views,build/signoff_slack)

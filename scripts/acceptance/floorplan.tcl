@@ -26,6 +26,14 @@ set master [[ord::get_db] findMaster orr]
 set width  [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 
+# The chip's floorplan is planned on the outline frozen with the RTL
+set faults 0
+lassign $::env(PLANNED_OUTLINE) planned_width planned_height
+if {abs($width - $planned_width) > 0.005 || abs($height - $planned_height) > 0.005} {
+  puts [format "FAIL  outline %.2f x %.2f um, planned %.2f x %.2f um" $width $height $planned_width $planned_height]
+  incr faults
+}
+
 # Channels and margins in whole sites and rows
 set channel_x  [expr {210 * $site_width}]
 set channel_y  [expr {27 * $row_height}]
@@ -60,7 +68,6 @@ foreach copy {0 1 2 3} {
 
 set die    [$block getDieArea]
 set boxes  {}
-set faults 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {![$inst isPlaced]} {
