@@ -320,4 +320,9 @@ their own, pass.
     FAIL  flat func slow: 2 faults over 438 port checks
     ACCEPTANCE FAIL renamed_pin: build/acceptance/renamed_pin
 
-The floorplan step has not been seen to fail on a bad input.
+The floorplan step also holds the abstract to the outline frozen with the
+RTL, on which the chip's floorplan is planned. ``make acceptance-broken-outline``
+widens the base's abstract by 10.08 um and fails there::
+
+    FAIL  outline 2083.68 x 1357.02 um, planned 2073.60 x 1357.02 um
+    FAIL  floorplan: 1 faults
