@@ -27,3 +27,5 @@ F19,2026-12-23,finish,1.248,0.000,0.063,0,0,510017,F17 placement; SRAM clock pin
 F20,2026-12-23,finish,1.248,0.000,0.118,0,0,512724,F19 and hold uncertainty 0.15 ns at the SRAM clock pins during repair; worst hold now on downlink_data
 K0,2026-12-23,finish,1.202,0.000,0.043,0,0,516685,RTL before the kept step nets (preamble rule of specification 4.2 in); centroid slack 1.40 ns placed and 1.27 ns routed
 K1,2026-12-23,finish,1.073,0.000,0.058,0,0,516320,update adders with kept difference and step nets; all 104 nets in the final DEF; centroid slack 1.35 ns placed and 1.13 ns routed; worst path downlink_ready in both
+F21,2026-12-23,finish,1.178,0.000,0.120,0,0,518200,"RTL with the six-chip detector rule, kept step nets and packed write enables (commit 18be9de), flow of F20; 23,782 cells after synthesis, 30,455 placed; partial sign-off P1 passed every layout, logic and timing check"
+P1,2026-12-23,sign-off (partial),1.169,0.000,0.117,0,0,518200,"sign-off of F21 without the bench groups, power, drop, DRC and LVS: 18 checks passed, rtl among them with no [[retimed]] entry"
