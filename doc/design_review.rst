@@ -10,11 +10,13 @@ ORR overlapping-reply resolver: review
 1 Scope
 =======
 
-The plan was read against the customer's requirements by reviewers who had no
-part in it, working concrete cases through it. Each finding below holds for the
-plan as first written. The table gives the failing case, its severity, the fix
-that the specification now carries, and the testbench run (``+test=NAME``) or
-flow run that covers it. Runs are described in the testbench and in runs/.
+The plan was read against the customer's requirements, and concrete cases were
+worked through it. Later readings took in what had been built: the
+specification, the testbench, the sign-off configuration and the run records.
+Each finding below holds for the plan, or the build, as it stood at that
+reading. The table gives the failing case, its severity, the fix that the
+specification now carries, and the testbench run (``+test=NAME``) or flow run
+that covers it. Runs are described in the testbench and in runs/.
 
 2 Findings
 ==========
@@ -68,3 +70,32 @@ No.  Failing case                                                 Severity  Fix 
      data inside its setup window, so a corrupt word can leave              synchroniser, so every flip-flop enters reset on a   recovery and removal
                                                                             clock edge
 ===  ===========================================================  ========  ===================================================  ===========================
+
+4 Third reading
+===============
+
+A third reading took in the specification, the testbench, the sign-off
+configuration and the run records E1, S1 and S2 of the first signed-off base.
+It found the cases below.
+
+===  ===========================================================  ========  ===================================================  ===========================
+No.  Failing case                                                 Severity  Fix                                                  Covered by
+===  ===========================================================  ========  ===================================================  ===========================
+15   A lone reply with data 1, 1, 1, 0, 0 fires the detector      serious   Six quiet chips over the whole gap, each below half  ``data_patterns``,
+     near sample 420 and opens a window that takes the buffer               the mean pulse chip (specification, section 4.2);    ``overlap``
+     and the spacing from a true reply; the testbench refused               payloads drawn with no pattern refused
+     such payloads, so no run measured it
+16   The base gave the late change no step operand net, so the    serious   Update adders in a module of their own, with their   ``make rtl-equiv``, flow
+     change rebuilt all eight update adders (625 cells against              difference and step nets kept through synthesis      run K1, late change run E3
+     150)                                                                   and layout
+17   A blanket ``[[retimed]]`` entry for the window store stood   moderate  Cause found: the rtl check numbers a one-bit         sign-off ``rtl``
+     in for an rtl check failure on two write enables                       unpacked array from its last element, synthesis by
+                                                                            element, so elements 0 and 2 swap; the four such
+                                                                            registers are packed vectors and the entry is gone
+18   The equivalence proof let an untraced reference X take       moderate  The X comes from six unused defaults of ``if``       ``make eqcheck``
+     either value, which can hide a real difference                         chains whose hold path never selects them; the
+                                                                            proof now holds the netlist to both values
+19   A mutant of the ring node that loads the configuration one   moderate  A test that fixes the outcome of a configuration     ``mutants``
+     core cycle late survived                                               change (see the testbench)
+===  ===========================================================  ========  ===================================================  ===========================
+

@@ -63,9 +63,11 @@ two copies of the counter image, which change only when an image moves.
 =======
 
 The parameter ``LANES`` of ``orr`` sets the number of demodulator lanes. It is
-even, with two lanes for each sample read a cycle, and the two banks of a window
-buffer give at most two samples a cycle, so it is 2 or 4. The plan starts at 4.
-The measured size is recorded in section 7 once synthesis has run.
+even, with one lane for each reply and sample read a cycle. A window buffer is
+two single-port banks, so the demodulator reads at most two samples a cycle,
+and four lanes (both replies, two samples each) already use every read. Six
+lanes would idle, so ``LANES`` is 2 or 4, and it is 4. The measured size, and
+how it answers the requirement of about 31,000 cells, is given in section 7.
 
 4 Function
 ==========
@@ -365,23 +367,69 @@ The window descriptor holds the start address (10 bits), the start sample count
 
 The first synthesis of the whole RTL with four lanes gave 22,995 cells
 (flow run F3), against about 23,000 in the plan before timing repair. The
-figures of the routed block follow, from flow run F17 and sign-off run S2.
+RTL was frozen at commit ``22496f6`` with the outline below. Later changes of
+the RTL each have a reason from a review, a report or a failing test (the
+review document, findings 15 to 19). The figures of the routed block follow,
+from flow run F21 and its sign-off.
 
-======================================  ============
+======================================  ==========================
 Figure                                  Value
-======================================  ============
-cells after synthesis (sign-off count)  23,189
-placed cells, without fill              29,626
+======================================  ==========================
+cells after synthesis                   23,782
+cells of the final layout, without      30,455
+fill
 of which flip-flops                     4,427
-placed cell area                        511,969 um2
+placed cell area                        518,200 um2
 macro area                              912,123 um2
 core (floorplan)                        2,053.44 x 1,334.34 um
 die                                     2,073.60 x 1,357.02 um
-utilization of the floorplan core       51.97%
-======================================  ============
+utilization of the floorplan core       52.2%
+======================================  ==========================
 
-Each lane costs about 1,270 cells (synthesis of the demodulator with two and
-with four lanes), so two lanes would give about 27,100 placed cells and four
-give 29,626. Four lanes come nearest the planned 31,000 and stay at 4. The RTL
-was frozen at commit ``22496f6`` with this outline. A later change of the RTL
-needs a reason from a report, a review or a failing test.
+The table below gives the synthesized cells of each unit, from a synthesis that
+keeps the units apart (``make unit-cells``). It optimises over their borders as
+the flat build does, and gives 23,932 cells in all, 0.6% more than the flat
+build, whose cells cannot be told apart by unit.
+
+=======================  ===========  ============================================
+Unit                     Cells        Main content
+=======================  ===========  ============================================
+``orr_demod``            8,109        four lanes, projections and chip sums
+``orr_cluster``          3,668        distances, four-way minimum, update adders
+``orr_corrector``        3,379        syndrome, five-bit search
+``orr_capture``          2,980        magnitude, chip sums, detector
+``orr_ring_node``        2,298        ring protocol, registers, images
+``orr_downlink``         1,198        160-bit word register and handshake
+``orr_window_store``     1,019        buffer states, addresses, SRAM ports
+``orr_candidate_list``   985          queue pointers, SRAM ports
+other                    296          reset synchronizers, top-level logic
+=======================  ===========  ============================================
+
+The layout then adds and removes cells as listed below (``make cell-count`` on
+run F21, which sorts them by the names each stage gives its cells).
+
+==========================================  ===========
+Step                                        Cells
+==========================================  ===========
+after synthesis                             23,782
+removed or renamed by the layout            -1,895
+port buffers                                220
+clock trees                                 1,307
+hold repair                                 1,119
+setup, slew and capacitance repair          4,220
+antenna diodes                              2
+tie cells, one for each tied pin            1,700
+final layout, without fill                  30,455
+==========================================  ===========
+
+The requirement asks for about 31,000 standard cells. The final layout has
+30,455, with four lanes. Each lane costs about 1,050 cells after synthesis,
+so two lanes would give about 28,300. Four lanes come nearest the requirement
+and use every read that the buffers give (section 3).
+
+The locked sign-off limits plan 62,000 cells, twice the requirement's figure.
+That number is a ceiling for sign-off's size check, which allows 1.5 times the
+plan, and not the plan itself: synthesis settings alone move the count by up
+to half (the mapping script, the register policy, the adder forms), and a size
+check must not fail on such a setting. The requirement's 31,000 stays the
+plan against which the table above is judged.
