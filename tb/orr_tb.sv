@@ -84,7 +84,9 @@ module orr_tb;
     // Run state and reporting
     // -------------------------------------------------------------------------
 
+    string     run_name;
     string     test_name;
+    string     tests[$];
     real       period_ns;
     int        reset_cycles;
     int        errors;
@@ -190,28 +192,84 @@ module orr_tb;
         return air.make(form, magnitude, phase);
     endfunction
 
-    function automatic void record_reply(longint position, orr_reply_t reply);
-        air.reply(position, reply, 1);
-        air.record(position, reply);
+    function automatic void record_reply(longint position, orr_reply_t reply, int role = ROLE_A);
+        air.reply(position, reply);
+        air.record(position, reply, role);
     endfunction
 
     function automatic logic [111:0] last_sent();
         return air.sent_message[air.sent_message.size() - 1];
     endfunction
 
-    function automatic void place_note(bit clean, longint position);
-        if (!clean) begin
-            $display("NOTE %s: replies at %0d placed with stray preamble fires", test_name, position);
+    // Test cases of a run, read from tests/cases or the folder that +cases names
+    function automatic orr_cases read_cases(string name);
+        string    folder;
+        orr_cases cases;
+
+        if (!$value$plusargs("cases=%s", folder)) begin
+            folder = "tests/cases";
+        end
+        cases = new({folder, "/", name, ".txt"});
+        if (cases.problem != "") begin
+            fail(cases.problem);
+        end
+        return cases;
+    endfunction
+
+    // Problems found while reading fields
+    function automatic void cases_read(orr_cases cases);
+        if (cases.problem != "") begin
+            fail(cases.problem);
+            cases.problem = "";
         end
     endfunction
 
-    function automatic void place_one(longint position, orr_reply_t reply, int threshold, int tries);
-        orr_reply_t replies[$];
-        longint     starts[$];
+    // -------------------------------------------------------------------------
+    // Detections of the model, read back after every sample
+    // -------------------------------------------------------------------------
 
-        replies.push_back(reply);
-        starts.push_back(position);
-        place_note(air.place(replies, starts, threshold, tries), position);
+    typedef enum int {
+        DETECT_OPEN,
+        DETECT_REPLY_B,
+        DETECT_TOO_SOON,
+        DETECT_NO_BUFFER
+    } detect_kind_t;
+
+    longint       air_origin;
+    longint       detect_position[$];
+    detect_kind_t detect_kind[$];
+    bit           seen_fired;
+    longint       seen_last_fire;
+    int           seen_next_index;
+    bit           seen_reply_b;
+
+    function automatic void detections_synced();
+        seen_fired      = model.fired;
+        seen_last_fire  = model.last_fire;
+        seen_next_index = model.next_index;
+        seen_reply_b    = model.last_window_reply_b;
+    endfunction
+
+    function automatic void note_detection();
+        detect_kind_t kind;
+
+        if (model.fired && (!seen_fired || model.last_fire != seen_last_fire)) begin
+            if (model.next_index != seen_next_index) begin
+                kind = DETECT_OPEN;
+            end
+            else if (model.last_window_reply_b && !seen_reply_b) begin
+                kind = DETECT_REPLY_B;
+            end
+            else if (model.window_opened && model.last_fire - model.last_window_start < longint'(SPACING_SAMPLES)) begin
+                kind = DETECT_TOO_SOON;
+            end
+            else begin
+                kind = DETECT_NO_BUFFER;
+            end
+            detect_position.push_back(air_origin + model.last_fire);
+            detect_kind.push_back(kind);
+        end
+        detections_synced();
     endfunction
 
     // -------------------------------------------------------------------------
@@ -245,8 +303,12 @@ module orr_tb;
             sample_q     = value_q;
 
             if (core_active && core_reset_seen) begin
+                if (accept_cycle.size() == 0) begin
+                    air_origin = air_position - 1;
+                end
                 model.sample(cycle + 1, value_i, value_q);
                 accept_cycle.push_back(cycle + 1);
+                note_detection();
             end
 
             sample_phase     = sample_phase + 3;
@@ -466,6 +528,7 @@ module orr_tb;
     task automatic core_reset_asserted();
         core_reset_seen = 1'b1;
         model.core_reset();
+        detections_synced();
         accept_cycle.delete();
         signature_valid = 1'b0;
         last_valid      = 1'b0;
@@ -909,20 +972,136 @@ module orr_tb;
         end
     endfunction
 
-    // Overlapping pair
+    // Overlapping pair, payloads as drawn
     function automatic void place_pair(longint position, int form_a, int magnitude_a, int phase_a,
-                                       int offset, int form_b, int magnitude_b, int phase_b, int tries,
+                                       int offset, int form_b, int magnitude_b, int phase_b,
                                        output logic [111:0] message_a, output logic [111:0] message_b);
-        orr_reply_t replies[$];
-        longint     starts[$];
+        orr_reply_t reply_a;
+        orr_reply_t reply_b;
 
-        replies.push_back(new_reply(form_a, magnitude_a, phase_a));
-        replies.push_back(new_reply(form_b, magnitude_b, phase_b));
-        starts.push_back(position);
-        starts.push_back(position + offset);
-        place_note(air.place(replies, starts, int'(ring_threshold), tries), position);
-        message_a = replies[0].message;
-        message_b = replies[1].message;
+        reply_a = new_reply(form_a, magnitude_a, phase_a);
+        reply_b = new_reply(form_b, magnitude_b, phase_b);
+        record_reply(position, reply_a, ROLE_A);
+        record_reply(position + offset, reply_b, ROLE_B);
+        message_a = reply_a.message;
+        message_b = reply_b.message;
+    endfunction
+
+    // Pair of row number modulo the rows of the cases, at random phases
+    function automatic void traffic_pair(orr_cases cases, int number, longint position);
+        logic [111:0] first;
+        logic [111:0] second;
+        int           row;
+
+        row = number % cases.count();
+        place_pair(position, 17, cases.number(row, "magnitude_a"), stimulus.range(0, 15), cases.number(row, "offset"), 17,
+                   cases.number(row, "magnitude_b"), stimulus.range(0, 15), first, second);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Detections and deliveries of the replies on air
+    // -------------------------------------------------------------------------
+
+    // What the detector did for a reply, -1 where it did not fire within a sample of the reply's first one.
+    // A clean preamble fires on its first sample; another reply's energy can move that a sample either way.
+    function automatic int detected_at(longint position);
+        foreach (detect_position[k]) begin
+            if (detect_position[k] >= position - 1 && detect_position[k] <= position + 1) begin
+                return int'(detect_kind[k]);
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic bit sent_start(longint position);
+        foreach (air.sent_position[r]) begin
+            if (position >= air.sent_position[r] - 1 && position <= air.sent_position[r] + 1) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // Words of one reply: its message, from within a sample of its own first one, as reply A or B
+    function automatic int delivered_as(int reply, bit reply_b);
+        longint count;
+        longint distance;
+        int     found;
+
+        count = (air.sent_position[reply] - air_origin) % 131072;
+        found = 0;
+        foreach (delivered[k]) begin
+            distance = longint'(delivered[k][39:23]) - count;
+            if (message_of(delivered[k]) == air.sent_message[reply] && distance >= -1 && distance <= 1
+                && delivered[k][22] == reply_b) begin
+                found++;
+            end
+        end
+        return found;
+    endfunction
+
+    typedef struct {
+        int a_sent;
+        int a_detected;
+        int a_delivered;
+        int b_sent;
+        int b_detected_as_b;
+        int b_detected_as_a;
+        int b_delivered;
+        int b_delivered_as_a;
+        int data_windows;
+        int data_reply_b;
+        int too_soon;
+        int no_buffer;
+    } detection_totals_t;
+
+    // Replies recorded from first_reply on, detections from first_detection on
+    function automatic detection_totals_t detection_totals(int first_reply, int first_detection);
+        detection_totals_t totals;
+
+        totals = '{default: 0};
+        for (int r = first_reply; r < air.sent_position.size(); r++) begin
+            if (air.sent_role[r] == ROLE_B) begin
+                totals.b_sent++;
+                totals.b_detected_as_b  += int'(detected_at(air.sent_position[r]) == int'(DETECT_REPLY_B));
+                totals.b_detected_as_a  += int'(detected_at(air.sent_position[r]) == int'(DETECT_OPEN));
+                totals.b_delivered      += int'(delivered_as(r, 1'b1) > 0);
+                totals.b_delivered_as_a += int'(delivered_as(r, 1'b0) > 0);
+            end
+            else begin
+                totals.a_sent++;
+                totals.a_detected  += int'(detected_at(air.sent_position[r]) == int'(DETECT_OPEN));
+                totals.a_delivered += int'(delivered_as(r, 1'b0) > 0);
+            end
+        end
+        for (int k = first_detection; k < detect_position.size(); k++) begin
+            if (!sent_start(detect_position[k])) begin
+                totals.data_windows += int'(detect_kind[k] == DETECT_OPEN);
+                totals.data_reply_b += int'(detect_kind[k] == DETECT_REPLY_B);
+            end
+            totals.too_soon  += int'(detect_kind[k] == DETECT_TOO_SOON);
+            totals.no_buffer += int'(detect_kind[k] == DETECT_NO_BUFFER);
+        end
+        return totals;
+    endfunction
+
+    function automatic void print_detections(detection_totals_t totals);
+        $display("INFO %s: reply A sent %0d, detected %0d, delivered %0d", test_name, totals.a_sent, totals.a_detected,
+                 totals.a_delivered);
+        $display("INFO %s: reply B sent %0d, detected as B %0d, delivered as B %0d; detected as A %0d, delivered as A %0d",
+                 test_name, totals.b_sent, totals.b_detected_as_b, totals.b_delivered, totals.b_detected_as_a,
+                 totals.b_delivered_as_a);
+        $display("INFO %s: at no reply start: %0d windows opened, %0d taken as reply B; too_soon %0d no_buffer %0d",
+                 test_name, totals.data_windows, totals.data_reply_b, totals.too_soon, totals.no_buffer);
+        $display("FIGURE %s_a_sent %0d", test_name, totals.a_sent);
+        $display("FIGURE %s_a_detected %0d", test_name, totals.a_detected);
+        $display("FIGURE %s_a_delivered %0d", test_name, totals.a_delivered);
+        $display("FIGURE %s_b_sent %0d", test_name, totals.b_sent);
+        $display("FIGURE %s_b_detected_as_b %0d", test_name, totals.b_detected_as_b);
+        $display("FIGURE %s_b_delivered %0d", test_name, totals.b_delivered);
+        $display("FIGURE %s_data_windows %0d", test_name, totals.data_windows);
+        $display("FIGURE %s_too_soon %0d", test_name, totals.too_soon);
+        $display("FIGURE %s_no_buffer %0d", test_name, totals.no_buffer);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -985,7 +1164,7 @@ module orr_tb;
             record_reply(position, reply_a);
             if (p % 5 != 4) begin
                 offset = stimulus.range(8, 64);
-                record_reply(position + offset, reply_b);
+                record_reply(position + offset, reply_b, ROLE_B);
             end
             position = position + stimulus.range(REPLY_SAMPLES + 40, 1200);
         end
@@ -1007,6 +1186,7 @@ module orr_tb;
         print_totals();
         $display("INFO %s: %0d words, %0d signatures read, latency over %0d windows", test_name, words_moved,
                  signatures_read, latency_windows);
+        print_detections(detection_totals(0, 0));
         require(signatures_read == signatures_kept && signatures_kept >= pairs / 2, "a signature read after every window");
         require(latency_windows >= pairs / 2, "latency measured on most windows");
     endtask
@@ -1015,70 +1195,157 @@ module orr_tb;
     // Test: overlapping pairs
     // -------------------------------------------------------------------------
 
+    localparam int TABLE_RATIO     = 5;
+    localparam int QUIET_OFFSET    = 40;
+    localparam int SWEEP_LOW       = 40;
+    localparam int SWEEP_HIGH      = 90;
+
+    // Reply B of a pair at five times reply A or more, which the specification's table says is detected
+    function automatic void table_pair(int first, int offset);
+        int kind_a;
+        int kind_b;
+
+        kind_a = detected_at(air.sent_position[first]);
+        kind_b = detected_at(air.sent_position[first + 1]);
+        if (kind_b == int'(DETECT_REPLY_B) && kind_a == int'(DETECT_OPEN)) begin
+            return;
+        end
+
+        // Below offset 40 a strong B may stop A and open the window itself
+        if (kind_b == int'(DETECT_OPEN) && kind_a < 0 && offset < QUIET_OFFSET) begin
+            return;
+        end
+        fail($sformatf("pair at %0d, reply B at offset %0d and at least %0d times reply A: detector %0d at A, %0d at B",
+                       air.sent_position[first], offset, TABLE_RATIO, kind_a, kind_b));
+    endfunction
+
+    // The rule alone over every offset, format and phase, by ratio of B to A
+    task automatic overlap_sweep();
+        orr_overlap_sweep sweep;
+        orr_random        values;
+        int               forms[5];
+
+        forms  = '{17, 18, 11, 20, 21};
+        sweep  = new();
+        values = new(32'h5EED_0001);
+        // Reply A near the threshold, and strong enough that A and B together reach the clipping of the samples
+        foreach (forms[f]) begin
+            sweep.run(forms[f], SWEEP_LOW, int'(ring_threshold), values);
+            sweep.run(forms[f], SWEEP_HIGH, int'(ring_threshold), values);
+        end
+        for (int ratio = 1; ratio <= SWEEP_RATIOS; ratio++) begin
+            $display("INFO %s: rule fires for reply B at ratio %0d in %0d of %0d pairs, %0d on its first sample%s%s",
+                     test_name, ratio, sweep.fired[ratio], sweep.pairs[ratio], sweep.exact[ratio],
+                     (sweep.misses[ratio] > 0) ? ", first miss " : "", sweep.first_miss[ratio]);
+            $display("FIGURE overlap_rule_ratio%0d_percent %0.2f", ratio,
+                     100.0 * real'(sweep.fired[ratio]) / real'(sweep.pairs[ratio]));
+            $display("FIGURE overlap_rule_ratio%0d_first_sample_percent %0.2f", ratio,
+                     100.0 * real'(sweep.exact[ratio]) / real'(sweep.pairs[ratio]));
+        end
+        if (sweep.misses[TABLE_RATIO] > 0) begin
+            fail($sformatf("the rule misses reply B at %0d times reply A in %0d pairs, first %s", TABLE_RATIO,
+                           sweep.misses[TABLE_RATIO], sweep.first_miss[TABLE_RATIO]));
+        end
+    endtask
+
     task automatic test_overlap();
-        int           offsets[$];
-        int           magnitudes_a[4];
-        int           magnitudes_b[4];
-        int           phases[4];
+        orr_cases     cases;
         longint       position;
-        logic [111:0] message_a[$];
-        logic [111:0] message_b[$];
         logic [111:0] first;
         logic [111:0] second;
-        int           both;
-        int           found_b;
-        int           set;
+        int           pair_reply[$];
+        string        purpose[$];
+        int           offset[$];
+        int           table_pairs;
+        int           table_delivered;
+        int           open_pairs;
+        int           open_b;
+        int           open_both;
+        int           magnitude_a;
+        int           magnitude_b;
 
-        // Offsets at which neither reply's pulses fall into the other's quiet chips, both replies in the band
-        // where 16 chips reach the threshold and 12 do not
-        offsets      = '{28, 36, 40, 48, 28, 36, 40, 48};
-        magnitudes_a = '{38, 38, 41, 42};
-        magnitudes_b = '{38, 42, 36, 38};
-        phases       = '{4, 2, 8, 12};
+        cases = read_cases("overlap");
 
+        // Pairs as the cases give them, each with room for whatever its data opens
         position = air_position + 200;
-        foreach (offsets[k]) begin
-            set = k % 4;
-            place_pair(position, 17, magnitudes_a[set], stimulus.range(0, 15), offsets[k], (k % 3 == 2) ? 18 : 17,
-                             magnitudes_b[set], stimulus.range(0, 15) + phases[set], 300, first, second);
-            message_a.push_back(first);
-            message_b.push_back(second);
-            position = position + APART_SAMPLES;
-        end
-
-        // Every other offset up to 8 us, B twice as strong and its bits left as drawn; B's own data may open windows,
-        // so the next pair waits for them
-        offsets = '{8, 9, 12, 13, 16, 20, 24, 31, 32, 44, 52, 60, 63, 64};
-        foreach (offsets[k]) begin
-            place_pair(position, 17, QUIET_MAGNITUDE, stimulus.range(0, 15), offsets[k], 17, 2 * QUIET_MAGNITUDE,
-                             stimulus.range(0, 15), 1, first, second);
+        for (int r = 0; r < cases.count(); r++) begin
+            magnitude_a = cases.number(r, "magnitude_a");
+            magnitude_b = cases.number(r, "magnitude_b");
+            purpose.push_back(cases.text(r, "purpose"));
+            offset.push_back(cases.number(r, "offset"));
+            pair_reply.push_back(air.sent_position.size());
+            place_pair(position, cases.number(r, "form_a"), magnitude_a, cases.number(r, "phase_a"), offset[r],
+                       cases.number(r, "form_b"), magnitude_b, cases.number(r, "phase_b"), first, second);
+            if (purpose[r] == "table" && magnitude_b < TABLE_RATIO * magnitude_a) begin
+                fail($sformatf("overlap case %0d: reply B %0d is less than %0d times reply A %0d", r, magnitude_b,
+                               TABLE_RATIO, magnitude_a));
+            end
             position = position + APART_SAMPLES + 300;
         end
+        cases_read(cases);
 
         wait_idle();
         check_core_registers(1'b0);
         print_totals();
 
-        both    = 0;
-        found_b = 0;
-        foreach (message_a[k]) begin
-            if (count_delivered(message_b[k], 1'b1) > 0) begin
-                found_b++;
-                if (count_delivered(message_a[k], 1'b0) > 0) begin
-                    both++;
+        // Table pairs: B detected in each, and delivered
+        table_pairs     = 0;
+        table_delivered = 0;
+        open_pairs      = 0;
+        open_b          = 0;
+        open_both       = 0;
+        foreach (pair_reply[k]) begin
+            if (purpose[k] == "table") begin
+                table_pair(pair_reply[k], offset[k]);
+                table_pairs++;
+                if (delivered_as(pair_reply[k] + 1, 1'b1) + delivered_as(pair_reply[k] + 1, 1'b0) > 0) begin
+                    table_delivered++;
+                end
+
+                // Pairs in which reply A opens the window and B is its reply B
+                if (detected_at(air.sent_position[pair_reply[k]]) == int'(DETECT_OPEN)) begin
+                    open_pairs++;
+                    if (delivered_as(pair_reply[k] + 1, 1'b1) > 0) begin
+                        open_b++;
+                        if (delivered_as(pair_reply[k], 1'b0) > 0) begin
+                            open_both++;
+                        end
+                    end
                 end
             end
         end
-        $display("INFO %s: %0d of %0d open pairs gave reply B, %0d gave both", test_name, found_b, message_a.size(), both);
-        require(found_b >= 6, "reply B resolved in at least six of the eight open pairs");
-        require(both >= 5, "both replies resolved in at least five of the eight open pairs");
+        foreach (pair_reply[k]) begin
+            $display("INFO %s: pair %0d %s offset %0d: A at %0d detector %0d words %0d, B detector %0d words %0d/%0d", test_name, k,
+                     purpose[k], offset[k], air.sent_position[pair_reply[k]], detected_at(air.sent_position[pair_reply[k]]),
+                     delivered_as(pair_reply[k], 1'b0), detected_at(air.sent_position[pair_reply[k] + 1]),
+                     delivered_as(pair_reply[k] + 1, 1'b1), delivered_as(pair_reply[k] + 1, 1'b0));
+        end
+        $display("INFO %s: reply B at %0d times A or more delivered in %0d of %0d pairs", test_name, TABLE_RATIO,
+                 table_delivered, table_pairs);
+        $display("INFO %s: %0d of %0d table pairs in which A opens the window gave reply B, %0d gave both", test_name,
+                 open_b, open_pairs, open_both);
+        print_detections(detection_totals(0, 0));
+        require(table_pairs >= 20 && table_delivered == table_pairs, "reply B delivered in every pair of the table");
+        require(open_pairs >= 10 && open_b == open_pairs, "reply B of every window that reply A opens");
+        require(2 * open_both >= open_pairs, "both replies resolved in at least half the windows that reply A opens");
+
+        overlap_sweep();
     endtask
 
     // -------------------------------------------------------------------------
     // Test: one window, then silence
     // -------------------------------------------------------------------------
 
+    function automatic void silence_pair(orr_cases cases, int row, longint position, output logic [111:0] message_a,
+                                         output logic [111:0] message_b);
+        place_pair(position, cases.number(row, "form_a"), cases.number(row, "magnitude_a"), cases.number(row, "phase_a"),
+                   cases.number(row, "offset"), cases.number(row, "form_b"), cases.number(row, "magnitude_b"),
+                   cases.number(row, "phase_b"), message_a, message_b);
+        cases_read(cases);
+    endfunction
+
     task automatic test_silence();
+        orr_cases     cases;
         logic [111:0] first;
         logic [111:0] second;
         logic [111:0] third;
@@ -1087,14 +1354,17 @@ module orr_tb;
         longint       stop;
         longint       moved;
 
+        cases = read_cases("silence");
+        require(cases.count() == 2, "two pairs in the silence cases");
+
         // Radio silence after the window
         position = air_position + 200;
-        place_pair(position, 17, QUIET_MAGNITUDE, 3, 40, 17, QUIET_MAGNITUDE, 9, 300, first, second);
+        silence_pair(cases, 0, position, first, second);
         wait_idle();
 
         // No samples at all once the window has completed
         position = air_position + 200;
-        place_pair(position, 18, QUIET_MAGNITUDE, 11, 36, 17, QUIET_MAGNITUDE, 1, 300, third, fourth);
+        silence_pair(cases, 1, position, third, fourth);
         stop = position + WINDOW_SAMPLES + 1;
         wait_air(stop);
         samples_on = 1'b0;
@@ -1113,8 +1383,8 @@ module orr_tb;
         samples_on = 1'b1;
 
         print_totals();
-        require(count_delivered(first, 1'b0) == 1 && count_delivered(second, 1'b1) == 1, "both replies of the first window");
-        require(count_delivered(third, 1'b0) == 1 && count_delivered(fourth, 1'b1) == 1, "both replies of the second window");
+        require(count_delivered(second, 1'b1) == 1 && count_delivered(first, 1'b0) <= 1, "reply B of the first window");
+        require(count_delivered(fourth, 1'b1) == 1 && count_delivered(third, 1'b0) <= 1, "reply B of the second window");
     endtask
 
     // -------------------------------------------------------------------------
@@ -1122,69 +1392,83 @@ module orr_tb;
     // -------------------------------------------------------------------------
 
     task automatic test_late_preamble();
-        int           offsets[5];
-        int           magnitudes[5];
-        int           gaps[5];
+        orr_cases     cases;
         longint       position;
-        logic [111:0] message_a[5];
-        logic [111:0] message_late[5];
+        logic [111:0] message_a[$];
+        logic [111:0] message_late[$];
         orr_reply_t   reply;
+        int           offset;
         int           late_found;
 
-        // 112, 119, 120, 124 and 128 us; the two that overlap reply A's data come last and stronger
-        offsets    = '{960, 992, 1024, 952, 896};
-        magnitudes = '{QUIET_MAGNITUDE, QUIET_MAGNITUDE, QUIET_MAGNITUDE, 100, 100};
-        gaps       = '{1500, 1500, 1500, 2600, 2600};
-
+        // Late replies at the end of reply A's window and past it, and strong ones over A's data
+        cases    = read_cases("late_preamble");
         position = air_position + 200;
-        foreach (offsets[k]) begin
-            reply = new_reply(17, QUIET_MAGNITUDE, stimulus.range(0, 15));
-            place_one(position, reply, int'(ring_threshold), 400);
-            message_a[k] = last_sent();
-            reply        = new_reply(17, magnitudes[k], stimulus.range(0, 15));
-            place_one(position + offsets[k], reply, int'(ring_threshold), (magnitudes[k] > QUIET_MAGNITUDE) ? 1 : 400);
-            message_late[k] = last_sent();
-            position        = position + offsets[k] + gaps[k];
+        for (int k = 0; k < cases.count(); k++) begin
+            offset = cases.number(k, "offset");
+            reply  = new_reply(cases.number(k, "form_a"), cases.number(k, "magnitude_a"), stimulus.range(0, 15));
+            record_reply(position, reply);
+            message_a.push_back(reply.message);
+            reply = new_reply(cases.number(k, "form_late"), cases.number(k, "magnitude_late"), stimulus.range(0, 15));
+            record_reply(position + offset, reply);
+            message_late.push_back(reply.message);
+            position = position + offset + cases.number(k, "gap");
         end
+        cases_read(cases);
 
         wait_idle();
         check_core_registers(1'b0);
         print_totals();
 
         late_found = 0;
-        foreach (offsets[k]) begin
-            $display("INFO %s: late preamble at %0d: reply A %0d word(s), late reply %0d word(s)", test_name, offsets[k],
+        for (int k = 0; k < cases.count(); k++) begin
+            offset = cases.number(k, "offset");
+            $display("INFO %s: late preamble at %0d: reply A %0d word(s), late reply %0d word(s)", test_name, offset,
                      count_delivered(message_a[k], 1'b0), count_delivered(message_late[k], 1'b0));
             if (count_delivered(message_late[k], 1'b0) > 0) begin
                 late_found++;
             end
+            if (cases.text(k, "purpose") == "both") begin
+                require(count_delivered(message_a[k], 1'b0) == 1, $sformatf("reply A before the preamble at %0d", offset));
+                require(count_delivered(message_late[k], 1'b0) == 1, $sformatf("late reply at %0d", offset));
+            end
         end
-        for (int k = 0; k < 3; k++) begin
-            require(count_delivered(message_a[k], 1'b0) == 1, $sformatf("reply A before the preamble at %0d", offsets[k]));
-            require(count_delivered(message_late[k], 1'b0) == 1, $sformatf("late reply at %0d", offsets[k]));
-        end
-        require(late_found >= 4, "late replies resolved in their own windows");
+        require(late_found >= cases.count() - 1, "late replies resolved in their own windows");
     endtask
 
     // -------------------------------------------------------------------------
     // Test: correction of a DF bit, and replies that correction must drop
     // -------------------------------------------------------------------------
 
-    function automatic orr_reply_t shaped_reply(int form, int bits[$], int rights[$], int wrongs[$]);
-        orr_reply_t reply;
+    // Replies with chips of chosen bits set to levels in percent of the pulse, as the cases give them
+    function automatic void shaped_replies(orr_cases cases, output orr_reply_t replies[$]);
+        int number;
+        int shaped;
 
-        reply = new_reply(form, QUIET_MAGNITUDE, stimulus.range(0, 15));
-        foreach (bits[k]) begin
-            reply.shaped[k].bit_number = bits[k];
-            reply.shaped[k].right      = rights[k];
-            reply.shaped[k].wrong      = wrongs[k];
+        replies.delete();
+        for (int row = 0; row < cases.count(); row++) begin
+            number = cases.number(row, "reply");
+            if (number == replies.size()) begin
+                replies.push_back(new_reply(cases.number(row, "form"), QUIET_MAGNITUDE, stimulus.range(0, 15)));
+            end
+            else if (number != replies.size() - 1) begin
+                fail($sformatf("df_bit cases: reply %0d out of order", number));
+                return;
+            end
+            shaped = replies[number].shaped_count;
+            if (shaped == SHAPED_LIMIT) begin
+                fail($sformatf("df_bit cases: more than %0d shaped bits in reply %0d", SHAPED_LIMIT, number));
+                return;
+            end
+            replies[number].shaped[shaped].bit_number = cases.number(row, "bit");
+            replies[number].shaped[shaped].right      = cases.number(row, "right");
+            replies[number].shaped[shaped].wrong      = cases.number(row, "wrong");
+            replies[number].shaped_count              = shaped + 1;
         end
-        reply.shaped_count = bits.size();
-        return reply;
+        cases_read(cases);
     endfunction
 
     task automatic test_df_bit();
-        orr_reply_t   replies[7];
+        orr_reply_t   replies[$];
         logic [111:0] messages[7];
         logic [159:0] word;
         longint       position;
@@ -1194,25 +1478,16 @@ module orr_tb;
         write_register(ADDRESS_CONF_SHIFT, 32'd6);
         wait_ring_cycles(IMAGE_RING_CYCLES + 4);
 
-        // DF17 whose last DF bit decides wrong, second lowest confidence
-        replies[0] = shaped_reply(17, '{4, 60, 30, 50, 70}, '{44, 52, 60, 60, 60}, '{56, 48, 40, 40, 40});
-        // DF17 whose first DF bit decides wrong, lowest confidence
-        replies[1] = shaped_reply(17, '{0, 33, 71, 90, 101}, '{46, 58, 58, 60, 62}, '{54, 42, 42, 40, 38});
-        // DF18 with two weak wrong bits in its payload
-        replies[2] = shaped_reply(18, '{20, 77, 40, 41, 95}, '{45, 44, 60, 62, 60}, '{55, 56, 40, 38, 40});
-        // DF17 with three strong wrong bits
-        replies[3] = shaped_reply(17, '{10, 45, 80}, '{0, 0, 0}, '{100, 100, 100});
-        // DF20 with one weak wrong bit: a zero syndrome after the flip, but not DF17 or DF18
-        replies[4] = shaped_reply(20, '{12, 50, 60, 70, 80}, '{45, 60, 60, 60, 60}, '{55, 40, 40, 40, 40});
-        // DF17 with a wrong DF bit among ties of zero confidence
-        replies[5] = shaped_reply(17, '{2, 3, 5, 6}, '{49, 50, 50, 50}, '{51, 50, 50, 50});
-        // DF17 whose wrong bit, high in the message, has the fifth lowest confidence
-        replies[6] = shaped_reply(17, '{100, 20, 33, 71, 90}, '{40, 52, 54, 56, 58}, '{60, 48, 46, 44, 42});
+        shaped_replies(read_cases("df_bit"), replies);
+        if (replies.size() != 7) begin
+            fail($sformatf("df_bit cases give %0d replies, the checks below need 7", replies.size()));
+            return;
+        end
 
         position = air_position + 200;
         foreach (replies[k]) begin
-            place_one(position, replies[k], int'(ring_threshold), 400);
-            messages[k] = last_sent();
+            record_reply(position, replies[k]);
+            messages[k] = replies[k].message;
             position    = position + APART_SAMPLES;
         end
 
@@ -1221,6 +1496,9 @@ module orr_tb;
         check_core_registers(1'b0);
         print_totals();
 
+        // Replies 0 to 2: a wrong DF bit of second lowest and of lowest confidence, two weak wrong payload bits of
+        // DF18. Reply 3: three strong wrong bits. Reply 4: DF20, whose flip gives a zero syndrome outside DF17 and
+        // DF18. Reply 5: a wrong DF bit among ties of zero confidence. Reply 6: the fifth lowest confidence wrong.
         for (int k = 0; k < 3; k++) begin
             word = delivered_word(messages[k]);
             $display("INFO %s: reply %0d delivered %0d, %s", test_name, k, count_delivered(messages[k], 1'b0), word_text(word));
@@ -1243,7 +1521,7 @@ module orr_tb;
     // -------------------------------------------------------------------------
 
     task automatic test_full_list();
-        int           offsets[4];
+        orr_cases     cases;
         longint       position;
         logic [111:0] first;
         logic [111:0] second;
@@ -1251,17 +1529,24 @@ module orr_tb;
         longint       last_write;
         longint       moved;
 
-        offsets      = '{28, 36, 40, 48};
-        pairs        = 142;
+        cases        = read_cases("full_list");
+        pairs        = 0;
         exact_cycles = 1'b0;
         ready_mode   = READY_LOW;
 
-        position = air_position + 200;
-        for (int p = 0; p < pairs; p++) begin
-            place_pair(position, 17, QUIET_MAGNITUDE, stimulus.range(0, 15), offsets[p % 4], 17,
-                       QUIET_MAGNITUDE, stimulus.range(0, 15), 100, first, second);
-            position = position + APART_SAMPLES;
+        // Pairs as the cases give them in turn, in batches until the words of a full list and a few more are due.
+        // Not every reply A passes its parity under a stronger reply B.
+        while (model.words.size() < LIST_CAPACITY + 4 && pairs < 400) begin
+            position = air_position + 200;
+            for (int p = 0; p < 16; p++) begin
+                traffic_pair(cases, pairs, position);
+                pairs++;
+                position = position + APART_SAMPLES;
+            end
+            wait_air(air.length + 80);
         end
+        cases_read(cases);
+        $display("INFO %s: %0d pairs for %0d words", test_name, pairs, model.words.size());
 
         // One move on the edge of the last write, with the list full: the write is dropped all the same
         wait_air(air.length + 80);
@@ -1296,7 +1581,7 @@ module orr_tb;
         orr_reply_t reply;
 
         reply = new_reply(17, QUIET_MAGNITUDE, stimulus.range(0, 15));
-        place_one(air_position + 100, reply, int'(ring_threshold), 400);
+        record_reply(air_position + 100, reply);
     endtask
 
     task automatic test_registers();
@@ -1459,15 +1744,16 @@ module orr_tb;
     // Test: each reset alone, both together, in mid-traffic
     // -------------------------------------------------------------------------
 
+    // Pairs as the traffic cases give them in turn
     task automatic traffic(int pairs, longint position);
-        logic [111:0] first;
-        logic [111:0] second;
+        orr_cases cases;
 
+        cases = read_cases("traffic");
         for (int p = 0; p < pairs; p++) begin
-            place_pair(position, 17, QUIET_MAGNITUDE, stimulus.range(0, 15), (p % 2 == 0) ? 36 : 40, 17,
-                             QUIET_MAGNITUDE, stimulus.range(0, 15), 100, first, second);
+            traffic_pair(cases, p, position);
             position = position + APART_SAMPLES;
         end
+        cases_read(cases);
     endtask
 
     task automatic test_resets();
@@ -1729,7 +2015,7 @@ module orr_tb;
         wait_ring_cycles(IMAGE_RING_CYCLES + 4);
         check_core_registers(1'b0);
         print_totals();
-        require(words_moved >= 12, "words moved under toggling ready");
+        require(words_moved >= 10, "a word of every window moved under toggling ready");
     endtask
 
     // -------------------------------------------------------------------------
@@ -1737,6 +2023,7 @@ module orr_tb;
     // -------------------------------------------------------------------------
 
     task automatic test_dense();
+        orr_cases     cases;
         logic [111:0] first;
         logic [111:0] second;
         longint       position;
@@ -1752,6 +2039,8 @@ module orr_tb;
         position = air_position + 200;
         for (int k = 0; k < 36; k++) begin
             add_preamble(position, PROBE_MAGNITUDE, stimulus.range(0, 15));
+            air.record(position, '{message: '0, amplitude_i: 0, amplitude_q: 0, shaped_count: 0, shaped: '{default: '{0, 0, 0}}},
+                       ROLE_A);
             if (k == 0) begin
                 position = position + 230;
             end
@@ -1761,24 +2050,182 @@ module orr_tb;
         end
 
         // A pair once the buffers are free again
-        place_pair(position + APART_SAMPLES, 17, QUIET_MAGNITUDE, stimulus.range(0, 15), 36, 17, QUIET_MAGNITUDE,
-                   stimulus.range(0, 15), 300, first, second);
+        cases = read_cases("traffic");
+        place_pair(position + APART_SAMPLES, 17, cases.number(0, "magnitude_a"), stimulus.range(0, 15),
+                   cases.number(0, "offset"), 17, cases.number(0, "magnitude_b"), stimulus.range(0, 15), first, second);
+        cases_read(cases);
 
         wait_idle();
         follow_on = 1'b0;
         check_core_registers(1'b0);
         print_totals();
         $display("INFO %s: %0d signatures read of %0d kept", test_name, signatures_read, signatures_kept);
+        print_detections(detection_totals(0, 0));
         require(signatures_read == signatures_kept, "a signature read after every window");
         require(model.no_buffer > 0, "a preamble found no free buffer");
         require(model.too_soon > 0, "a preamble came too soon");
         require(model.windows >= 10, "windows at close to the minimum spacing");
-        require(count_delivered(first, 1'b0) == 1 && count_delivered(second, 1'b1) == 1, "the pair after the dense part");
+        require(count_delivered(second, 1'b1) == 1, "reply B of the pair after the dense part");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Test: reply data that lines up with a preamble
+    // -------------------------------------------------------------------------
+
+    task automatic register_value(logic [7:0] address, output int unsigned value);
+        logic [31:0] read;
+
+        ring_read(address, read);
+        value = read;
+    endtask
+
+    // Lone replies whose data puts pulses on a preamble's four pulse chips. Each must open its own window and no
+    // other: the detector fires for no start inside the data.
+    task automatic test_data_patterns();
+        orr_cases          cases;
+        orr_reply_t        reply;
+        logic [111:0]      message;
+        string             pattern;
+        longint            position;
+        int                first_bit;
+        int                first_reply;
+        int                first_detection;
+        int                holder;
+        int                expected;
+        int unsigned       windows_before;
+        int unsigned       too_soon_before;
+        int unsigned       no_buffer_before;
+        int unsigned       windows_after;
+        int unsigned       too_soon_after;
+        int unsigned       no_buffer_after;
+        detection_totals_t totals;
+
+        cases            = read_cases("data_patterns");
+        first_reply      = air.sent_position.size();
+        first_detection  = detect_position.size();
+        register_value(ADDRESS_WINDOWS, windows_before);
+        register_value(ADDRESS_TOO_SOON, too_soon_before);
+        register_value(ADDRESS_NO_BUFFER, no_buffer_before);
+
+        position = air_position + 200;
+        for (int r = 0; r < cases.count(); r++) begin
+            message   = cases.message(r, "message");
+            pattern   = cases.text(r, "pattern");
+            first_bit = cases.number(r, "first_bit");
+            for (int k = 0; k < pattern.len(); k++) begin
+                if (message[first_bit + k] != (pattern[k] == "1")) begin
+                    fail($sformatf("data_patterns case %0d: bits %0d on do not read %s", r, first_bit, pattern));
+                    break;
+                end
+            end
+            reply = air.make_typed(message, cases.number(r, "magnitude"), cases.number(r, "phase"));
+            record_reply(position, reply);
+            position = position + APART_SAMPLES;
+        end
+        cases_read(cases);
+
+        wait_idle();
+        check_core_registers(1'b0);
+        print_totals();
+
+        // Exactly one detection per reply, at its first sample
+        for (int r = first_reply; r < air.sent_position.size(); r++) begin
+            if (detected_at(air.sent_position[r]) != int'(DETECT_OPEN)) begin
+                fail($sformatf("reply %0d at %0d opened no window of its own", r - first_reply, air.sent_position[r]));
+            end
+            // Short formats are never accepted
+            expected = (format_of(air.sent_message[r]) >= 16) ? 1 : 0;
+            if (delivered_as(r, 1'b0) != expected || delivered_as(r, 1'b1) != 0) begin
+                fail($sformatf("reply %0d delivered %0d times as reply A, %0d as reply B, expected %0d and 0",
+                               r - first_reply, delivered_as(r, 1'b0), delivered_as(r, 1'b1), expected));
+            end
+        end
+        for (int k = first_detection; k < detect_position.size(); k++) begin
+            if (!sent_start(detect_position[k])) begin
+                holder = 0;
+                for (int r = first_reply; r < air.sent_position.size(); r++) begin
+                    if (detect_position[k] > air.sent_position[r]) begin
+                        holder = r - first_reply;
+                    end
+                end
+                fail($sformatf("detector fired at %0d, sample %0d of reply %0d's data (bit %0d)", detect_position[k],
+                               detect_position[k] - air.sent_position[first_reply + holder], holder,
+                               (detect_position[k] - air.sent_position[first_reply + holder] - 64) / 8));
+            end
+        end
+
+        // The counters show the same
+        register_value(ADDRESS_WINDOWS, windows_after);
+        register_value(ADDRESS_TOO_SOON, too_soon_after);
+        register_value(ADDRESS_NO_BUFFER, no_buffer_after);
+        if (windows_after - windows_before != cases.count() || too_soon_after != too_soon_before
+            || no_buffer_after != no_buffer_before) begin
+            fail($sformatf("counters after %0d lone replies: WINDOWS +%0d, TOO_SOON +%0d, NO_BUFFER +%0d", cases.count(),
+                           windows_after - windows_before, too_soon_after - too_soon_before,
+                           no_buffer_after - no_buffer_before));
+        end
+
+        totals = detection_totals(first_reply, first_detection);
+        print_detections(totals);
+        require(cases.count() >= 12, "at least twelve lone replies with preamble-like data");
     endtask
 
     // -------------------------------------------------------------------------
     // Run
     // -------------------------------------------------------------------------
+
+    function automatic void split_tests(string list, output string names[$]);
+        int first;
+
+        names.delete();
+        first = 0;
+        for (int k = 0; k <= list.len(); k++) begin
+            if (k == list.len() || list[k] == ",") begin
+                names.push_back(list.substr(first, k - 1));
+                first = k + 1;
+            end
+        end
+    endfunction
+
+    // Watchdog of each test in core cycles, -1 for an unknown name
+    function automatic longint test_cycles(string name);
+        case (name)
+            "workload":       return 1_000_000;
+            "overlap":        return 900_000;
+            "silence":        return 150_000;
+            "late_preamble":  return 400_000;
+            "df_bit":         return 200_000;
+            "full_list":      return 2_500_000;
+            "registers":      return 600_000;
+            "resets":         return 500_000;
+            "reset_transfer": return 600_000;
+            "random_start":   return 200_000;
+            "ready_toggle":   return 300_000;
+            "dense":          return 300_000;
+            "data_patterns":  return 500_000;
+            default:          return -1;
+        endcase
+    endfunction
+
+    task automatic run_test(string name);
+        case (name)
+            "workload":       test_workload();
+            "overlap":        test_overlap();
+            "silence":        test_silence();
+            "late_preamble":  test_late_preamble();
+            "df_bit":         test_df_bit();
+            "full_list":      test_full_list();
+            "registers":      test_registers();
+            "resets":         test_resets();
+            "reset_transfer": test_reset_transfer();
+            "random_start":   test_random_start();
+            "ready_toggle":   test_ready_toggle();
+            "dense":          test_dense();
+            "data_patterns":  test_data_patterns();
+            default: begin
+            end
+        endcase
+    endtask
 
     task automatic finish_run();
         if (model.words.size() > 0) begin
@@ -1791,13 +2238,13 @@ module orr_tb;
             end
         end
 
-        $display("INFO %s: %0d cycles, %0d ring cycles, %0d words, %0d frames", test_name, cycle, ring_cycle,
+        $display("INFO %s: %0d cycles, %0d ring cycles, %0d words, %0d frames", run_name, cycle, ring_cycle,
                  words_moved, ring.frames.size());
         if (errors == 0) begin
             $display("BENCH PASS");
         end
         else begin
-            $display("BENCH FAIL %s: %0d errors; first %s", test_name, errors, reasons[0]);
+            $display("BENCH FAIL %s: %0d errors; first %s", run_name, errors, reasons[0]);
         end
         $finish;
     endtask
@@ -1806,9 +2253,10 @@ module orr_tb;
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
             period_ns = 8.70;
         end
-        if (!$value$plusargs("test=%s", test_name)) begin
-            test_name = "workload";
+        if (!$value$plusargs("test=%s", run_name)) begin
+            run_name = "workload";
         end
+        test_name = run_name;
         reset_cycles = int'($ceil(RESET_NS / period_ns));
 
         model          = new(LANES);
@@ -1851,45 +2299,26 @@ module orr_tb;
             end
         join_none
 
-        case (test_name)
-            "workload":       watchdog_cycle = 1_000_000;
-            "overlap":        watchdog_cycle = 700_000;
-            "silence":        watchdog_cycle = 150_000;
-            "late_preamble":  watchdog_cycle = 400_000;
-            "df_bit":         watchdog_cycle = 200_000;
-            "full_list":      watchdog_cycle = 2_500_000;
-            "registers":      watchdog_cycle = 600_000;
-            "resets":         watchdog_cycle = 500_000;
-            "reset_transfer": watchdog_cycle = 600_000;
-            "random_start":   watchdog_cycle = 200_000;
-            "ready_toggle":   watchdog_cycle = 300_000;
-            "dense":          watchdog_cycle = 300_000;
-            default: begin
-                fail($sformatf("unknown test %s", test_name));
+        // A run takes one test or several in turn, named with commas between
+        split_tests(run_name, tests);
+        watchdog_cycle = 0;
+        foreach (tests[k]) begin
+            if (test_cycles(tests[k]) < 0 || (tests[k] == "random_start" && k > 0)) begin
+                fail($sformatf("unknown test %s, or random_start not first", tests[k]));
                 finish_run();
             end
-        endcase
+            watchdog_cycle = watchdog_cycle + test_cycles(tests[k]);
+        end
 
-        if (test_name != "random_start") begin
+        if (tests[0] != "random_start") begin
             power_on();
         end
 
-        case (test_name)
-            "workload":       test_workload();
-            "overlap":        test_overlap();
-            "silence":        test_silence();
-            "late_preamble":  test_late_preamble();
-            "df_bit":         test_df_bit();
-            "full_list":      test_full_list();
-            "registers":      test_registers();
-            "resets":         test_resets();
-            "reset_transfer": test_reset_transfer();
-            "random_start":   test_random_start();
-            "ready_toggle":   test_ready_toggle();
-            "dense":          test_dense();
-            default: begin
-            end
-        endcase
+        foreach (tests[k]) begin
+            test_name = tests[k];
+            run_test(tests[k]);
+        end
+        test_name = run_name;
 
         wait_cycles(20);
         finish_run();

@@ -105,71 +105,85 @@ package orr_tb_pkg;
     return int'({message[0], message[1], message[2], message[3], message[4]});
   endfunction
 
-  // Random payload with valid parity; 56-bit formats below DF16
+  function automatic int length_of(logic [111:0] message);
+    return (format_of(message) < 16) ? 56 : 112;
+  endfunction
+
+  // Parity field of a message filled in from its other bits
+  function automatic logic [111:0] with_parity(logic [111:0] message);
+    logic [23:0] parity;
+    int          length;
+
+    length = length_of(message);
+    parity = parity_of(message, length);
+    for (int k = 0; k < 24; k++) begin
+      message[length - 24 + k] = parity[23 - k];
+    end
+    return message;
+  endfunction
+
+  // Random payload with valid parity, every bit pattern allowed; 56-bit formats below DF16
   function automatic logic [111:0] make_message(int form, orr_random random);
     logic [111:0] message;
+    logic [31:0]  draw;
 
     message = '0;
     for (int k = 0; k < 5; k++) begin
       message[k] = form[4 - k];
     end
-    return redraw_payload(message, random);
-  endfunction
-
-  // Five bits that line a preamble's pulses up with its quiet chips empty (111x0, 00001, 00011)
-  function automatic bit preamble_like(logic [111:0] message, int last);
-    logic [4:0] window;
-
-    if (last < 4) begin
-      return 1'b0;
+    for (int k = 5; k < length_of(message) - 24; k++) begin
+      draw       = random.next();
+      message[k] = draw[11];
     end
-    window = {message[last - 4], message[last - 3], message[last - 2], message[last - 1], message[last]};
-    return window ==? 5'b111?0 || window == 5'b00001 || window == 5'b00011;
+    return with_parity(message);
   endfunction
 
-  // Runs of four would force every later payload bit to one value
-  function automatic bit payload_refused(logic [111:0] message, int last);
-    logic [3:0] run;
+  // Message typed as hex, first bit sent at the left, 14 or 28 digits
+  function automatic logic [111:0] message_from_hex(logic [111:0] value, int digits);
+    logic [111:0] message;
 
-    run = {message[last - 3], message[last - 2], message[last - 1], message[last]};
-    return preamble_like(message, last) || run == 4'b1111 || run == 4'b0000;
-  endfunction
-
-  // New payload and parity, format kept; the preamble rule fires on some bit patterns, so these are left out
-  function automatic logic [111:0] redraw_payload(logic [111:0] message, orr_random random);
-    logic [31:0] draw;
-    logic [23:0] parity;
-    int          length;
-    bit          clean;
-
-    length = length_of(message);
-    clean  = 1'b0;
-    for (int attempt = 0; attempt < 2000 && !clean; attempt++) begin
-      for (int k = 5; k < length - 24; k++) begin
-        draw       = random.next();
-        message[k] = draw[11];
-        if (payload_refused(message, k)) begin
-          message[k] = !message[k];
-        end
-      end
-
-      parity = parity_of(message, length);
-      for (int k = 0; k < 24; k++) begin
-        message[length - 24 + k] = parity[23 - k];
-      end
-
-      clean = 1'b1;
-      for (int k = 5; k < length; k++) begin
-        if (preamble_like(message, k)) begin
-          clean = 1'b0;
-        end
-      end
+    message = '0;
+    for (int k = 0; k < 4 * digits; k++) begin
+      message[k] = value[4 * digits - 1 - k];
     end
     return message;
   endfunction
 
-  function automatic int length_of(logic [111:0] message);
-    return (format_of(message) < 16) ? 56 : 112;
+  function automatic logic [111:0] message_hex(logic [111:0] message);
+    logic [111:0] value;
+    int           length;
+
+    length = length_of(message);
+    value  = '0;
+    for (int k = 0; k < length; k++) begin
+      value[length - 1 - k] = message[k];
+    end
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Preamble rule of the specification, section 4.2
+  // ---------------------------------------------------------------------------
+
+  // Chip sums of start s at s + 0, 4, 8, ... 36, in that order
+  function automatic bit preamble_rule(int chip[10], int threshold);
+    int pulses;
+    int quiet;
+
+    pulses = chip[0] + chip[2] + chip[7] + chip[9];
+    quiet  = chip[1] + chip[3] + chip[5] + chip[8];
+    if (pulses < threshold || pulses <= 4 * quiet) begin
+      return 1'b0;
+    end
+    if (8 * chip[0] < pulses || 8 * chip[2] < pulses || 8 * chip[7] < pulses || 8 * chip[9] < pulses) begin
+      return 1'b0;
+    end
+    foreach (chip[c]) begin
+      if ((c == 1 || c == 3 || c == 4 || c == 5 || c == 6 || c == 8) && 8 * chip[c] >= pulses) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -261,12 +275,17 @@ package orr_tb_pkg;
     return ((part_i < 0) ? -part_i : part_i) + ((part_q < 0) ? -part_q : part_q);
   endfunction
 
+  // Role of a reply on air: alone or first of a pair, or second of a pair
+  localparam int ROLE_A = 0;
+  localparam int ROLE_B = 1;
+
   class orr_air;
     int           sum_i[$];
     int           sum_q[$];
     longint       length;
     logic [111:0] sent_message[$];
     longint       sent_position[$];
+    int           sent_role[$];
     orr_random    random;
 
     function new(orr_random random);
@@ -297,40 +316,44 @@ package orr_tb_pkg;
     endfunction
 
     function orr_reply_t make(int form, int magnitude, int phase);
+      return make_typed(make_message(form, random), magnitude, phase);
+    endfunction
+
+    function orr_reply_t make_typed(logic [111:0] message, int magnitude, int phase);
       orr_reply_t reply;
 
-      reply.message      = make_message(form, random);
+      reply.message      = message;
       reply.shaped_count = 0;
       phase_parts(magnitude, phase, reply.amplitude_i, reply.amplitude_q);
       return reply;
     endfunction
 
-    function void reply(longint position, orr_reply_t reply, int sign);
+    function void reply(longint position, orr_reply_t reply);
       int level[240];
 
       reply_chips(reply, level);
       for (int c = 0; c < 240; c++) begin
         if (level[c] != 0) begin
           for (int s = 0; s < 4; s++) begin
-            add(position + 4 * c + s, sign * reply.amplitude_i * level[c] / 100, sign * reply.amplitude_q * level[c] / 100);
+            add(position + 4 * c + s, reply.amplitude_i * level[c] / 100, reply.amplitude_q * level[c] / 100);
           end
         end
       end
     endfunction
 
-    function void record(longint position, orr_reply_t reply);
+    function void record(longint position, orr_reply_t reply, int role);
       sent_message.push_back(reply.message);
       sent_position.push_back(position);
+      sent_role.push_back(role);
     endfunction
 
-    // Starts at which the preamble rule fires on the air as it stands
+    // Starts at which the detector fires on the air as it stands, hold-off included
     function void fires(longint first, longint last, int threshold, output longint found[$]);
       logic [9:0] value_i;
       logic [9:0] value_q;
-      int         chip[$];
       int         magnitude[$];
-      int         pulses;
-      int         quiet;
+      int         chip_sum[$];
+      int         chip[10];
       bit         fired;
       longint     last_fire;
 
@@ -340,89 +363,267 @@ package orr_tb_pkg;
         magnitude.push_back(magnitude_of(value_i, value_q));
       end
       for (int k = 0; k + 3 < magnitude.size(); k++) begin
-        chip.push_back(magnitude[k] + magnitude[k + 1] + magnitude[k + 2] + magnitude[k + 3]);
+        chip_sum.push_back(magnitude[k] + magnitude[k + 1] + magnitude[k + 2] + magnitude[k + 3]);
       end
 
       fired     = 1'b0;
       last_fire = 0;
       for (int k = 0; k <= int'(last - first); k++) begin
-        pulses = chip[k] + chip[k + 8] + chip[k + 28] + chip[k + 36];
-        quiet  = chip[k + 4] + chip[k + 12] + chip[k + 20] + chip[k + 32];
-        if (pulses >= threshold && pulses > 4 * quiet && !(fired && first + k - last_fire <= 7)) begin
+        for (int c = 0; c < 10; c++) begin
+          chip[c] = chip_sum[k + 4 * c];
+        end
+        if (preamble_rule(chip, threshold) && !(fired && first + k - last_fire <= 7)) begin
           found.push_back(first + k);
           fired     = 1'b1;
           last_fire = first + k;
         end
       end
     endfunction
+  endclass
 
-    function bit fires_at(longint start, int threshold);
-      longint found[$];
+  // ---------------------------------------------------------------------------
+  // Reply B inside reply A, by the rule alone
+  // ---------------------------------------------------------------------------
 
-      fires(start - 64, start, threshold, found);
-      return found.size() > 0 && found[found.size() - 1] == start;
+  localparam int SWEEP_LEAD   = 48;
+  localparam int SWEEP_RATIOS = 5;
+
+  // Reply A of one format at every phase and reply B at ratio times its magnitude, B at every offset 8 to 64
+  // and every phase. Counts by ratio the pairs in which the detector fires within a sample of B's first one,
+  // and of these the pairs in which it fires on that sample.
+  class orr_overlap_sweep;
+    int     pairs[SWEEP_RATIOS + 1];
+    int     fired[SWEEP_RATIOS + 1];
+    int     exact[SWEEP_RATIOS + 1];
+    int     misses[SWEEP_RATIOS + 1];
+    string  first_miss[SWEEP_RATIOS + 1];
+    longint salt;
+
+    function new();
+      foreach (pairs[r]) begin
+        pairs[r]      = 0;
+        fired[r]      = 0;
+        exact[r]      = 0;
+        misses[r]     = 0;
+        first_miss[r] = "";
+      end
+      salt = 0;
     endfunction
 
-    // Intended windows only: each start fires, and nothing opens early, takes reply B's place or opens a window
-    function bit clean(longint starts[$], int threshold);
-      longint found[$];
-      longint first;
-      longint second_limit;
-      bit     seen;
+    // Sample values of one reply, from its first sample on
+    function void reply_samples(orr_reply_t reply, int span, ref int part_i[$], ref int part_q[$]);
+      int level[240];
 
-      first        = starts[0];
-      second_limit = (starts.size() > 1) ? starts[1] : first + 65;
-      fires(first - 64, first + 1100, threshold, found);
-
-      foreach (starts[s]) begin
-        seen = 1'b0;
-        foreach (found[f]) begin
-          if (found[f] == starts[s]) begin
-            seen = 1'b1;
-          end
-        end
-        if (!seen) begin
-          return 1'b0;
-        end
+      reply_chips(reply, level);
+      part_i.delete();
+      part_q.delete();
+      for (int t = 0; t < span; t++) begin
+        part_i.push_back(reply.amplitude_i * level[t / 4] / 100);
+        part_q.push_back(reply.amplitude_q * level[t / 4] / 100);
       end
-
-      foreach (found[f]) begin
-        if (found[f] < first || (found[f] >= first + 8 && found[f] < second_limit) || found[f] >= first + SPACING_SAMPLES) begin
-          return 1'b0;
-        end
-      end
-      return 1'b1;
     endfunction
 
-    // Puts replies on air, drawing new payloads until only the intended starts fire; some pairs fire on their
-    // overlapping preambles whatever the payload, so the later replies' phase turns now and then
-    function bit place(inout orr_reply_t replies[$], input longint starts[$], input int threshold, input int tries);
-      bit is_clean;
-      int magnitude;
+    function void run(int form, int magnitude_a, int threshold, orr_random random);
+      orr_reply_t reply_a;
+      orr_reply_t reply_b;
+      int         a_i[$];
+      int         a_q[$];
+      int         b_i[$];
+      int         b_q[$];
+      int         magnitude[SWEEP_LEAD + 64 + 45];
+      int         chip_sum[SWEEP_LEAD + 64 + 45];
+      int         chip[10];
+      int         span;
+      int         value_i;
+      int         value_q;
+      int         start_b;
+      int         hit;
+      bit         held;
+      int         last_fire;
 
-      is_clean = 1'b0;
-      for (int attempt = 0; attempt < tries && !is_clean; attempt++) begin
-        if (attempt > 0) begin
-          foreach (replies[r]) begin
-            reply(starts[r], replies[r], -1);
-            replies[r].message = redraw_payload(replies[r].message, random);
-            if (r > 0 && attempt % 8 == 0) begin
-              magnitude = ((replies[r].amplitude_i < 0) ? -replies[r].amplitude_i : replies[r].amplitude_i)
-                        + ((replies[r].amplitude_q < 0) ? -replies[r].amplitude_q : replies[r].amplitude_q);
-              phase_parts(magnitude, random.range(0, 15), replies[r].amplitude_i, replies[r].amplitude_q);
+      reply_a.message      = make_message(form, random);
+      reply_a.shaped_count = 0;
+      reply_b.message      = make_message(17, random);
+      reply_b.shaped_count = 0;
+      span                 = 64 + 44;
+
+      for (int phase_a = 0; phase_a < 16; phase_a++) begin
+        phase_parts(magnitude_a, phase_a, reply_a.amplitude_i, reply_a.amplitude_q);
+        reply_samples(reply_a, span, a_i, a_q);
+        for (int ratio = 1; ratio <= SWEEP_RATIOS; ratio++) begin
+          for (int phase_b = 0; phase_b < 16; phase_b++) begin
+            phase_parts(ratio * magnitude_a, phase_b, reply_b.amplitude_i, reply_b.amplitude_q);
+            reply_samples(reply_b, span, b_i, b_q);
+            for (int offset = 8; offset <= 64; offset++) begin
+              salt++;
+              start_b = SWEEP_LEAD + offset;
+
+              // Air: noise before A, A from SWEEP_LEAD on, B from start_b on, noise and clipping as on air
+              for (int t = 0; t < start_b + 44; t++) begin
+                value_i = 0;
+                value_q = 0;
+                if (t >= SWEEP_LEAD) begin
+                  value_i = a_i[t - SWEEP_LEAD];
+                  value_q = a_q[t - SWEEP_LEAD];
+                end
+                if (t >= start_b) begin
+                  value_i = value_i + b_i[t - start_b];
+                  value_q = value_q + b_q[t - start_b];
+                end
+                value_i      = clip10(value_i + air_noise(salt * 256 + t, 1));
+                value_q      = clip10(value_q + air_noise(salt * 256 + t, 2));
+                magnitude[t] = ((value_i < 0) ? -value_i : value_i) + ((value_q < 0) ? -value_q : value_q);
+                if (t >= 3) begin
+                  chip_sum[t - 3] = magnitude[t - 3] + magnitude[t - 2] + magnitude[t - 1] + magnitude[t];
+                end
+              end
+
+              // Detector from before A up to a sample past B, with its hold-off
+              hit       = -2;
+              held      = 1'b0;
+              last_fire = 0;
+              for (int start = SWEEP_LEAD - 8; start <= start_b + 1; start++) begin
+                for (int c = 0; c < 10; c++) begin
+                  chip[c] = chip_sum[start + 4 * c];
+                end
+                if (preamble_rule(chip, threshold) && !(held && start - last_fire <= 7)) begin
+                  held      = 1'b1;
+                  last_fire = start;
+                  if (start >= start_b - 1 && hit == -2) begin
+                    hit = start - start_b;
+                  end
+                end
+              end
+
+              pairs[ratio]++;
+              if (hit != -2) begin
+                fired[ratio]++;
+                exact[ratio] += int'(hit == 0);
+              end
+              else begin
+                misses[ratio]++;
+                if (first_miss[ratio] == "") begin
+                  first_miss[ratio] = $sformatf("DF%0d A %0d at phase %0d, B at phase %0d and offset %0d", form,
+                                                magnitude_a, phase_a, phase_b, offset);
+                end
+              end
             end
           end
         end
-        foreach (replies[r]) begin
-          reply(starts[r], replies[r], 1);
+      end
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Test cases: a header line naming the columns, then one item per line
+  // ---------------------------------------------------------------------------
+
+  function automatic void split_words(string line, output string words[$]);
+    int first;
+
+    words.delete();
+    first = -1;
+    for (int k = 0; k <= line.len(); k++) begin
+      if (k == line.len() || line[k] == " " || line[k] == "\t" || line[k] == "\n" || line[k] == "\r") begin
+        if (first >= 0) begin
+          words.push_back(line.substr(first, k - 1));
+          first = -1;
         end
-        is_clean = clean(starts, threshold);
+      end
+      else if (first < 0) begin
+        first = k;
+      end
+    end
+  endfunction
+
+  class orr_cases;
+    string path;
+    string columns[$];
+    string lines[$];
+    int    line_number[$];
+    string problem;
+
+    function new(string path);
+      int    file;
+      string line;
+      string words[$];
+      int    number;
+
+      this.path = path;
+      number    = 0;
+      problem   = "";
+      file      = $fopen(path, "r");
+      if (file == 0) begin
+        problem = $sformatf("cannot read test cases %s", path);
+        return;
       end
 
-      foreach (replies[r]) begin
-        record(starts[r], replies[r]);
+      line = "";
+      while ($fgets(line, file) != 0) begin
+        number++;
+        split_words(line, words);
+        if (words.size() == 0) begin
+        end
+        else if (columns.size() == 0) begin
+          columns = words;
+        end
+        else if (words.size() != columns.size()) begin
+          problem = $sformatf("%s: %0d fields where the header names %0d: %s", path, words.size(), columns.size(), line);
+        end
+        else begin
+          lines.push_back(line);
+          line_number.push_back(number);
+        end
+        line = "";
       end
-      return is_clean;
+      $fclose(file);
+
+      if (problem == "" && lines.size() == 0) begin
+        problem = $sformatf("%s holds no test case", path);
+      end
+    endfunction
+
+    function int count();
+      return lines.size();
+    endfunction
+
+    function string text(int row, string column);
+      string words[$];
+
+      split_words(lines[row], words);
+      foreach (columns[c]) begin
+        if (columns[c] == column) begin
+          return words[c];
+        end
+      end
+      if (problem == "") begin
+        problem = $sformatf("%s has no column %s", path, column);
+      end
+      return "0";
+    endfunction
+
+    function int number(int row, string column);
+      return text(row, column).atoi();
+    endfunction
+
+    // Message in hex with its parity, first bit sent at the left; a wrong parity is a problem of the file
+    function logic [111:0] message(int row, string column);
+      string        digits;
+      logic [111:0] value;
+      logic [111:0] result;
+
+      digits = text(row, column);
+      value  = '0;
+      void'($sscanf(digits, "%h", value));
+      result = message_from_hex(value, digits.len());
+      if (digits.len() != length_of(result) / 4) begin
+        problem = $sformatf("%s line %0d: %0d hex digits for DF%0d", path, line_number[row], digits.len(), format_of(result));
+      end
+      else if (with_parity(result) !== result) begin
+        problem = $sformatf("%s line %0d: parity of %s should read %h", path, line_number[row], digits,
+                            message_hex(with_parity(result)) & ((112'd1 << 24) - 1));
+      end
+      return result;
     endfunction
   endclass
 
