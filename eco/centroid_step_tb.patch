@@ -97,15 +97,15 @@
      function int label_crc(int crc, int label);
 --- a/orr_tb.sv
 +++ b/orr_tb.sv
-@@ -1009,6 +1009,7 @@
-                  signatures_read, latency_windows);
+@@ -1189,6 +1189,7 @@
+         print_detections(detection_totals(0, 0));
          require(signatures_read == signatures_kept && signatures_kept >= pairs / 2, "a signature read after every window");
          require(latency_windows >= pairs / 2, "latency measured on most windows");
 +        $display("INFO %s: early step changed %0d of %0d signatures", test_name, model.early_changed, signatures_kept);
      endtask
  
      // -------------------------------------------------------------------------
-@@ -1777,6 +1778,63 @@
+@@ -2171,6 +2172,63 @@
      endtask
  
      // -------------------------------------------------------------------------
@@ -169,17 +169,17 @@
      // Run
      // -------------------------------------------------------------------------
  
-@@ -1854,7 +1912,7 @@
-         case (test_name)
-             "workload":       watchdog_cycle = 1_000_000;
-             "overlap":        watchdog_cycle = 700_000;
--            "silence":        watchdog_cycle = 150_000;
-+            "silence":        watchdog_cycle = 350_000;
-             "late_preamble":  watchdog_cycle = 400_000;
-             "df_bit":         watchdog_cycle = 200_000;
-             "full_list":      watchdog_cycle = 2_500_000;
-@@ -1877,7 +1935,10 @@
-         case (test_name)
+@@ -2192,7 +2250,7 @@
+         case (name)
+             "workload":       return 1_000_000;
+             "overlap":        return 900_000;
+-            "silence":        return 150_000;
++            "silence":        return 350_000;
+             "late_preamble":  return 400_000;
+             "df_bit":         return 200_000;
+             "full_list":      return 2_500_000;
+@@ -2211,7 +2269,10 @@
+         case (name)
              "workload":       test_workload();
              "overlap":        test_overlap();
 -            "silence":        test_silence();

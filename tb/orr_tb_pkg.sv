@@ -518,13 +518,18 @@ package orr_tb_pkg;
   // Test cases: a header line naming the columns, then one item per line
   // ---------------------------------------------------------------------------
 
+  // Space, tab, line feed or carriage return, by code as simulators differ on escapes
+  function automatic bit is_space(byte code);
+    return code == 8'd32 || code == 8'd9 || code == 8'd10 || code == 8'd13;
+  endfunction
+
   function automatic void split_words(string line, output string words[$]);
     int first;
 
     words.delete();
     first = -1;
     for (int k = 0; k <= line.len(); k++) begin
-      if (k == line.len() || line[k] == " " || line[k] == "\t" || line[k] == "\n" || line[k] == "\r") begin
+      if (k == line.len() || is_space(line[k])) begin
         if (first >= 0) begin
           words.push_back(line.substr(first, k - 1));
           first = -1;
