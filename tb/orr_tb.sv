@@ -2092,6 +2092,8 @@ module orr_tb;
         int                first_detection;
         int                holder;
         int                expected;
+        longint            found[$];
+        longint            rule_starts[$];
         int unsigned       windows_before;
         int unsigned       too_soon_before;
         int unsigned       no_buffer_before;
@@ -2152,6 +2154,16 @@ module orr_tb;
                                detect_position[k] - air.sent_position[first_reply + holder], holder,
                                (detect_position[k] - air.sent_position[first_reply + holder] - 64) / 8));
             end
+        end
+
+        // The specification's rule on the air fires where the model did
+        air.fires(air.sent_position[first_reply] - 8, position, int'(ring_threshold), found);
+        rule_starts.delete();
+        for (int k = first_detection; k < detect_position.size(); k++) begin
+            rule_starts.push_back(detect_position[k]);
+        end
+        if (found != rule_starts) begin
+            fail($sformatf("the rule on the air fires at %0d starts, the model at %0d", found.size(), rule_starts.size()));
         end
 
         // The counters show the same
