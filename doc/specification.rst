@@ -123,18 +123,24 @@ B to A for which the detector is specified to fire for B.
 =========================================  ==================================
 Case                                       Detector
 =========================================  ==================================
-B at least 5 times A (14 dB), offset       fires for B, for every format,
-8 to 64 samples                            payload and phase of either reply
+B at least 5 times A (14 dB), offset       fires for a start within one
+8 to 64 samples                            sample of B's first sample, for
+                                           every format, payload and phase
 Any other ratio or offset                  fires for B or not, as the rule
                                            gives for the samples
 =========================================  ==================================
 
-At a ratio of 4 the rule misses B for some formats and phases at offsets 60 and
-64, where chips of reply A's downlink format lie among B's quiet chips, so 5 is
-specified. The testbench's ``overlap`` run checks the ratio of 5 and measures how
-often B fires at smaller ratios. A strong reply B whose pulses fall into reply A's own quiet
-chips (offsets below 40) stops A from firing, so that B opens the window as its
-reply A and reply A is lost.
+The fire falls one sample early or late when A's chips tip the sum test, in
+about 7% of pairs at ratios of 3 to 5. At a ratio of 4 the rule misses B at
+offsets 60 and 64 for some values of reply A's format field, where its chips
+lie among B's quiet chips, so 5 is specified. The testbench's ``overlap`` run
+checks the ratio of 5 over formats 11, 17, 18, 20 and 21, every offset and
+all 16 phases of each reply, and measures the share at smaller ratios: 16% at
+a ratio of 1, 75% at 2 and 99% at 3.
+
+A strong reply B whose pulses fall into reply A's own quiet chips (offsets
+below 40) stops A from firing, so that B opens the window as its reply A and
+reply A is lost.
 
 4.3 Windows and buffers
 -----------------------
