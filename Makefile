@@ -279,7 +279,7 @@ ECO_TESTS     ?= workload overlap silence late_preamble df_bit full_list registe
                  reset_transfer random_start ready_toggle dense
 SRAM_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-.PHONY: eco eco-rtl eco-bench eco-bench-broken eco-eqcheck eco-scan-sim
+.PHONY: eco eco-broken eco-rtl eco-bench eco-bench-broken eco-eqcheck eco-scan-sim
 
 eco-rtl: $(ECO_RTL)/files.f $(ECO_TB)/bench.f
 
@@ -343,10 +343,25 @@ $(ECO_BUILD)/synth/orr.v: $(ECO_RTL)/files.f tools/synth.tcl flow/settings.tcl $
 	@mkdir -p $(ECO_BUILD)/synth
 	RTL_FILES=$(ECO_RTL)/files.f SYNTH_DIR=$(ECO_BUILD)/synth $(SYNTHESIZE) > $(ECO_BUILD)/synth/synth.log 2>&1
 
-# The change on the routed base, and its views
-$(ECO_BUILD)/eco.odb: $(BUILD)/finish.odb $(ECO_BUILD)/synth/orr.v flow/eco.tcl $(FLOW_COMMON)
-	ECO_BUILD=$(ECO_BUILD) ECO_NETLIST=$(ECO_BUILD)/synth/orr.v \
-	  $(LAYOUT) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+# The change as edits of the routed base, and its views
+ECO_FLOW := flow/eco.tcl flow/eco_queries.tcl
+
+$(ECO_BUILD)/eco.odb: $(BUILD)/finish.odb $(BUILD)/final/orr.spef $(ECO_FLOW) $(FLOW_COMMON)
+	@mkdir -p $(ECO_BUILD)
+	ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+
+$(BUILD)/final/orr.spef: $(BUILD)/finish.odb ;
+
+# The change on a base copy whose top step gate on the sign reads centroid
+# bit 9, which the script must refuse, so this fails
+ECO_BROKEN := $(ECO_BUILD)/broken
+
+eco-broken: $(BUILD)/finish.odb $(ECO_FLOW) flow/eco_broken_base.tcl
+	@mkdir -p $(ECO_BROKEN)/base $(ECO_BROKEN)/eco
+	BROKEN_BUILD=$(ECO_BROKEN)/base $(LAYOUT) flow/eco_broken_base.tcl > $(ECO_BROKEN)/base.log 2>&1 \
+	  || { tail -5 $(ECO_BROKEN)/base.log; exit 1; }
+	FLOW_BUILD=$(ECO_BROKEN)/base ECO_BUILD=$(ECO_BROKEN)/eco $(LAYOUT) flow/eco.tcl > $(ECO_BROKEN)/eco.log 2>&1 \
+	  || { grep -m1 '^eco:\|Error' $(ECO_BROKEN)/eco.log; exit 1; }
 
 $(ECO_BUILD)/final/orr.def $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/stitch_scan.rpt: $(ECO_BUILD)/eco.odb ;
 
@@ -354,10 +369,11 @@ $(ECO_BUILD)/final/orr.gds: $(ECO_BUILD)/final/orr.def $(GDS_INPUTS)
 	FINAL_DEF=$(ECO_BUILD)/final/orr.def FINAL_GDS=$@ \
 	  klayout -zz -r flow/stream_gds.py > $(ECO_BUILD)/stream_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/stream_gds.log; exit 1; }
 
-eco: $(ECO_BUILD)/final/orr.gds
+# The synthesized changed RTL is the reference of the equivalence checks
+eco: $(ECO_BUILD)/final/orr.gds $(ECO_BUILD)/synth/orr.v
 
 # The ECO netlist against the changed RTL
-eco-eqcheck: $(ECO_BUILD)/final/orr.v
+eco-eqcheck: $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/synth/orr.v
 	$(EQUIVALENCE) $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/synth/stages $(ECO_BUILD)/eqcheck $(ECO_RTL)/files.f
 
 # Shift through every chain of the ECO netlist, with its chain table. The
