@@ -11,6 +11,7 @@
     "build/eco/rtl/orr_reset_sync.sv",
     "build/eco/rtl/orr_capture.sv",
     "build/eco/rtl/orr_window_store.sv",
+    "build/eco/rtl/orr_centroid_step.sv",
     "build/eco/rtl/orr_cluster.sv",
     "build/eco/rtl/orr_demod_lane.sv",
     "build/eco/rtl/orr_demod.sv",

@@ -16,47 +16,14 @@ gds   = "build/eco/final/orr.gds"
 # Frozen base and the change's own targets
 # ------------------------------------------------------------------------------
 
-# The change is made on the base's routed layout. Its six new registers join
-# existing clock leaves, so the clock tree differs from the base by them. The
-# base cells listed after them are the logic of the old centroid update that
-# the change leaves without a reader and that no new cell could take over in
-# place. flow/eco.tcl removes them and lists them in its cells_removed.txt.
+# The change is made on the base's routed layout and removes nothing. Its six
+# count registers join existing leaves of the clustering engine's gated clock,
+# so the clock tree differs from the base by their sinks alone.
 [frozen]
 start  = "build/flow/final/orr.def"
-keep   = ["pins", "outline", "clock_tree", "placement"]
-reason = "new registers of the early step count on leaves of the clustering engine's gated clock, and removed logic of the old centroid update"
-except = [
-  "u_cluster.early_count*",
-  "_22177_", "_22183_", "_22255_", "_22256_", "_22257_", "_22261_",
-  "_22264_", "_22265_", "_22266_", "_22267_", "_22270_", "_22502_",
-  "_22504_", "_22510_", "_22511_", "_22514_", "_22516_", "_22517_",
-  "_22519_", "_22520_", "_22523_", "_22533_", "_22534_", "_22536_",
-  "_22538_", "_22539_", "_22540_", "_22541_", "_22542_", "_22548_",
-  "_22662_", "_22667_", "_22668_", "_22678_", "_22727_", "_22728_",
-  "_22739_", "_22740_", "_22741_", "_22756_", "_22763_", "_22767_",
-  "_22768_", "_22769_", "_22776_", "_22794_", "_22798_", "_22800_",
-  "_22802_", "_22803_", "_22804_", "_22810_", "_22815_", "_22816_",
-  "_22819_", "_22831_", "_22833_", "_22835_", "_22845_", "_22848_",
-  "_22849_", "_22850_", "_22851_", "_22852_", "_22856_", "_22857_",
-  "_22858_", "_22859_", "_22862_", "_22863_", "_22864_", "_22867_",
-  "_22882_", "_22888_", "_22956_", "_22967_", "_22968_", "_22969_",
-  "_22973_", "_22974_", "_22975_", "_22980_", "_22990_", "_22992_",
-  "_23007_", "_23009_", "_23010_", "_23019_", "_23020_", "_23041_",
-  "_23050_", "_23061_", "_23067_", "_23070_", "_23076_", "_23077_",
-  "_23078_", "_23084_", "_23132_", "_23158_", "_23162_", "_23191_",
-  "_23203_", "_23256_", "_23274_", "_23278_", "_23290_", "_23294_",
-  "_23297_", "_23325_", "_23326_", "_23327_", "_23328_", "_23331_",
-  "_23332_", "_23333_", "_23334_", "_23337_", "_23338_", "_23339_",
-  "_23404_", "_23405_", "_23406_", "_23407_", "_23409_", "_23412_",
-  "_23539_", "_23540_", "_23546_", "_23559_", "_23582_", "_23592_",
-  "_23595_", "_23608_", "_23609_", "_23615_", "_23618_", "_23620_",
-  "_23621_", "_23629_", "_23633_", "_23642_", "_23643_", "_23644_",
-  "_23645_", "_23651_", "_23653_", "_23654_", "_23679_", "_23703_",
-  "_23707_", "_23708_", "_23711_", "_23715_", "_23719_", "_23728_",
-  "_23733_", "_23734_", "_23738_", "_23740_", "_23759_", "rebuffer2399",
-  "rebuffer4857", "rebuffer7845", "rebuffer7863", "remap7770", "remap7772", "remap7778",
-  "remap7984",
-]
+keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the early step count registers are new sinks on leaves of the clustering engine's gated clock"
+except = ["u_cluster.early_count*"]
 
 # The specification's limits on the change
 [[goal]]
