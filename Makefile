@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: all synth place gds handoff cell-count ci-flow eqcheck check-floorplan check-floorplan-broken cluster-rtl-equiv cluster-rtl-equiv-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
+.PHONY: acceptance-broken-outline all synth place gds handoff cell-count unit-cells ci-flow eqcheck rtl-equiv rtl-equiv-module rtl-equiv-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -91,23 +91,53 @@ $(BUILD)/final/orr.gds: $(BUILD)/finish.odb $(GDS_INPUTS)
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# LEF abstract, Liberty and SPEF for each corner, netlist, SDC and pin order.
+# Each revision's views come from its own final database: GDS, LEF abstract,
+# Liberty and SPEF for each corner, netlist with scan, standalone SDC for each
+# mode and corner, the clock arrivals those SDC files hold, and the pin order.
 # Each corner's timing view is written in a session of its own, from the
 # constraints less the chip top's driving cells.
-HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
 
-handoff: $(HANDOFF)/orr_pins.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/orr_$(corner).lib)
+# Views of one revision: database, GDS, folder
+handoff_files = $(3)/orr.gds $(3)/orr.lef $(3)/orr.v $(3)/orr_pins.csv $(3)/orr_clock_arrival.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(3)/orr_$(corner).lib $(3)/orr_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(3)/orr_$(mode)_$(corner).sdc))
 
-$(HANDOFF)/model/orr_func.sdc: $(CONSTRAINTS)
-	@mkdir -p $(HANDOFF)/model $(HANDOFF)/constraints
-	cp $(CONSTRAINTS) $(HANDOFF)/constraints/
-	for file in $(CONSTRAINTS); do sed -e '/^set_driving_cell/d' $$file > $(HANDOFF)/model/$$(basename $$file); done
+define handoff_views
+$(3)/model/orr_func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(3)/model $(3)/work
+	for file in $(CONSTRAINTS); do sed -e '/^set_driving_cell/d' $$$$file > $(3)/model/$$$$(basename $$$$file); done
 
-$(HANDOFF)/orr_%.lib: $(BUILD)/finish.odb $(HANDOFF)/model/orr_func.sdc flow/handoff.tcl flow/settings.tcl
-	CORNER=$* $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF)/handoff_$*.log; exit 1; }
+$(3)/orr_%.lib: $(1) $(3)/model/orr_func.sdc flow/handoff.tcl flow/settings.tcl
+	HANDOFF_DB=$(1) HANDOFF_DIR=$(3) CORNER=$$* \
+	  $$(LAYOUT) flow/handoff.tcl > $(3)/work/handoff_$$*.log 2>&1 || { tail -20 $(3)/work/handoff_$$*.log; exit 1; }
 
-$(HANDOFF)/orr_pins.txt: $(HANDOFF)/orr_typ.lib
+$(3)/orr_%.spef: $(3)/orr_%.lib ;
+
+$(3)/orr.lef $(3)/orr.v $(3)/orr_pins.csv: $(3)/orr_typ.lib ;
+
+$(foreach mode,$(HANDOFF_MODES),
+$(3)/orr_$(mode)_%.sdc: $(3)/orr_%.lib flow/handoff_sdc.tcl flow/settings.tcl $(CONSTRAINTS)
+	HANDOFF_DB=$(1) HANDOFF_DIR=$(3) CORNER=$$* MODE=$(mode) \
+	  $$(LAYOUT) flow/handoff_sdc.tcl > $(3)/work/sdc_$(mode)_$$*.log 2>&1 || { tail -20 $(3)/work/sdc_$(mode)_$$*.log; exit 1; }
+)
+
+$(3)/orr_clock_arrival.csv: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(3)/orr_$(mode)_$(corner).sdc))
+	{ echo "mode,corner,clock,early_ns,late_ns,reference_pin"; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    cat $(3)/work/arrival_$$$${mode}_$$$${corner}.csv; done; done; } > $$@
+
+$(3)/orr.gds: $(2)
+	@mkdir -p $(3)
+	cp $(2) $$@
+endef
+
+HANDOFF := $(BUILD)/handoff
+
+$(eval $(call handoff_views,$(BUILD)/finish.odb,$(BUILD)/final/orr.gds,$(HANDOFF)))
+
+handoff: $(call handoff_files,,,$(HANDOFF))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -153,35 +183,39 @@ EQUIVALENCE_NETLIST ?= $(BUILD)/stitch_scan.v
 eqcheck: $(BUILD)/stitch_scan.odb
 	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(BUILD)/synth/stages $(BUILD)/eqcheck $(RTL_FILES)
 
-# ------------------------------------------------------------------------------
-# Clustering engine against its RTL at freeze
-# ------------------------------------------------------------------------------
+# The modules changed since the RTL freeze against their text at the freeze,
+# RTL against RTL, with the other modules as they are now: the window store's
+# packed write enables, and the clustering engine's kept step operands. The
+# broken target takes a copy of the window store whose buffer 0 gets buffer
+# 2's write enable on one bank, which fails.
+RTL_EQUIV_MODULES ?= orr_window_store orr_cluster
+RTL_EQUIV_MODULE  ?= orr_window_store
+RTL_EQUIV_BASE    ?= 22496f6
+RTL_EQUIV_BUILD   = build/rtl_equiv/$(RTL_EQUIV_MODULE)
 
-# The update adders keep their step operand for the late change. Registers
-# pair by name, so the proof covers every cycle from reset.
-FROZEN_RTL    := 22496f6
-CLUSTER_CHECK := $(CHECK_BUILD)/cluster_equiv
-CLUSTER_FILES := rtl/orr_centroid_step.sv rtl/orr_cluster.sv
-
-# Current files, log name
-define cluster_equiv
-	@mkdir -p $(CLUSTER_CHECK)
-	git show $(FROZEN_RTL):rtl/orr_cluster.sv > $(CLUSTER_CHECK)/orr_cluster_frozen.sv
-	CLUSTER_FROZEN=$(CLUSTER_CHECK)/orr_cluster_frozen.sv CLUSTER_FILES="$(1)" \
-	  yosys -q -l $(CLUSTER_CHECK)/$(2).log -c scripts/cluster_rtl_equiv.tcl > /dev/null 2>&1 \
-	  || { grep -E 'ERROR|Of those|Unproven' $(CLUSTER_CHECK)/$(2).log | head -4; exit 1; }
-	@grep 'Of those' $(CLUSTER_CHECK)/$(2).log
+# Folder and the candidate's text of the module
+define rtl_equiv
+	@mkdir -p $(1)
+	git show $(RTL_EQUIV_BASE):rtl/$(RTL_EQUIV_MODULE).sv > $(1)/base.sv
+	sed 's:^rtl/$(RTL_EQUIV_MODULE)\.sv$$:$(1)/base.sv:' $(RTL_FILES) > $(1)/golden.f
+	sed 's:^rtl/$(RTL_EQUIV_MODULE)\.sv$$:$(2):' $(RTL_FILES) > $(1)/candidate.f
+	$(EQUIVALENCE_RTL) $(RTL_EQUIV_MODULE) $(1)/golden.f $(1)/candidate.f $(1)/proof
 endef
 
-cluster-rtl-equiv: $(CLUSTER_FILES) scripts/cluster_rtl_equiv.tcl
-	$(call cluster_equiv,$(CLUSTER_FILES),equiv)
+rtl-equiv:
+	for module in $(RTL_EQUIV_MODULES); do \
+	  $(MAKE) --no-print-directory rtl-equiv-module RTL_EQUIV_MODULE=$$module || exit 1; \
+	done
 
-# The same with a copy whose step is 1/8, which fails
-cluster-rtl-equiv-broken: $(CLUSTER_FILES) scripts/cluster_rtl_equiv.tcl
-	@mkdir -p $(CLUSTER_CHECK)
-	sed 's/difference\[14:4\]}/difference[13:3]}/' rtl/orr_centroid_step.sv > $(CLUSTER_CHECK)/orr_centroid_step_broken.sv
-	! cmp -s rtl/orr_centroid_step.sv $(CLUSTER_CHECK)/orr_centroid_step_broken.sv
-	$(call cluster_equiv,$(CLUSTER_CHECK)/orr_centroid_step_broken.sv rtl/orr_cluster.sv,equiv_broken)
+rtl-equiv-module:
+	$(call rtl_equiv,$(RTL_EQUIV_BUILD),rtl/$(RTL_EQUIV_MODULE).sv)
+
+rtl-equiv-broken: RTL_EQUIV_MODULE = orr_window_store
+rtl-equiv-broken:
+	@mkdir -p $(RTL_EQUIV_BUILD)_broken
+	sed '0,/write_enable (bank_write\[0\])/s//write_enable (bank_write[2])/' rtl/orr_window_store.sv \
+	  > $(RTL_EQUIV_BUILD)_broken/orr_window_store.sv
+	$(call rtl_equiv,$(RTL_EQUIV_BUILD)_broken,$(RTL_EQUIV_BUILD)_broken/orr_window_store.sv)
 
 # ------------------------------------------------------------------------------
 # Netlist simulations
@@ -235,6 +269,14 @@ doc/images/orr_layout.png: $(BUILD)/finish.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final/orr.def PICTURE_PNG=$(BUILD)/final/orr_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/final/orr_layout.png -colors 48 PNG8:$@
+
+# Standard cells of each unit, from a synthesis that keeps the units apart
+UNITS_BUILD := build/units
+
+unit-cells: $(RTL_SOURCES) tools/synth.tcl
+	@mkdir -p $(UNITS_BUILD)
+	SYNTH_BY_UNIT=1 RTL_FILES=$(RTL_FILES) SYNTH_DIR=$(UNITS_BUILD) $(SYNTHESIZE) > $(UNITS_BUILD)/synth.log 2>&1
+	python3 scripts/unit_cells.py $(UNITS_BUILD)/cells.txt orr | tee $(UNITS_BUILD)/units.txt
 
 # Standard cells from synthesis to the final layout, by what added them
 cell-count: $(BUILD)/final/orr.gds
@@ -381,3 +423,87 @@ eco-eqcheck: $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/synth/orr.v
 eco-scan-sim: $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/stitch_scan.rpt
 	$(MAKE) -o $(ECO_BUILD)/eco.odb scan-sim SCAN_NETLIST=$(ECO_BUILD)/final/orr.v \
 	  SCAN_REPORT=$(ECO_BUILD)/stitch_scan.rpt CHECK_BUILD=$(ECO_BUILD)/checks
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the late change, and the chip top's acceptance run
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-handoff check-revisions check-revisions-broken acceptance acceptance-base acceptance-eco acceptance-broken
+
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+
+$(eval $(call handoff_views,$(ECO_BUILD)/eco.odb,$(ECO_BUILD)/final/orr.gds,$(ECO_HANDOFF)))
+
+eco-handoff: $(call handoff_files,,,$(ECO_HANDOFF))
+
+# Port slack from the views may differ from the flat sign-off's by 25 ps,
+# half the hold uncertainty, so a port that meets its budget on the views
+# keeps most of that margin flat. The views carry the router's own extraction
+# and delay calculation and the model's table interpolation, sign-off its own
+# extraction and timer.
+ACCEPTANCE      := build/acceptance
+SLACK_TOLERANCE := 0.025
+PYTHON_EXE      ?= python3
+
+# Both revisions' abstracts and pin orders alike in outline, pins and layers
+check-revisions: $(HANDOFF)/orr_pins.csv $(ECO_HANDOFF)/orr_pins.csv
+	tclsh scripts/acceptance/revisions.tcl $(HANDOFF) $(ECO_HANDOFF)
+
+# The same against a copy of the late change's abstract with downlink_valid
+# moved two pitches north, which fails
+check-revisions-broken: $(HANDOFF)/orr_pins.csv $(ECO_HANDOFF)/orr_pins.csv
+	rm -rf $(ACCEPTANCE)/moved_pin
+	mkdir -p $(ACCEPTANCE)/moved_pin
+	cp $(ECO_HANDOFF)/orr_pins.csv $(ACCEPTANCE)/moved_pin/
+	awk '/^  PIN downlink_valid$$/ { pin = 1 } /^  END downlink_valid$$/ { pin = 0 } \
+	  pin && $$1 == "RECT" { $$3 += 10.08; $$5 += 10.08 } { print }' \
+	  $(ECO_HANDOFF)/orr.lef > $(ACCEPTANCE)/moved_pin/orr.lef
+	tclsh scripts/acceptance/revisions.tcl $(HANDOFF) $(ACCEPTANCE)/moved_pin
+
+# Flat port slack of each revision, from sign-off's own timing
+build/signoff_slack/report.json: $(BUILD)/final/orr.gds signoff/orr.toml $(CONSTRAINTS)
+	signoff run signoff/orr.toml --only slack --out build/signoff_slack -j 4
+
+build/signoff_eco_slack/report.json: $(ECO_BUILD)/final/orr.gds signoff/orr_eco.toml $(CONSTRAINTS)
+	signoff run signoff/orr_eco.toml --only slack --out build/signoff_eco_slack -j 4
+
+# Acceptance of one revision: name, views, flat timing, pin check, floorplan
+# of four copies and port timing against the flat sign-off at each corner
+# The outline frozen with the RTL (specification, section 7)
+PLANNED_OUTLINE := 2073.60 1357.02
+
+define acceptance_run
+	REVISION=$(1) VIEWS=$(2) FLAT_TIMING=$(3) ACCEPTANCE_DIR=$(ACCEPTANCE)/$(1) PLANNED_OUTLINE='$(PLANNED_OUTLINE)' \
+	  CORNERS='$(HANDOFF_CORNERS)' SLACK_TOLERANCE=$(SLACK_TOLERANCE) \
+	  LAYOUT='$(LAYOUT)' PYTHON='$(PYTHON_EXE)' tclsh scripts/acceptance/run.tcl
+endef
+
+ACCEPTANCE_SCRIPTS := $(wildcard scripts/acceptance/*)
+
+acceptance-base: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,base,$(HANDOFF),build/signoff_slack)
+
+acceptance-eco: $(call handoff_files,,,$(ECO_HANDOFF)) build/signoff_eco_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,eco,$(ECO_HANDOFF),build/signoff_eco_slack)
+
+acceptance: acceptance-base acceptance-eco check-revisions
+
+# The base's views with downlink_ready renamed in the Liberty views, the
+# netlist and the GDS (a name of the same length there), which fails
+acceptance-broken: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	rm -rf $(ACCEPTANCE)/renamed_pin
+	mkdir -p $(ACCEPTANCE)/renamed_pin/views
+	cp $(call handoff_files,,,$(HANDOFF)) $(ACCEPTANCE)/renamed_pin/views/
+	sed -i 's/"downlink_ready"/"downlink_rdy"/' $(ACCEPTANCE)/renamed_pin/views/orr_*.lib
+	sed -i 's/\<downlink_ready\>/downlink_rdy/g' $(ACCEPTANCE)/renamed_pin/views/orr.v
+	LC_ALL=C sed -i 's/downlink_ready/downlink_readY/g' $(ACCEPTANCE)/renamed_pin/views/orr.gds
+	$(call acceptance_run,renamed_pin,$(ACCEPTANCE)/renamed_pin/views,build/signoff_slack)
+
+# The base's views with an abstract 10.08 um wider than the planned outline,
+# which fails the floorplan step
+acceptance-broken-outline: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	rm -rf $(ACCEPTANCE)/wide_outline
+	mkdir -p $(ACCEPTANCE)/wide_outline/views
+	cp $(call handoff_files,,,$(HANDOFF)) $(ACCEPTANCE)/wide_outline/views/
+	awk '$$1 == "SIZE" { $$2 += 10.08 } { print }' $(HANDOFF)/orr.lef > $(ACCEPTANCE)/wide_outline/views/orr.lef
+	$(call acceptance_run,wide_outline,$(ACCEPTANCE)/wide_outline/views,build/signoff_slack)
