@@ -124,14 +124,15 @@ foreach adder $adders {
   }
 }
 
-# Each load of a difference net, or each logic pin behind a carrier on it,
-# gets the weight of the centroid bit it is paired with, and that weight's
-# 1/16 step must be the net: loads of the nets that carry one step bit alone
-# must get that bit, which checks the rule, and the sign's loads split between
-# bits 10 to 13. A carrier on the sign moves only if all its pins have one
-# changed weight.
-set moved_loads [dict create]
+# A difference net below the sign carries one step bit, so all its loads take
+# that bit. The sign's loads split between bits 10 to 13: each load, or each
+# logic pin behind a carrier on it, takes the weight of the centroid bit it
+# is paired with, whose 1/16 step must be the sign. The same rule, where it
+# finds a bit on the other nets, must find theirs, which checks it. A carrier
+# on the sign moves only if all its pins have one changed weight.
+set moved_loads   [dict create]
 set weight_counts [dict create]
+set rule_checked  0
 foreach adder $adders {
   lassign $adder candidate part
   set counts [dict create]
@@ -140,25 +141,33 @@ foreach adder $adders {
     foreach iterm [sinks $net] {
       set inst [$iterm getInst]
       set pins [expr {[is_carrier $inst] ? [logic_sinks [[$inst getFirstOutput] getNet]] : [list $iterm]}]
+      if {![llength $pins]} {
+        error "eco: [$inst getName] on [$net getName] drives no adder pin"
+      }
       set weights {}
       foreach pin $pins {
-        set found [operand_weight $pin $candidate $part]
-        if {[llength [lindex $found 1]] != 1} {
-          error "eco: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$net getName] pairs with centroid bits {[lindex $found 1]}, not one"
+        set found [lindex [operand_weight $pin $candidate $part] 1]
+        if {$source < $sign_bit} {
+          if {[llength $found] == 1} {
+            if {$found != $source - 4} {
+              error "eco: [[$pin getInst] getName] on [$net getName] pairs with centroid bit $found, not [expr {$source - 4}]"
+            }
+            incr rule_checked
+          }
+          set weight [expr {$source - 4}]
+        } else {
+          if {[llength $found] != 1} {
+            error "eco: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$net getName] pairs with centroid bits {$found}, not one"
+          }
+          set weight $found
+          if {[slow_source $weight] != $source} {
+            error "eco: a load of [$net getName] pairs with centroid bit $weight, whose 1/16 step is difference bit [slow_source $weight]"
+          }
         }
-        set weight [lindex $found 1]
         dict incr counts $weight
         lappend weights $weight
       }
       set weights [lsort -unique -integer $weights]
-      if {![llength $weights]} {
-        error "eco: [$inst getName] on [$net getName] drives no adder pin"
-      }
-      foreach weight $weights {
-        if {[slow_source $weight] != $source} {
-          error "eco: a load of [$net getName] pairs with centroid bit $weight, whose 1/16 step is difference bit [slow_source $weight]"
-        }
-      }
       if {[slow_source [lindex $weights 0]] == [fast_source [lindex $weights 0]]} {
         if {[slow_source [lindex $weights end]] != [fast_source [lindex $weights end]]} {
           error "eco: [$inst getName] on [$net getName] drives step bits $weights, changed and unchanged"
@@ -175,23 +184,21 @@ foreach adder $adders {
 }
 
 # Every step bit has pins, and the eight adders have the same count of pins
-# for each bit
-set expected [dict get $weight_counts [lindex $adders 0]]
-for {set bit 0} {$bit < $step_width} {incr bit} {
-  if {![dict exists $expected $bit]} {
-    error "eco: adder [lindex $adders 0] has no pin of step bit $bit"
-  }
-}
+# for each bit that shares the sign
+set first [lindex $adders 0]
 foreach adder $adders {
-  foreach bit [lsort -integer [dict keys $expected]] {
-    set count [expr {[dict exists $weight_counts $adder $bit] ? [dict get $weight_counts $adder $bit] : 0}]
-    if {$count != [dict get $expected $bit]} {
-      error "eco: adder $adder has $count pins of step bit $bit, adder [lindex $adders 0] has [dict get $expected $bit]"
+  for {set bit 0} {$bit < $step_width} {incr bit} {
+    if {![dict exists $weight_counts $adder $bit]} {
+      error "eco: adder $adder has no pin of step bit $bit"
+    }
+    if {[slow_source $bit] == $sign_bit
+        && [dict get $weight_counts $adder $bit] != [dict get $weight_counts $first $bit]} {
+      error "eco: adder $adder has [dict get $weight_counts $adder $bit] pins of step bit $bit on the sign, adder $first has [dict get $weight_counts $first $bit]"
     }
   }
 }
 set changed_bits [lsort -integer [lmap key [dict keys $moved_loads] {
-  expr {[lrange $key 0 1] eq [lindex $adders 0] ? [lindex $key 2] : [continue]}
+  expr {[lrange $key 0 1] eq $first ? [lindex $key 2] : [continue]}
 }]]
 set planned_bits {}
 for {set bit 0} {$bit < $step_width} {incr bit} {
@@ -202,8 +209,10 @@ for {set bit 0} {$bit < $step_width} {incr bit} {
 if {$changed_bits ne $planned_bits} {
   error "eco: the pins found change step bits {$changed_bits}, the change needs {$planned_bits}"
 }
-set pin_counts [lmap bit [lsort -integer [dict keys $expected]] { dict get $expected $bit }]
-puts "eco: step pins per bit 0 to [expr {$step_width - 1}]: $pin_counts in each adder; bits $changed_bits change"
+set pin_counts [lmap adder $adders {
+  lmap bit [lsort -integer [dict keys [dict get $weight_counts $adder]]] { dict get $weight_counts $adder $bit }
+}]
+puts "eco: step pins per bit 0 to [expr {$step_width - 1}] of each adder: [join $pin_counts {; }]; $rule_checked pins below the sign agree with the rule; bits $changed_bits change"
 
 # ------------------------------------------------------------------------------
 # Netlist edits
@@ -286,22 +295,31 @@ foreach adder $adders {
   }
 }
 
-# Each select drives all the pins of its step bit, and the difference nets
-# keep only the pins of the bits that stay
+# Each select drives all the pins of its step bit, the sign keeps only the
+# pins of the bits that stay, and the other difference nets only selects
 foreach adder $adders {
   lassign $adder candidate part
   set prefix u_cluster.g_candidate\[$candidate\].u_step_$part
+  set staying 0
   for {set bit 0} {$bit < $step_width} {incr bit} {
-    set net   [expr {$bit in $changed_bits ? [net_of $prefix.step\[$bit\]] : [dict get $kept $adder [slow_source $bit]]}]
-    set count 0
-    foreach iterm [logic_sinks $net] {
-      if {[$iterm getInst] ni $new_cells
-          && [lindex [operand_weight $iterm $candidate $part] 1] == $bit} {
-        incr count
-      }
+    if {$bit ni $changed_bits} {
+      incr staying [dict get $weight_counts $adder $bit]
+      continue
     }
-    if {$count != [dict get $expected $bit]} {
-      error "eco: step bit $bit of adder $adder reaches $count adder pins, [dict get $expected $bit] expected"
+    set pins [lmap iterm [logic_sinks [net_of $prefix.step\[$bit\]]] {
+      expr {[$iterm getInst] in $new_cells ? [continue] : $iterm}
+    }]
+    if {[llength $pins] != [dict get $weight_counts $adder $bit]} {
+      error "eco: step bit $bit of adder $adder reaches [llength $pins] adder pins, [dict get $weight_counts $adder $bit] expected"
+    }
+  }
+  for {set source 4} {$source <= $sign_bit} {incr source} {
+    set pins [lmap iterm [logic_sinks [dict get $kept $adder $source]] {
+      expr {[$iterm getInst] in $new_cells ? [continue] : $iterm}
+    }]
+    set left [expr {$source == $sign_bit ? $staying : 0}]
+    if {[llength $pins] != $left} {
+      error "eco: difference bit $source of adder $adder keeps [llength $pins] adder pins, $left expected"
     }
   }
 }
@@ -352,7 +370,8 @@ for {set bit 0} {$bit < $count_width} {incr bit} {
 # cycle 7 of a window (LOAD_BOTH of the clustering engine's RTL). A register
 # that resets to one is held as its complement, since the library's flops
 # reset to zero; its name carries the reset value after the clock and reset
-# polarities.
+# polarities. Each bit is read from the copy of the register's output, through
+# its buffers and inverters, with the most room below the fanout limit.
 set load_both 7
 set elapsed_width 12
 
@@ -362,8 +381,35 @@ set found 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_cluster\.elapsed\[(\d+)\]\$_[A-Z]+_[NP][NP]([01])} [plain_name [$inst getName]] -> bit reset]} continue
   incr found
-  set level [expr {(($load_both >> $bit) & 1) ^ $reset}]
-  lappend [expr {$level ? "ones" : "zeros"}] [[[$inst findITerm Q] getNet] getName]
+  set best {}
+  foreach copy [signal_nets [[$inst findITerm Q] getNet]] {
+    lassign $copy net inverted
+    set room [expr {$fanout_limit - [llength [sinks $net]]}]
+    if {$room > 0 && ($best eq "" || $room > $best_room)} {
+      set best      $copy
+      set best_room $room
+    }
+  }
+  # A full net gives its load with the most setup slack to a tap buffer,
+  # which the decode then shares
+  if {$best eq ""} {
+    set net    [[$inst findITerm Q] getNet]
+    set loads  [lsort -real -decreasing -index 1 [lmap iterm [sinks $net] {
+      list $iterm [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    }]]
+    set given  [lindex $loads 0 0]
+    set name   u_cluster.early_count_tap\[$bit\]
+    set buffer [add_cell ${name}_buffer sg13g2_buf_2 [list A [$net getName] X $name]]
+    $given disconnect
+    $given connect [net_of $name]
+    lassign [pin_point [$inst findITerm Q]] x y
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set best [list [net_of $name] 0]
+  }
+  lassign $best net inverted
+  set level [expr {(($load_both >> $bit) & 1) ^ $reset ^ $inverted}]
+  lappend [expr {$level ? "ones" : "zeros"}] [$net getName]
 }
 if {$found != $elapsed_width} {
   error "eco: $found elapsed registers, $elapsed_width expected"
@@ -910,7 +956,8 @@ foreach scene $scenes {
 puts $summary [format "update path slack %.3f (%.3f); placed %.3f, repaired %.3f" \
   $eco_update $base_update $placed_update $repaired_update]
 puts $summary "slew, capacitance and fanout violations on placed wires [join $placed_limits /] ([join $base_limits /]); design repairs $design_repairs, timing repairs after routing $timing_repairs"
-puts $summary "step pins per bit 0 to [expr {$step_width - 1}] in each adder: $pin_counts; changed bits $changed_bits"
+puts $summary "step pins per bit 0 to [expr {$step_width - 1}] of each adder: [join $pin_counts {; }]; changed bits $changed_bits"
+puts $summary "pins below the sign that the pairing rule resolves, all to their own bit: $rule_checked"
 puts $summary "step selects [llength $select_pins], select tree buffers [llength $tree_cells], count registers [llength $count_registers], count logic [expr {[llength $count_cells] - [llength $count_registers]}]"
 puts $summary [format "new cells legalized %.1f um from their planned places on average, %.1f um at most" \
   [expr {[tcl::mathop::+ {*}$displacements] / max(1, [llength $displacements])}] [tcl::mathfunc::max 0 {*}$displacements]]

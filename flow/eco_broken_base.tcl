@@ -27,7 +27,7 @@ set changed 0
 foreach iterm [sinks $sign] {
   foreach input [[$iterm getInst] getITerms] {
     if {$input eq $iterm || ![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-    set driver [net_driver [$input getNet]]
+    set driver [logic_driver [$input getNet]]
     if {$driver ne "NULL" && [regexp $target [plain_name [$driver getName]]] && !$changed} {
       $input disconnect
       $input connect $wrong_net
@@ -36,7 +36,7 @@ foreach iterm [sinks $sign] {
   }
 }
 if {$wrong_net eq "NULL" || !$changed} {
-  error "eco_broken_base: no gate on [$sign getName] reads centroid bit 13 directly"
+  error "eco_broken_base: no gate on [$sign getName] reads centroid bit 13"
 }
 
 set broken $::env(BROKEN_BUILD)

@@ -218,6 +218,19 @@ proc trace_chain {index} {
   return $chain
 }
 
+# Copies of a signal through buffers and inverters, as {net inverted}
+proc signal_nets {net {inverted 0}} {
+  set copies [list [list $net $inverted]]
+  foreach iterm [sinks $net] {
+    set inst [$iterm getInst]
+    if {[is_carrier $inst]} {
+      set flip [string match sg13g2_inv_* [master_name $inst]]
+      lappend copies {*}[signal_nets [[$inst getFirstOutput] getNet] [expr {$inverted ^ $flip}]]
+    }
+  }
+  return $copies
+}
+
 # Nets of a buffer tree from a root net, through carriers
 proc tree_nets {net} {
   set nets [list $net]
