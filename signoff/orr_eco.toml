@@ -208,15 +208,3 @@ sources.VSS = [
   ["TopMetal1", 1692.18, 1130.0], ["TopMetal1", 1767.78, 1130.0], ["TopMetal1", 1843.38, 1130.0], ["TopMetal1", 1918.98, 1130.0],
   ["TopMetal1", 1994.58, 1130.0],
 ]
-
-# ------------------------------------------------------------------------------
-# Register pairing
-# ------------------------------------------------------------------------------
-
-# The RTL check pairs registers by name and fails two write enables of the
-# window store, whose next state in the netlist is the complement of the
-# buffer's state bit, as the RTL writes it. The project's equivalence proof
-# (tools/ job, mode replace) proves the final netlist equal to the RTL.
-[[retimed]]
-registers = ["u_window_store.*"]
-reason    = "the rtl check's pairing fails on the window store's write enables, which the equivalence proof of the final netlist covers"
