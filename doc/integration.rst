@@ -145,10 +145,30 @@ section 2.
 ``clk`` (115 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other.
 Port budgets count from the mean arrival of each clock at the block's
 registers, so the chip top balances its own flip-flops on the same interface to
-that arrival (section 2.3 gives it at each corner). Both resets are
-asynchronous at the pins and are synchronised inside, each held low for at
-least 200 ns with both clocks running. ``scan_en`` and ``test_mode`` are held at
-0 in function mode.
+that arrival. The arrivals at the registers that sign-off measured on the base
+(run S3) are listed below; section 2.3 gives the early and late arrival of the
+register nearest the mean, which the hand-off constraints use.
+
+======  ============  ==================  =================
+Corner  Clock         Mean arrival (ns)   Skew, all (ns)
+======  ============  ==================  =================
+slow    ``clk``       1.606               0.202
+slow    ``ring_clk``  1.000
+typ     ``clk``       1.034
+typ     ``ring_clk``  0.638
+fast    ``clk``       0.707
+fast    ``ring_clk``  0.432
+======  ============  ==================  =================
+
+The SRAMs take their clock one buffer earlier than the flip-flops, which the
+arrivals above do not include. Each clock enters at one buffer beside its pin
+on the west edge, so the chip top's clock driver sees one input.
+
+Both resets are asynchronous at the pins, active low, and each enters through a
+two-flip-flop synchronizer that asserts and releases the reset on a clock edge.
+Each must be held low for at least 200 ns with both clocks running, so that
+both domains see it (interface document, section 5). ``scan_en`` and
+``test_mode`` are held at 0 in function mode.
 
 5 Power
 =======
@@ -169,8 +189,29 @@ narrower straps over the block must check its share again.
 ===========
 
 Two revisions are delivered: the base, for the engineering model, and a later
-functional change, for flight. Both have the same outline, pins and clock tree,
-so the chip top can take either without a change of its own floorplan.
+functional change, for flight. The change sets the centroid step of the
+clustering engine to 1/4 for the first 32 samples of each window's first pass
+(specification, section 4.4, as changed by ``eco/centroid_step.patch``). It
+is an edit of the base's routed database, ``make eco``: 96 step selects on the
+update adders' kept step nets, a 6-bit count with its logic and a buffer tree
+for the select, 137 cells in all. No base cell moves or changes size. The
+table lists what differs at the block's boundary.
+
+==============================  =======================  =======================
+Item                            Base                     Late change
+==============================  =======================  =======================
+outline, pins, pin order        as listed in section 3   the same
+clock trees                     as built                 the same, with six new
+                                                         flip-flops on leaves
+                                                         behind the clustering
+                                                         engine's clock gate
+scan chain 6                    502 flip-flops           508 flip-flops
+function                        step 1/16 throughout     step 1/4 for the first
+                                                         32 samples of a first
+                                                         pass
+port timing                     section 7.3              within 2 ps of the
+                                                         base, but scan outputs
+==============================  =======================  =======================
 
 ``make check-revisions`` compares the two revisions' abstracts and pin orders:
 the outline of 2,073.60 x 1,357.02 um, all 227 pins with their direction, use
@@ -326,3 +367,42 @@ widens the base's abstract by 10.08 um and fails there::
 
     FAIL  outline 2083.68 x 1357.02 um, planned 2073.60 x 1357.02 um
     FAIL  floorplan: 1 faults
+
+8 Scan
+======
+
+The block holds nine scan chains, stitched by location after the first global
+placement. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``.
+Each chain shifts from ``scan_in[n]`` to ``scan_out[n]`` while ``scan_en`` is 1,
+which also holds the clock gates open, and ``test_mode`` at 1 bypasses the
+reset synchronizers. Both clocks shift at 40 ns or slower. The chain lengths of the base
+are listed below (``stitch_scan.rpt`` of run F21).
+
+=======  ============  ======================
+Chain    Clock         Flip-flops
+=======  ============  ======================
+0 to 6   ``clk``       502 each
+7        ``clk``       503
+8        ``ring_clk``  410
+=======  ============  ======================
+
+The late change puts its six new flip-flops into chain 6, which then holds
+508. ``make scan-sim`` shifts a random pattern through every chain of the final
+netlist and compares what leaves, and ``make eco-scan-sim`` does the same for
+the late change. A chain never ends on the first stage of a synchronizer.
+
+9 Known limits
+==============
+
+* A reply B fires the detector only where the specification's rule gives it:
+  for every format and phase at 5 times reply A's amplitude or more, and in a
+  share that falls with the ratio below that (specification, section 4.2). A
+  strong reply B inside reply A's preamble costs reply A.
+* The Liberty views model function mode only, and their delay arcs carry no
+  OCV derate, so the chip top applies its own 5% (section 2.4).
+* The slow and fast parasitics are the nominal extraction with capacitance
+  scaled by 1.12 and 0.88, as sign-off times them (section 2.2).
+* The reset pins are bounded by one period of their clock with latency ignored,
+  which the views cannot express; section 7.4 gives the flat margin.
+* The drop figure assumes the chip's straps of section 5.
+
