@@ -167,7 +167,7 @@ on the west edge, so the chip top's clock driver sees one input.
 Both resets are asynchronous at the pins, active low, and each enters through a
 two-flip-flop synchronizer that asserts and releases the reset on a clock edge.
 Each must be held low for at least 200 ns with both clocks running, so that
-both domains see it (interface document, section 5). ``scan_en`` and
+both domains see it (interface document, section 8). ``scan_en`` and
 ``test_mode`` are held at 0 in function mode.
 
 5 Power
