@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: acceptance-broken-outline all synth place gds handoff cell-count unit-cells ci-flow eqcheck rtl-equiv rtl-equiv-module rtl-equiv-broken check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
+.PHONY: acceptance-broken-outline all synth place gds handoff cell-count unit-cells ci-flow eqcheck rtl-equiv rtl-equiv-module rtl-equiv-broken rtl-freeze-copies check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -193,10 +193,21 @@ RTL_EQUIV_MODULE  ?= orr_window_store
 RTL_EQUIV_BASE    ?= 22496f6
 RTL_EQUIV_BUILD   = build/rtl_equiv/$(RTL_EQUIV_MODULE)
 
+# The frozen texts are committed, so that the proof needs no history. This
+# target writes them again from the commit.
+RTL_FREEZE := tests/cases/rtl_freeze
+
+rtl-freeze-copies:
+	@mkdir -p $(RTL_FREEZE)
+	for module in $(RTL_EQUIV_MODULES); do \
+	  { echo "// Copy of rtl/$$module.sv at commit $(RTL_EQUIV_BASE), written by make rtl-freeze-copies"; \
+	    git show $(RTL_EQUIV_BASE):rtl/$$module.sv; } > $(RTL_FREEZE)/$$module.sv || exit 1; \
+	done
+
 # Folder and the candidate's text of the module
 define rtl_equiv
 	@mkdir -p $(1)
-	git show $(RTL_EQUIV_BASE):rtl/$(RTL_EQUIV_MODULE).sv > $(1)/base.sv
+	cp $(RTL_FREEZE)/$(RTL_EQUIV_MODULE).sv $(1)/base.sv
 	sed 's:^rtl/$(RTL_EQUIV_MODULE)\.sv$$:$(1)/base.sv:' $(RTL_FILES) > $(1)/golden.f
 	sed 's:^rtl/$(RTL_EQUIV_MODULE)\.sv$$:$(2):' $(RTL_FILES) > $(1)/candidate.f
 	$(EQUIVALENCE_RTL) $(RTL_EQUIV_MODULE) $(1)/golden.f $(1)/candidate.f $(1)/proof
