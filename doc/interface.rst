@@ -141,15 +141,47 @@ whose clustering has ended (specification, section 4.4). STATUS bits 23:16
 count refused writes, stop at 255 and clear on a ring reset.
 
 Configuration registers live in the ring domain and are copied to the core by a
-handshake. A read returns the ring's copy at once. A written value takes effect
-in the core within 12 ``ring_clk`` cycles after byte 5 of the frame. The
+handshake, described below. A read returns the ring's copy at once. The
 counters, RESOLVE_MAX and the signature are copied from the core to the ring
 domain continuously, as one consistent image, and a read returns a copy that is
 at most 12 ``ring_clk`` cycles old. While the core is in reset the ring reads
 them as 0.
 
-Writing CONTROL with bit 1 set clears the counters and RESOLVE_MAX in the core,
-together with the new value of bit 0. Clearing leaves the signature alone.
+Writing CONTROL with bit 1 set clears the counters and RESOLVE_MAX in the core
+at the edge at which the core loads the new value of bit 0. Clearing leaves the
+signature alone.
+
+The handshake sends the configuration in transfers, each of which carries all
+three registers and any clear not yet sent. Its steps fall on the clock edges
+given in the following table. Edge W is the ``ring_clk`` edge that samples byte
+5 of the write's frame on ``ring_in_data``. The n-th edge of one clock after an
+edge of the other counts only edges that come strictly later.
+
+====  =========================================================================
+Step  Edge
+====  =========================================================================
+1     The ring accepts the write at ``ring_clk`` edge W + 2.
+2     The transfer starts at ``ring_clk`` edge S, the first edge after W + 2
+      at which no other transfer is in progress. It carries the registers as
+      they stand after every write accepted before S.
+3     The ring raises its request at edge S + 1.
+4     The core loads the values, and a clear takes effect, at the third
+      ``clk`` edge after S + 1 (edge L).
+5     The ring sees the acknowledge at the second ``ring_clk`` edge after L
+      (edge A) and drops the request at A + 1.
+6     The core drops the acknowledge at the third ``clk`` edge after A + 1
+      (edge D).
+7     The ring sees the acknowledge drop at the second ``ring_clk`` edge after
+      D (edge Z). The transfer is in progress from S to Z, both included.
+====  =========================================================================
+
+With no transfer in progress, S is W + 3 and the core loads at the third
+``clk`` edge after W + 4. A write accepted while a transfer is in progress goes
+with the next transfer, which starts at Z + 1 at the earliest, and writes
+accepted before one start reach the core together. The transfer that the end of
+a reset starts (section 8) follows steps 2 to 7. The edges hold for ideal
+clocks, as in simulation. In silicon each crossing of steps 4 to 7 can take one
+edge more where edges of the two clocks lie close together.
 
 4.3 Conflicts
 -------------
