@@ -65,7 +65,7 @@
       "+test=late_preamble,data_patterns",
       "+test=df_bit",
       "+test=full_list",
-      "+test=registers",
+      "+test=registers,clear_timing",
       "+test=resets",
       "+test=reset_transfer",
       "+test=random_start",

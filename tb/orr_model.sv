@@ -817,4 +817,179 @@ package orr_model_pkg;
 
   endclass
 
+  // ---------------------------------------------------------------------------
+  // Configuration transfer from the ring to the core
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    longint      cycle;
+    bit          enable;
+    logic [15:0] threshold;
+    logic [4:0]  conf_shift;
+    bit          clear;
+  } orr_landing_t;
+
+  // Steps of a transfer as the interface document gives them (section 4.2). Each crossing is
+  // seen at the second edge of the receiving clock strictly after the edge that
+  // changed it, and the core acts on the third.
+  class orr_config_link;
+
+    // Results: core edge of each load, in order
+    orr_landing_t landings[$];
+
+    // Ring registers and writes waiting for their ring edge
+    bit           ring_enable;
+    logic [15:0]  ring_threshold;
+    logic [4:0]   ring_conf_shift;
+    longint       write_edge[$];
+    bit           write_enable[$];
+    logic [15:0]  write_threshold[$];
+    logic [4:0]   write_conf_shift[$];
+    bit           write_clear[$];
+
+    // Ring side
+    bit           pending;
+    bit           pending_clear;
+    bit           started;
+    bit           request;
+    bit           request_before;
+    realtime      request_time;
+    bit           acknowledge_first;
+    bit           acknowledge_seen;
+    bit           held_enable;
+    logic [15:0]  held_threshold;
+    logic [4:0]   held_conf_shift;
+    bit           held_clear;
+
+    // Core side
+    bit           request_first;
+    bit           request_seen;
+    bit           acknowledge;
+    bit           acknowledge_before;
+    realtime      acknowledge_time;
+
+    function new();
+      ring_enable     = 1'b1;
+      ring_threshold  = 16'h0200;
+      ring_conf_shift = 5'd13;
+      forget();
+    endfunction
+
+    // Idle handshake, nothing waiting; the ring registers stay as they are
+    function void forget();
+      landings.delete();
+      write_edge.delete();
+      write_enable.delete();
+      write_threshold.delete();
+      write_conf_shift.delete();
+      write_clear.delete();
+      pending            = 1'b0;
+      pending_clear      = 1'b0;
+      started            = 1'b0;
+      request            = 1'b0;
+      request_before     = 1'b0;
+      request_time       = 0;
+      acknowledge_first  = 1'b0;
+      acknowledge_seen   = 1'b0;
+      held_clear         = 1'b0;
+      request_first      = 1'b0;
+      request_seen       = 1'b0;
+      acknowledge        = 1'b0;
+      acknowledge_before = 1'b0;
+      acknowledge_time   = 0;
+    endfunction
+
+    // Registers after a write accepted at ring edge accept_edge, told before that edge
+    function void write(longint accept_edge, bit enable, logic [15:0] threshold, logic [4:0] conf_shift, bit clear);
+      write_edge.push_back(accept_edge);
+      write_enable.push_back(enable);
+      write_threshold.push_back(threshold);
+      write_conf_shift.push_back(conf_shift);
+      write_clear.push_back(clear);
+    endfunction
+
+    // Registers set without a transfer, as after a ring reset
+    function void set_registers(bit enable, logic [15:0] threshold, logic [4:0] conf_shift);
+      ring_enable     = enable;
+      ring_threshold  = threshold;
+      ring_conf_shift = conf_shift;
+    endfunction
+
+    function void ring_edge(longint number, realtime moment);
+      bit start;
+      bit accepted;
+      bit accepted_clear;
+      bit acknowledge_now;
+      bit request_next;
+
+      // Step 2: start where a write waits and no transfer is in progress
+      start = pending && !started && !request && !acknowledge_seen;
+      if (start) begin
+        held_enable     = ring_enable;
+        held_threshold  = ring_threshold;
+        held_conf_shift = ring_conf_shift;
+        held_clear      = pending_clear;
+      end
+
+      // Step 1: writes accepted at this edge
+      accepted       = 1'b0;
+      accepted_clear = 1'b0;
+      while (write_edge.size() > 0 && write_edge[0] <= number) begin
+        void'(write_edge.pop_front());
+        ring_enable     = write_enable.pop_front();
+        ring_threshold  = write_threshold.pop_front();
+        ring_conf_shift = write_conf_shift.pop_front();
+        accepted        = 1'b1;
+        accepted_clear  = accepted_clear || write_clear.pop_front();
+      end
+
+      // Steps 3 and 5: request one edge after the start, dropped one edge after the acknowledge is seen
+      request_next  = request ? !acknowledge_seen : started;
+      pending       = accepted || (pending && !start);
+      pending_clear = accepted_clear || (pending_clear && !start);
+      started       = start;
+
+      // Steps 5 and 7: the acknowledge as the ring sees it
+      acknowledge_now   = (moment > acknowledge_time) ? acknowledge : acknowledge_before;
+      acknowledge_seen  = acknowledge_first;
+      acknowledge_first = acknowledge_now;
+
+      if (request_next != request) begin
+        request_before = request;
+        request_time   = moment;
+        request        = request_next;
+      end
+    endfunction
+
+    // The load at the next core edge is known after this one
+    function void core_edge(longint number, realtime moment);
+      bit           request_now;
+      bit           acknowledge_next;
+      orr_landing_t landing;
+
+      // Step 4: load at the third edge after the request, acknowledge from the same edge
+      request_now      = (moment > request_time) ? request : request_before;
+      acknowledge_next = request_seen;
+      request_seen     = request_first;
+      request_first    = request_now;
+
+      // Step 6: acknowledge dropped at the third edge after the request fell
+      if (acknowledge_next != acknowledge) begin
+        acknowledge_before = acknowledge;
+        acknowledge_time   = moment;
+        acknowledge        = acknowledge_next;
+      end
+
+      if (request_seen && !acknowledge) begin
+        landing.cycle      = number + 1;
+        landing.enable     = held_enable;
+        landing.threshold  = held_threshold;
+        landing.conf_shift = held_conf_shift;
+        landing.clear      = held_clear;
+        landings.push_back(landing);
+      end
+    endfunction
+
+  endclass
+
 endpackage

@@ -15,20 +15,21 @@ module orr_tb;
     // Constants
     // -------------------------------------------------------------------------
 
-    localparam int     LANES             = 4;
-    localparam real    RING_PERIOD_NS    = 50.0;
-    localparam real    RING_PHASE_NS     = 3.33;
-    localparam real    RESET_NS          = 200.0;
-    localparam int     RING_RESET_CYCLES = 4;
-    localparam longint LATENCY_A         = 3887;
-    localparam longint LATENCY_B         = 4187;
-    localparam int     IMAGE_RING_CYCLES = 12;
-    localparam int     WINDOW_SAMPLES    = 1024;
-    localparam int     REPLY_SAMPLES     = 960;
-    localparam int     APART_SAMPLES     = 1040;
-    localparam int     QUIET_MAGNITUDE   = 38;
-    localparam int     PROBE_MAGNITUDE   = 40;
-    localparam int     REPORT_LIMIT      = 40;
+    localparam int     LANES              = 4;
+    localparam real    RING_PERIOD_NS     = 50.0;
+    localparam real    RING_PHASE_NS      = 3.33;
+    localparam real    RESET_NS           = 200.0;
+    localparam int     RING_RESET_CYCLES  = 4;
+    localparam longint LATENCY_A          = 3887;
+    localparam longint LATENCY_B          = 4187;
+    localparam int     IMAGE_RING_CYCLES  = 12;
+    localparam int     SETTLE_RING_CYCLES = 24;
+    localparam int     WINDOW_SAMPLES     = 1024;
+    localparam int     REPLY_SAMPLES      = 960;
+    localparam int     APART_SAMPLES      = 1040;
+    localparam int     QUIET_MAGNITUDE    = 38;
+    localparam int     PROBE_MAGNITUDE    = 40;
+    localparam int     REPORT_LIMIT       = 40;
 
     typedef enum int {
         READY_HIGH,
@@ -84,20 +85,21 @@ module orr_tb;
     // Run state and reporting
     // -------------------------------------------------------------------------
 
-    string     run_name;
-    string     test_name;
-    string     tests[$];
-    real       period_ns;
-    int        reset_cycles;
-    int        errors;
-    string     reasons[$];
-    longint    cycle;
-    longint    ring_cycle;
-    longint    watchdog_cycle;
-    orr_model  model;
-    orr_random stimulus;
-    orr_random idle_values;
-    orr_random ready_values;
+    string          run_name;
+    string          test_name;
+    string          tests[$];
+    real            period_ns;
+    int             reset_cycles;
+    int             errors;
+    string          reasons[$];
+    longint         cycle;
+    longint         ring_cycle;
+    longint         watchdog_cycle;
+    orr_model       model;
+    orr_config_link link;
+    orr_random      stimulus;
+    orr_random      idle_values;
+    orr_random      ready_values;
 
     function automatic void fail(string message);
         errors++;
@@ -145,12 +147,18 @@ module orr_tb;
         cycle       = cycle + 1;
         core_second <= core_first;
         core_first  <= rst_n;
+        if (link != null) begin
+            link.core_edge(cycle, $realtime);
+        end
     end
 
     always @(posedge ring_clk) begin
         ring_cycle  = ring_cycle + 1;
         ring_second <= ring_first;
         ring_first  <= ring_rst_n;
+        if (link != null) begin
+            link.ring_edge(ring_cycle, $realtime);
+        end
     end
 
     // rst_n history
@@ -525,9 +533,28 @@ module orr_tb;
     logic [4:0]  ring_conf_shift;
     int          ring_refused;
 
+    // Configuration loads known for the coming edge, and the core edge of the last clear
+    longint clear_landing;
+    int     clears_landed;
+
+    function automatic void apply_landings();
+        orr_landing_t landing;
+
+        while (link.landings.size() > 0 && link.landings[0].cycle <= cycle + 1) begin
+            landing = link.landings.pop_front();
+            model.set_config(landing.enable, landing.threshold, landing.conf_shift);
+            if (landing.clear) begin
+                model.clear_counters_at(landing.cycle);
+                clear_landing = landing.cycle;
+                clears_landed++;
+            end
+        end
+    endfunction
+
     task automatic core_reset_asserted();
         core_reset_seen = 1'b1;
         model.core_reset();
+        link.forget();
         detections_synced();
         accept_cycle.delete();
         signature_valid = 1'b0;
@@ -550,6 +577,7 @@ module orr_tb;
             model.set_config(ring_enable, ring_threshold, ring_conf_shift);
         end
 
+        apply_landings();
         follow_signatures();
         check_downlink();
         drive_sample();
@@ -604,7 +632,12 @@ module orr_tb;
         ring_threshold  = THRESHOLD_RESET;
         ring_conf_shift = CONF_SHIFT_RESET;
         ring_refused    = 0;
+        link.forget();
+        link.set_registers(ring_enable, ring_threshold, ring_conf_shift);
     endtask
+
+    // Writes are timed exactly from this ring edge on; before it a reset's own transfer may still run
+    longint exact_ring_edge;
 
     always @(negedge ring_clk) begin
         ring_was_active = ring_active;
@@ -615,6 +648,10 @@ module orr_tb;
 
         if (ring_was_active && !ring_active) begin
             ring_reset_asserted();
+        end
+        if (!ring_active || !core_active || ring_rst_n !== 1'b1 || rst_n !== 1'b1) begin
+            exact_ring_edge = ring_cycle + SETTLE_RING_CYCLES;
+            link.forget();
         end
 
         // Reset configuration goes to the core when the ring reset ends
@@ -692,25 +729,48 @@ module orr_tb;
             default: begin
             end
         endcase
+        link.set_registers(ring_enable, ring_threshold, ring_conf_shift);
+    endtask
+
+    // A write near a reset lands at no edge the model knows: it takes effect at once, and exact timing resumes later
+    task automatic apply_loose_write(logic [7:0] address, logic [31:0] value);
+        apply_config_write(address, value);
         model.set_config(ring_enable, ring_threshold, ring_conf_shift);
         if (address == ADDRESS_CONTROL && value[1]) begin
             model.clear_counters();
+        end
+        if (exact_ring_edge < ring_cycle + SETTLE_RING_CYCLES) begin
+            exact_ring_edge = ring_cycle + SETTLE_RING_CYCLES;
         end
     endtask
 
     task automatic serve_write(logic [7:0] address, logic [31:0] value, output bit refused);
         int         id;
         int         reset_seen;
+        bit         exact;
+        longint     accept_edge;
         logic [7:0] status;
         logic [7:0] plain;
         logic [7:0] expected;
 
         status = 8'(stimulus.next()) & 8'hF8;
-        ring_frame(8'h80, address, value, status, 7, id);
+        id      = ring.enqueue(8'h80, address, value, status, 7, 1'b0);
         refused = 1'b0;
 
-        plain      = status | STATUS_EXECUTED;
-        reset_seen = core_reset_over(ring.frames[id].first_time, ring.frames[id].last_time);
+        // Once the status byte is in, the write is accepted at the next edge; away from resets the model times it
+        while (ring.frames[id].edge_of[6] == 0 || ring_cycle < ring.frames[id].edge_of[6]) begin
+            @(negedge ring_clk);
+        end
+        accept_edge = ring.frames[id].edge_of[5] + 2;
+        reset_seen  = core_reset_over(ring.frames[id].first_time, ring.frames[id].last_time);
+        exact       = is_mapped(address) && is_config(address) && reset_seen == 0 && accept_edge >= exact_ring_edge;
+        if (exact) begin
+            apply_config_write(address, value);
+            link.write(accept_edge, ring_enable, ring_threshold, ring_conf_shift, address == ADDRESS_CONTROL && value[1]);
+        end
+        ring_wait(id);
+
+        plain = status | STATUS_EXECUTED;
         if (!is_mapped(address) || !is_config(address)) begin
             void'(ring_status_check(id, plain | STATUS_UNMAPPED, plain | STATUS_UNMAPPED));
             return;
@@ -727,8 +787,8 @@ module orr_tb;
                 ring_refused++;
             end
         end
-        else begin
-            apply_config_write(address, value);
+        else if (!exact) begin
+            apply_loose_write(address, value);
         end
     endtask
 
@@ -1741,6 +1801,66 @@ module orr_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Test: counter clear against a word that moves just after it lands
+    // -------------------------------------------------------------------------
+
+    localparam int CLEAR_WORDS = 4;
+    localparam int CLEAR_GAP   = 9;
+
+    // Each clear lands at the core edge that the model gives for it. A word moves 9 to 12 cycles later, past the
+    // specification's 8-cycle reach of a clear, so SENT must read 1 each time.
+    task automatic test_clear_timing();
+        longint      position;
+        int          landed;
+        int          moved;
+        int unsigned sent;
+
+        exact_cycles     = 1'b0;
+        ready_mode       = READY_LOW;
+        ready_pulse_edge = -1;
+
+        // Words waiting at the port
+        position = air_position + 200;
+        for (int k = 0; k < CLEAR_WORDS + 2; k++) begin
+            record_reply(position, new_reply(17, 120, stimulus.range(0, 15)));
+            position = position + APART_SAMPLES;
+        end
+        wait_air(air.length + WINDOW_SAMPLES + 80);
+        wait_cycles(int'(LATENCY_A) + 20);
+        require(words_pending() >= CLEAR_WORDS, "words waiting at the port for the clears");
+
+        for (int gap = CLEAR_GAP; gap < CLEAR_GAP + CLEAR_WORDS; gap++) begin
+            landed = clears_landed;
+            moved  = int'(words_moved);
+            write_register(ADDRESS_CONTROL, 32'd3);
+            while (clears_landed == landed) begin
+                @(negedge clk);
+            end
+            ready_pulse_edge = clear_landing + gap;
+            while (cycle < ready_pulse_edge + 4) begin
+                @(negedge clk);
+            end
+            require(int'(words_moved) == moved + 1, $sformatf("one word moved %0d cycles after the clear", gap));
+            wait_ring_cycles(IMAGE_RING_CYCLES + 4);
+            check_core_registers(1'b0);
+            register_value(ADDRESS_SENT, sent);
+            $display("INFO %s: clear landed at edge %0d, word moved at edge %0d, SENT %0d", test_name, clear_landing,
+                     ready_pulse_edge, sent);
+            require(model.sent == 1, "SENT counts the word after the clear");
+        end
+
+        // Drain
+        ready_mode = READY_HIGH;
+        while (words_pending() > 0) begin
+            @(negedge clk);
+        end
+        wait_ring_cycles(IMAGE_RING_CYCLES + 4);
+        check_core_registers(1'b0);
+        exact_cycles = 1'b1;
+        print_totals();
+    endtask
+
+    // -------------------------------------------------------------------------
     // Test: each reset alone, both together, in mid-traffic
     // -------------------------------------------------------------------------
 
@@ -1915,7 +2035,7 @@ module orr_tb;
                 ring_refused++;
             end
             else if (kind == 0) begin
-                apply_config_write(address, value);
+                apply_loose_write(address, value);
             end
         end
 
@@ -2215,6 +2335,7 @@ module orr_tb;
             "ready_toggle":   return 300_000;
             "dense":          return 300_000;
             "data_patterns":  return 500_000;
+            "clear_timing":   return 200_000;
             default:          return -1;
         endcase
     endfunction
@@ -2234,6 +2355,7 @@ module orr_tb;
             "ready_toggle":   test_ready_toggle();
             "dense":          test_dense();
             "data_patterns":  test_data_patterns();
+            "clear_timing":   test_clear_timing();
             default: begin
             end
         endcase
@@ -2272,6 +2394,7 @@ module orr_tb;
         reset_cycles = int'($ceil(RESET_NS / period_ns));
 
         model          = new(LANES);
+        link           = new();
         stimulus       = new(32'h0BAD_CAFE);
         air            = new(stimulus);
         ring           = new();
@@ -2292,6 +2415,9 @@ module orr_tb;
         ready_pulse_edge = -1;
         exact_cycles     = 1'b1;
         latency_max      = 0;
+        exact_ring_edge  = 0;
+        clears_landed    = 0;
+        clear_landing    = -1;
 
         fork
             begin
