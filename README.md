@@ -50,11 +50,6 @@ Known limits that stay open are listed here, each with its reason.
 - The preamble detector also fires on the bit pattern 1, 1, 1, 0, 0 inside a
   reply. Such a window is dropped by the corrector, but it can take a buffer
   or the spacing from a true reply that follows (specification, section 4.2).
-- One mutant of the ring node survives the testbench (the configuration load
-  taking a request one core cycle late, which also repeats a counter clear
-  within the handshake). It is observable only in a window that the
-  specification leaves open by 12 ring cycles, and the test that would catch it
-  needs the model to predict detections during a configuration change.
 - The locked sign-off limits plan 62,000 cells where the requirements say about
   31,000. The size check therefore allows up to 93,000 synthesized cells; the
   design has 23,189.
