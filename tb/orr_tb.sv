@@ -533,9 +533,10 @@ module orr_tb;
     logic [4:0]  ring_conf_shift;
     int          ring_refused;
 
-    // Configuration loads known for the coming edge, and the core edge of the last clear
+    // Configuration loads known for the coming edge, the core edge of the last clear and the last exact write
     longint clear_landing;
     int     clears_landed;
+    int     writes_timed;
 
     function automatic void apply_landings();
         orr_landing_t landing;
@@ -767,6 +768,7 @@ module orr_tb;
         if (exact) begin
             apply_config_write(address, value);
             link.write(accept_edge, ring_enable, ring_threshold, ring_conf_shift, address == ADDRESS_CONTROL && value[1]);
+            writes_timed++;
         end
         ring_wait(id);
 
@@ -1804,14 +1806,17 @@ module orr_tb;
     // Test: counter clear against a word that moves just after it lands
     // -------------------------------------------------------------------------
 
-    localparam int CLEAR_WORDS = 4;
-    localparam int CLEAR_GAP   = 9;
+    localparam int CLEAR_ROUNDS = 4;
+    localparam int CLEAR_GAP    = 9;
 
-    // Each clear lands at the core edge that the model gives for it. A word moves 9 to 12 cycles later, past the
-    // specification's 8-cycle reach of a clear, so SENT must read 1 each time.
+    // Each clear lands at the core edge that the model gives for it. One word moves as soon as the ring has
+    // accepted the write, at least 9 cycles before the landing, and another 9 to 12 cycles after it. Both are
+    // beyond the specification's 8-cycle reach of a clear, so the clear takes the first and SENT reads 1.
     task automatic test_clear_timing();
         longint      position;
+        longint      early_edge;
         int          landed;
+        int          timed;
         int          moved;
         int unsigned sent;
 
@@ -1821,32 +1826,46 @@ module orr_tb;
 
         // Words waiting at the port
         position = air_position + 200;
-        for (int k = 0; k < CLEAR_WORDS + 2; k++) begin
+        for (int k = 0; k < 2 * CLEAR_ROUNDS + 2; k++) begin
             record_reply(position, new_reply(17, 120, stimulus.range(0, 15)));
             position = position + APART_SAMPLES;
         end
         wait_air(air.length + WINDOW_SAMPLES + 80);
         wait_cycles(int'(LATENCY_A) + 20);
-        require(words_pending() >= CLEAR_WORDS, "words waiting at the port for the clears");
+        require(words_pending() >= 2 * CLEAR_ROUNDS, "words waiting at the port for the clears");
 
-        for (int gap = CLEAR_GAP; gap < CLEAR_GAP + CLEAR_WORDS; gap++) begin
+        for (int gap = CLEAR_GAP; gap < CLEAR_GAP + CLEAR_ROUNDS; gap++) begin
             landed = clears_landed;
+            timed  = writes_timed;
             moved  = int'(words_moved);
-            write_register(ADDRESS_CONTROL, 32'd3);
+            fork
+                write_register(ADDRESS_CONTROL, 32'd3);
+            join_none
+
+            // Before the landing
+            while (writes_timed == timed) begin
+                @(negedge clk);
+            end
+            early_edge       = cycle + 2;
+            ready_pulse_edge = early_edge;
             while (clears_landed == landed) begin
                 @(negedge clk);
             end
+            require(int'(words_moved) == moved + 1 && clear_landing - early_edge >= 9,
+                    $sformatf("one word moved at least 9 cycles before the clear, %0d", clear_landing - early_edge));
+
+            // After the landing
             ready_pulse_edge = clear_landing + gap;
             while (cycle < ready_pulse_edge + 4) begin
                 @(negedge clk);
             end
-            require(int'(words_moved) == moved + 1, $sformatf("one word moved %0d cycles after the clear", gap));
+            require(int'(words_moved) == moved + 2, $sformatf("one word moved %0d cycles after the clear", gap));
             wait_ring_cycles(IMAGE_RING_CYCLES + 4);
             check_core_registers(1'b0);
             register_value(ADDRESS_SENT, sent);
-            $display("INFO %s: clear landed at edge %0d, word moved at edge %0d, SENT %0d", test_name, clear_landing,
-                     ready_pulse_edge, sent);
-            require(model.sent == 1, "SENT counts the word after the clear");
+            $display("INFO %s: words moved at edges %0d and %0d, clear landed at edge %0d, SENT %0d", test_name,
+                     early_edge, ready_pulse_edge, clear_landing, sent);
+            require(model.sent == 1, "SENT counts the word after the clear and not the one before");
         end
 
         // Drain
@@ -2335,7 +2354,7 @@ module orr_tb;
             "ready_toggle":   return 300_000;
             "dense":          return 300_000;
             "data_patterns":  return 500_000;
-            "clear_timing":   return 200_000;
+            "clear_timing":   return 300_000;
             default:          return -1;
         endcase
     endfunction
@@ -2417,6 +2436,7 @@ module orr_tb;
         latency_max      = 0;
         exact_ring_edge  = 0;
         clears_landed    = 0;
+        writes_timed     = 0;
         clear_landing    = -1;
 
         fork
