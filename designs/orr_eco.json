@@ -54,16 +54,18 @@
       "build/eco/tb/orr_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=overlap",
       "+test=silence",
-      "+test=late_preamble",
+      "+test=late_preamble,data_patterns",
       "+test=df_bit",
       "+test=full_list",
-      "+test=registers",
+      "+test=registers,clear_timing",
       "+test=resets",
       "+test=reset_transfer",
       "+test=random_start",
