@@ -305,16 +305,20 @@ early-def: $(BUILD)/stitch_scan.odb
 	STAGE=stitch_scan $(LAYOUT) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
 # Every view to GDS, the sign-off command, and the project's own checks on the
-# final netlist and DEF
+# final netlist and DEF, for both revisions, then the chip top's acceptance of
+# both. SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds handoff
-	signoff run signoff/orr.toml
+	signoff run signoff/orr.toml $(SIGNOFF_FLAGS)
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) xcheck RESET_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final/orr.def
-	$(MAKE) eco
-	signoff run signoff/orr_eco.toml --out build/signoff/orr_eco
+	$(MAKE) eco eco-handoff
+	signoff run signoff/orr_eco.toml --out build/signoff/orr_eco $(SIGNOFF_FLAGS)
 	$(MAKE) eco-eqcheck
 	$(MAKE) eco-scan-sim
+	$(MAKE) acceptance
 
 # ------------------------------------------------------------------------------
 # Centroid step ECO
