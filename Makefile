@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: acceptance-broken-outline all synth place gds handoff cell-count unit-cells ci-flow eqcheck rtl-equiv rtl-equiv-module rtl-equiv-broken rtl-freeze-copies check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
+.PHONY: acceptance-broken-outline all synth place gds handoff cell-count unit-cells ci-flow eqcheck eqcheck-broken rtl-equiv rtl-equiv-module rtl-equiv-broken rtl-freeze-copies check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -182,6 +182,14 @@ EQUIVALENCE_NETLIST ?= $(BUILD)/stitch_scan.v
 
 eqcheck: $(BUILD)/stitch_scan.odb
 	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(BUILD)/synth/stages $(BUILD)/eqcheck $(RTL_FILES)
+
+# The same on a copy of the netlist whose first nand2 is a nor2, which fails
+eqcheck-broken: $(BUILD)/stitch_scan.odb
+	@mkdir -p $(BUILD)/eqcheck_broken_netlist
+	awk '!done && /^ *sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
+	  $(EQUIVALENCE_NETLIST) > $(BUILD)/eqcheck_broken_netlist/orr.v
+	! cmp -s $(EQUIVALENCE_NETLIST) $(BUILD)/eqcheck_broken_netlist/orr.v
+	$(EQUIVALENCE) $(BUILD)/eqcheck_broken_netlist/orr.v $(BUILD)/synth/stages $(BUILD)/eqcheck_broken $(RTL_FILES)
 
 # The modules changed since the RTL freeze against their text at the freeze,
 # RTL against RTL, with the other modules as they are now: the window store's

@@ -6,67 +6,85 @@ finds preambles, captures 128 us windows into three rotating buffers, sorts each
 window's samples into four clusters with a one-cycle centroid loop, demodulates
 both replies of an overlapping pair, corrects DF17 and DF18 replies by flipping
 their five least confident bits, and hands every accepted message to the
-downlink as a 160-bit word. It is built in IHP SG13G2 at 115 MHz with 13 SRAMs,
-about 29,600 cells, and is signed off flat.
+downlink as a 160-bit word. It is built in IHP SG13G2 at 115 MHz with 13 SRAMs
+and about 30,500 cells, and is signed off flat. Two revisions are delivered:
+the base and a late functional change (centroid step 1/4 for the first 32
+samples of each window's first pass), made as an edit of the base's routed
+database.
 
-![Routed block, run F17](doc/images/orr_layout.png)
+Release 1.0. The figures below come from the sign-off runs named in each row,
+on commit `RELEASE_COMMIT`.
+
+![Routed base, run F21](doc/images/orr_layout.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured,
-with the run that measured it. Runs are listed in `runs/runs.csv`; S2 is the
-whole sign-off recorded in `runs/signoff.csv`.
+The table gives each target of the requirements against the figure measured
+on each revision, with the run that measured it. Runs are listed in
+`runs/runs.csv`; S3 and E5 are the whole sign-offs recorded in
+`runs/signoff.csv`, the base on layout F21 and the late change on its edit E5.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | 8.70 ns, slack >= 0 | +1.180 ns | S2 |
-| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.032 ns (slow corner +0.256 ns) | S2 |
-| Ring clock `ring_clk` | 50 ns | met (all `ring_clk` paths in the setup slack above) | S2 |
-| Scan shift, both clocks | 40 ns | +18.64 ns setup, +0.032 ns hold | S2 |
-| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | sdc and slack checks pass; port skew 0.077 ns | S2 |
-| Resolve time of a window | <= 3,200 cycles | 3,082 cycles | S2 bench |
-| Outline | about 3:2 at 52% | die 2,073.60 x 1,357.02 um (1.528); 51.97% of the floorplan core | F17, `make check-floorplan` |
-| Pin edges | samples, ring west; downlink east | as required, order as the floorplan document | `make check-floorplan` |
-| Layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | as required | S2 routing, `make check-floorplan` |
-| Static IR drop | <= 3% per rail (block share 1.5%) | 1.04% | S2 |
-| Size | about 31,000 cells, 2 to 6 lanes | 29,626 placed cells, 4 lanes (23,189 after synthesis) | S2 |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | S2 |
+| Target | Required | Base | Late change | Run |
+|---|---|---|---|---|
+| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | 8.70 ns, slack >= 0 | +1.169 ns | E5_SETUP | S3, E5 |
+| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.117 ns | E5_HOLD | S3, E5 |
+| Hold, slow corner | slack >= 0 | +0.351 ns | E5_HOLD_SLOW | S3, E5 |
+| Ring clock `ring_clk` | 50 ns | met (in the setup slack above) | met | S3, E5 |
+| Scan shift, both clocks | 40 ns | +18.65 ns setup, +0.117 ns hold | E5_SHIFT | S3, E5 |
+| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | sdc and slack pass; port skew 0.067 ns | E5_PORTSKEW | S3, E5 |
+| Resolve time of a window | <= 3,200 cycles | 3,082 cycles | 3,082 cycles | S3, E5 bench |
+| Outline | about 3:2 at 52% | die 2,073.60 x 1,357.02 um (1.528); 52.2% of the floorplan core | the same outline | F21, `make check-floorplan`; E5 frozen |
+| Pins, pin order, layers | samples, ring west; downlink east; Metal1 to Metal5, TopMetal1 grid | as required | identical to the base | `make check-floorplan`, `make check-revisions` |
+| Static IR drop | <= 3% per rail (block share 1.5%) | 1.02% | E5_IR | S3, E5 |
+| Size | about 31,000 cells | 30,455 cells, 4 lanes (23,782 after synthesis) | E5_CELLS | S3, E5 |
+| Late change | at most 150 cells added, 300 moved or resized; base frozen | | 137 added, 0 moved or resized; frozen passes | E5 |
+| Equivalence | netlist equal to its RTL | sign-off equiv and rtl pass, `make eqcheck` passes | sign-off equiv passes, `make eco-eqcheck` passes | S3, E5 |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | E5_DRC | S3, E5 |
+| Chip top accepts the views | four copies, pins and port timing agree | passes | passes | `make acceptance` ACCEPTANCE_RUN |
 
-Sign-off's own `utilisation_pct` reads 57.5%, because it takes the core from the
-rows of the DEF, and no row runs under the SRAM strips at the north and south
-core edges. The plan's figure, cells and macros over the floorplan core, is the
-51.97% above.
+Power on the workload run is 20.09 mW for the base (S3) and E5_POWER for the
+late change. Sign-off's own `utilisation_pct` reads 57.8%, because it takes the
+core from the rows of the DEF, and no row runs under the SRAM strips at the
+north and south core edges. The plan's figure, cells and macros over the
+floorplan core, is the 52.2% above.
 
 ## Status
 
-The base revision is signed off: run S2 gave SIGNOFF PASS on the routed block,
-and the project's own checks (scan shift through all nine chains, the
-four-state reset simulation, floorplan and scan targets on the final DEF)
-passed on the same views. The RTL is frozen at commit `22496f6`, and the outline
-was fixed with it (specification, section 7).
+Closed:
 
-Known limits that stay open are listed here, each with its reason.
+- The base revision is signed off: run S3 gave SIGNOFF PASS on the changed RTL
+  (detector rule of specification section 4.2, kept step nets of the update
+  adders, packed write enables), and the project's own checks (scan shift
+  through all nine chains, the four-state reset simulation, floorplan and scan
+  targets on the final DEF) pass on the same views.
+- The late change is signed off: run E5 gave E5_VERDICT. It is
+  `flow/eco.tcl`, an explicit list of edits on the base's routed database
+  (`runs/E3_eco.rst`), proved equal to the changed RTL by sign-off and by
+  `make eco-eqcheck`.
+- Both revisions' views (GDS, LEF, Liberty at three corners, netlist with
+  scan, SPEF of each corner, standalone SDC by mode and corner, pin order) are
+  built by `make handoff` and `make eco-handoff`, and the chip top's acceptance
+  run (`make acceptance`) passes on both (integration notes, section 7).
 
-- The preamble detector also fires on the bit pattern 1, 1, 1, 0, 0 inside a
-  reply. Such a window is dropped by the corrector, but it can take a buffer
-  or the spacing from a true reply that follows (specification, section 4.2).
-- The locked sign-off limits plan 62,000 cells where the requirements say about
-  31,000. The size check therefore allows up to 93,000 synthesized cells; the
-  design has 23,189.
-- The slow and fast SPEF of the hand-off are the nominal extraction scaled by
-  12%, the same rule sign-off uses for the kit's nominal-only RC deck.
-- The late change (centroid step 1/4 for the first 32 samples of each first
-  pass) is a script on the base routed database, `make eco`, with its RTL and
-  bench changes as patches in `eco/` and its own configuration
-  `signoff/orr_eco.toml`. Its netlist is proved equal to the changed RTL, and
-  pins, outline, clock tree and placement of the base are unchanged, with setup
-  +0.104 ns and hold +0.032 ns (run E1). It adds 625 cells against the target
-  of 150. Synthesis of the base folds the 1/16 step into one adder for each
-  centroid part, so no adder input is left for a step select and all eight
-  update adders are rebuilt; three attempts are recorded in `runs/E1_eco.rst`,
-  and the item stands in `signoff/pending`. Its whole sign-off, run E2, gave
-  SIGNOFF OPEN: 29 checks passed, DRC and LVS clean, drop within the limit,
-  and only the cells_added goal open. The ECO revision is therefore not signed off.
+Known limits and open items, each with its reason:
+
+- Reply B is detected inside reply A for every format and phase only at 5
+  times reply A's amplitude or more. At smaller ratios the share that fires
+  falls (99% at 3, 75% at 2, 16% at 1, testbench run `overlap`), and a strong
+  reply B inside reply A's preamble costs reply A (specification, section
+  4.2). In the `workload` run 4 of 32 replies B were detected as B and 12 more
+  opened windows as reply A.
+- Mutants: MUTANT_STATUS
+- The slow and fast SPEF of the hand-off are the nominal extraction with
+  capacitance scaled by 1.12 and 0.88, the rule by which sign-off times its
+  corners, since the kit's RC deck is nominal only (integration notes, section
+  2.2).
+- Sign-off's rtl check rests 110 of 15,726 compare points, all products of the
+  demodulator lanes, on 20,000 random cycles rather than on a proof.
+- The RTL changed after its freeze at commit `22496f6`, each change with a
+  reason from the review (findings 15 to 19 of the review document). The
+  window store and the clustering engine are proved equal to their frozen text
+  (`make rtl-equiv`), and the outline is unchanged.
 
 ## Layout of the repository
 
@@ -74,9 +92,12 @@ Known limits that stay open are listed here, each with its reason.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, file list `rtl/files.f` |
 | `tb/` | reference model, testbench, clock-gate simulation model |
+| `tests/cases/` | test inputs of the directed tests, frozen module texts for the RTL-against-RTL proof |
+| `eco/` | the late change's RTL and testbench patches |
+| `designs/` | the late change's design description for sign-off |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout flow, one script per stage |
-| `scripts/` | own checks: floorplan and scan targets, scan shift simulation, reset simulation |
+| `scripts/` | own checks: floorplan and scan targets, scan shift simulation, reset simulation, cell counts, chip-top acceptance |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, ports, floorplan, integration notes, review |
 | `runs/` | run table and run records |
@@ -91,15 +112,23 @@ OpenROAD draws the pictures.
 
 ## Use
 
+The test command is `.ci/run`. The table lists the main targets.
+
 | Command | What it does |
 |---|---|
-| `.ci/run` | the continuous-integration test: bench, mutants, flow through placement, equivalence, early sign-off |
+| `.ci/run` | the continuous-integration test: bench, coverage and mutants, flow through scan stitching with the floorplan check, equivalence, RTL against the freeze, early sign-off, the late change with its proof |
 | `make ci-flow` | synthesis and layout through scan stitching, with the floorplan and scan check |
 | `make eqcheck` | the stitched netlist proved equal to the RTL |
+| `make rtl-equiv` | the window store and the clustering engine proved equal to their text at the RTL freeze |
 | `make gds` | the whole flow to the final DEF, netlist and GDS |
-| `make handoff` | LEF, Liberty for three corners, SPEF, netlist, SDC and pin order |
-| `make signoff` | all of the above, the sign-off command, and the project's own checks on the final views |
+| `make handoff`, `make eco-handoff` | each revision's GDS, LEF, Liberty for three corners, SPEF, netlist, SDC and pin order |
+| `make eco` | the late change on the base's routed database, to GDS |
+| `make eco-bench`, `make eco-eqcheck`, `make eco-scan-sim` | the late change's testbench, proof and scan shift |
+| `make acceptance`, `make check-revisions` | the chip top's acceptance of both revisions; the two revisions' abstracts and pin orders compared |
+| `make signoff` | all of the above for both revisions, both sign-offs and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make scan-sim`, `make xcheck` | scan shift through all nine chains; reset simulation with no unknown control output |
+| `make unit-cells`, `make cell-count` | synthesized cells by unit; cells from synthesis to the final layout by step |
 
-`build/` holds every result and is never committed; `make` rebuilds it from the
-committed files.
+Each check of the project's own has a `-broken` target that runs it on a bad
+input and fails. `build/` holds every result and is never committed; `make`
+rebuilds it from the committed files.
