@@ -2069,6 +2069,102 @@ module orr_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Test: delivered replies from each of the three buffers
+    // -------------------------------------------------------------------------
+
+    bit     buffers_watched;
+    int     window_buffer[longint];
+
+    // Buffer of every window that the model opens, by its first sample on air
+    task automatic buffer_watcher();
+        while (buffers_watched) begin
+            @(negedge clk);
+            foreach (model.capturing[k]) begin
+                window_buffer[air_origin + model.capturing[k].start] = model.capturing[k].buffer;
+            end
+        end
+    endtask
+
+    // Windows 230 samples apart fill all three buffers, and only the last of such a group can hold a clean reply,
+    // since a reply lasts 960 samples. The starts let each buffer in turn hold that last window.
+    task automatic test_three_buffers();
+        orr_cases     cases;
+        longint       origin;
+        longint       position;
+        string        kind;
+        orr_reply_t   reply;
+        logic [111:0] message_a[$];
+        logic [111:0] message_b[$];
+        logic [111:0] first;
+        logic [111:0] second;
+        int           buffer;
+        bit           delivered_from[3];
+
+        cases           = read_cases("three_buffers");
+        buffers_watched = 1'b1;
+        window_buffer.delete();
+        fork
+            buffer_watcher();
+        join_none
+
+        origin = air_position + 200;
+        for (int r = 0; r < cases.count(); r++) begin
+            kind     = cases.text(r, "kind");
+            position = origin + cases.number(r, "start");
+            first    = '0;
+            second   = '0;
+            if (kind == "preamble") begin
+                add_preamble(position, cases.number(r, "magnitude_a"), stimulus.range(0, 15));
+                air.record(position, '{message: '0, amplitude_i: 0, amplitude_q: 0, shaped_count: 0,
+                                       shaped: '{default: '{0, 0, 0}}}, ROLE_A);
+            end
+            else if (kind == "reply") begin
+                reply = new_reply(17, cases.number(r, "magnitude_a"), stimulus.range(0, 15));
+                record_reply(position, reply);
+                first = reply.message;
+            end
+            else if (kind == "pair") begin
+                place_pair(position, 17, cases.number(r, "magnitude_a"), stimulus.range(0, 15), cases.number(r, "offset"),
+                           17, cases.number(r, "magnitude_b"), stimulus.range(0, 15), first, second);
+            end
+            else begin
+                fail($sformatf("three_buffers case %0d: unknown kind %s", r, kind));
+            end
+            message_a.push_back(first);
+            message_b.push_back(second);
+        end
+        cases_read(cases);
+
+        wait_idle();
+        buffers_watched = 1'b0;
+        check_core_registers(1'b0);
+        print_totals();
+
+        // Each window in the buffer that the cases give, and each clean reply delivered once
+        delivered_from = '{default: 1'b0};
+        for (int r = 0; r < cases.count(); r++) begin
+            kind     = cases.text(r, "kind");
+            position = origin + cases.number(r, "start");
+            buffer   = window_buffer.exists(position) ? window_buffer[position] : -1;
+            $display("INFO %s: %s at %0d in buffer %0d, reply A %0d word(s), reply B %0d word(s)", test_name, kind,
+                     cases.number(r, "start"), buffer, count_delivered(message_a[r], 1'b0),
+                     count_delivered(message_b[r], 1'b1));
+            require(buffer == cases.number(r, "buffer"),
+                    $sformatf("window at %0d in buffer %0d", cases.number(r, "start"), cases.number(r, "buffer")));
+            if (kind == "reply") begin
+                require(count_delivered(message_a[r], 1'b0) == 1, $sformatf("reply at %0d delivered", cases.number(r, "start")));
+            end
+            if (kind == "pair") begin
+                require(count_delivered(message_b[r], 1'b1) == 1, $sformatf("reply B at %0d delivered", cases.number(r, "start")));
+            end
+            if (buffer >= 0 && buffer < 3 && kind != "preamble") begin
+                delivered_from[buffer] = 1'b1;
+            end
+        end
+        require(delivered_from[0] && delivered_from[1] && delivered_from[2], "a delivered reply from each buffer");
+    endtask
+
+    // -------------------------------------------------------------------------
     // Test: reply data that lines up with a preamble
     // -------------------------------------------------------------------------
 
@@ -2214,6 +2310,7 @@ module orr_tb;
             "random_start":   return 200_000;
             "ready_toggle":   return 300_000;
             "dense":          return 300_000;
+            "three_buffers":  return 200_000;
             "data_patterns":  return 500_000;
             default:          return -1;
         endcase
@@ -2233,6 +2330,7 @@ module orr_tb;
             "random_start":   test_random_start();
             "ready_toggle":   test_ready_toggle();
             "dense":          test_dense();
+            "three_buffers":  test_three_buffers();
             "data_patterns":  test_data_patterns();
             default: begin
             end
