@@ -2069,6 +2069,47 @@ module orr_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Spacing of samples and window completions, on every run
+    // -------------------------------------------------------------------------
+
+    // The fixed schedule needs completions at least 224 samples of 14 cycles
+    // apart. Then at most one buffer is clustering, so the demodulator never
+    // names buffer code 3, and the clustering engine's hand-over registers hold
+    // still through both corrector slots of a window. Two mutants of the sign-off
+    // draw are equivalent only under this rule.
+    localparam int     SAMPLE_APART_CYCLES     = 14;
+    localparam longint COMPLETION_APART_CYCLES = 3136;
+
+    int     samples_seen;
+    longint completion_last;
+    longint completion_seen;
+
+    always @(posedge clk) begin
+        if (!core_active) begin
+            samples_seen    = 0;
+            completion_last = -1;
+            completion_seen = cycle;
+        end
+        else begin
+            if (accept_cycle.size() > samples_seen && accept_cycle.size() >= 2
+                && accept_cycle[$] - accept_cycle[$ - 1] < SAMPLE_APART_CYCLES) begin
+                fail($sformatf("samples accepted at edges %0d and %0d, less than %0d cycles apart", accept_cycle[$ - 1],
+                               accept_cycle[$], SAMPLE_APART_CYCLES));
+            end
+            samples_seen = accept_cycle.size();
+
+            if (model.signature_cycle.size() > 0 && model.signature_cycle[$] > completion_seen) begin
+                completion_seen = model.signature_cycle[$];
+                if (completion_last >= 0 && completion_seen - completion_last < COMPLETION_APART_CYCLES) begin
+                    fail($sformatf("windows complete %0d cycles apart, less than %0d", completion_seen - completion_last,
+                                   COMPLETION_APART_CYCLES));
+                end
+                completion_last = completion_seen;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Test: delivered replies from each of the three buffers
     // -------------------------------------------------------------------------
 
