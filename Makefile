@@ -341,7 +341,7 @@ ECO_TB        := $(ECO_BUILD)/tb
 ECO_RTL_PATCH := eco/centroid_step.patch
 ECO_TB_PATCH  := eco/centroid_step_tb.patch
 ECO_TESTS     ?= workload overlap silence late_preamble,data_patterns df_bit full_list registers,clear_timing resets \
-                 reset_transfer random_start ready_toggle dense
+                 reset_transfer random_start ready_toggle dense,three_buffers
 SRAM_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 .PHONY: eco eco-broken eco-rtl eco-bench eco-bench-broken eco-eqcheck eco-scan-sim

@@ -70,7 +70,7 @@
       "+test=reset_transfer",
       "+test=random_start",
       "+test=ready_toggle",
-      "+test=dense"
+      "+test=dense,three_buffers"
     ]
   },
   "spec": "doc/specification.rst",
