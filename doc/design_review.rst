@@ -95,7 +95,9 @@ No.  Failing case                                                 Severity  Fix 
 18   The equivalence proof let an untraced reference X take       moderate  The X comes from six unused defaults of ``if``       ``make eqcheck``
      either value, which can hide a real difference                         chains whose hold path never selects them; the
                                                                             proof now holds the netlist to both values
-19   A mutant of the ring node that loads the configuration one   moderate  A test that fixes the outcome of a configuration     ``mutants``
-     core cycle late survived                                               change (see the testbench)
+19   A mutant of the ring node that loads the configuration one   moderate  The interface document states each edge of the       ``registers``
+     core cycle late survived                                               configuration transfer (section 4.2), the model      (``clear_timing``),
+                                                                            predicts the landing, and a test moves words where   sign-off ``mutants``
+                                                                            the counter rule fixes whether a clear takes them
 ===  ===========================================================  ========  ===================================================  ===========================
 
