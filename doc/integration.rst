@@ -83,18 +83,19 @@ a number: an input delay is the budget plus the clock arrival at the register
 nearest the mean, and an output delay is the budget less that arrival. A
 ``-max`` delay takes the late arrival and a ``-min`` delay the early one, as
 sign-off's timer applies them. The arrivals of the base in function mode are
-listed below (``make handoff`` on the database of run F17). Those of the late
-change differ by 3 ps at most, and those of ``shift`` mode are the same.
+listed below (``make handoff`` on the database of run F21). Those of the late
+change (run E5) differ by 1 ps at most, and those of ``shift`` mode are the
+same.
 
 ======  ============  ===========  ==========
 Corner  Clock         Early (ns)   Late (ns)
 ======  ============  ===========  ==========
-slow    ``clk``       1.379        1.524
-slow    ``ring_clk``  0.928        1.026
-typ     ``clk``       0.884        0.977
-typ     ``ring_clk``  0.591        0.653
-fast    ``clk``       0.601        0.664
-fast    ``ring_clk``  0.399        0.441
+slow    ``clk``       1.541        1.703
+slow    ``ring_clk``  0.957        1.057
+typ     ``clk``       0.992        1.097
+typ     ``ring_clk``  0.610        0.674
+fast    ``clk``       0.678        0.749
+fast    ``ring_clk``  0.413        0.456
 ======  ============  ===========  ==========
 
 The written constraints keep the block's exceptions but not the comments that
@@ -216,7 +217,7 @@ port timing                     section 7.3              within 2 ps of the
 ``make check-revisions`` compares the two revisions' abstracts and pin orders:
 the outline of 2,073.60 x 1,357.02 um, all 227 pins with their direction, use
 and shapes, the six obstructed layers and the pin order. It passed on the base
-of run F17 and the late change of run E1, whose abstracts differ only in the
+of run F21 and the late change of run E5, whose abstracts differ only in the
 shapes of their obstructions. ``make check-revisions-broken`` runs it on a copy
 of the late change's abstract with ``downlink_valid`` moved 10.08 um north, and
 fails as it should::
@@ -290,34 +291,34 @@ between table points, the flat sign-off its own extraction and timer.
 7.3 Results
 -----------
 
-Both revisions passed: ``make acceptance`` on the base of run F17 and the late
-change of run E1, against sign-off's slack check on the same databases, which
-measured setup slack of 1.180 ns and 0.104 ns and hold slack of 0.032 ns, as
-runs S2 and E2 did. The port timing of the base is compared below, by port
+Both revisions passed: ``make acceptance`` on the base of run F21 and the late
+change of run E5, against sign-off's slack check on the same databases, which
+measured a setup slack of 1.169 ns and a hold slack of 0.117 ns for both, as
+runs S3 and E5 did. The port timing of the base is compared below, by port
 group: the worst setup slack at the slow corner and the worst hold slack at the
 fast corner, flat and on the Liberty view at the top, and the range of the
-difference (view less flat) over all pins, checks and the three corners.
+largest difference (view less flat) of each check over the three corners.
 
 ==============  ====  ==========  ==========  =========  =========  ==============
 Group           Pins  Setup flat  Setup view  Hold flat  Hold view  Difference
                       slow (ns)   slow (ns)   fast (ns)  fast (ns)  (ps)
 ==============  ====  ==========  ==========  =========  =========  ==============
-Samples         21    3.360       3.356       0.235      0.234      -4.4 to +2.2
-Ring in         9     28.636      28.635      0.153      0.152      -3.5 to +1.8
-Ring out        9     28.889      28.881      0.206      0.210      -14.6 to +11.7
-Downlink ready  1     1.231       1.226       0.190      0.189      -4.8 to 0.0
-Downlink out    161   1.863       1.854       0.168      0.171      -18.0 to +14.9
-Scan in         9     5.240       5.239       0.125      0.125      -7.5 to +4.0
-Scan out        9     5.085       5.068       0.179      0.182      -17.0 to +15.4
+Samples         21    3.308       3.306       0.171      0.165      -13.5 to +9.8
+Ring in         9     28.654      28.650      0.120      0.122      -9.2 to +6.6
+Ring out        9     28.827      28.821      0.190      0.192      -10.3 to +7.7
+Downlink ready  1     1.169       1.168       0.190      0.188      -3.8 to +0.8
+Downlink out    161   1.947       1.935       0.170      0.175      -22.9 to +19.2
+Scan in         9     5.244       5.242       0.140      0.139      -11.4 to +4.9
+Scan out        9     4.937       4.933       0.178      0.182      -14.5 to +11.8
 ==============  ====  ==========  ==========  =========  =========  ==============
 
 The late change's figures lie within 2 ps of these, except its scan outputs,
-whose worst setup slack is 4.872 ns flat and 4.860 ns on the view
-(``scan_out[6]``, driven by a centroid register of the clustering engine). Its
-differences range from -18.1 to +15.0 ps. The flat step gave every port slack within
-15.8 ps of sign-off's in both modes, at all three corners, for both revisions.
-The differences are largest on outputs, whose arcs through the view add up
-the clock tree, the port register and the output buffer.
+whose worst setup slack is 4.805 ns flat and 4.797 ns on the view. Its
+differences range from -23.0 to +19.3 ps. The flat step gave every port slack
+within 18.2 ps of sign-off's in both modes, at all three corners, for both
+revisions. The differences are largest on outputs, whose arcs through the view
+add up the clock tree, the port register and the output buffer, and the
+downlink outputs come within 2.1 ps of the tolerance at the slow corner.
 
 7.4 Not compared
 ----------------
@@ -333,10 +334,10 @@ Pins                        Reason
 ``rst_n``, ``ring_rst_n``   the block bounds them by one period with clock
                             latency ignored, which the view folds into its
                             arcs, so the top times them as plain inputs and
-                            reads 1.10 ns and 0.67 ns more slack than flat at
-                            the slow corner (7.548 against 6.453 ns, 49.018
-                            against 48.344 ns for the base). The flat step
-                            compares them within 16 ps.
+                            reads 1.24 ns and 0.69 ns more slack than flat at
+                            the slow corner (7.691 against 6.448 ns, 49.168
+                            against 48.480 ns for the base). The flat step
+                            compares them within 18.2 ps.
 ==========================  ==================================================
 
 7.5 A bad view

@@ -33,3 +33,4 @@ E3,2026-12-23,eco (routed),1.041,0.000,0.105,0,0,,"step change as explicit edits
 E4,2026-12-23,eco (routed),1.169,0.000,0.117,0,0,,"E3 script on the base after the packed write enables of the window store: 137 cells added (one tap buffer on a full elapsed net), 0 moved or resized; equal to the changed RTL; frozen, slack, electrical, clocks, routing, antenna pass; bench 8 of 12 as on the base RTL"
 S3,2026-12-23,sign-off,1.169,0.000,0.117,0,0,518200,"whole sign-off of F21 with --record: SIGNOFF PASS, 29 checks passed; drop 1.02%; no [[retimed]] entry; 23 minutes"
 E5,2026-12-23,sign-off,1.169,0.000,0.117,0,0,520756,"whole sign-off of the late change (E4 script on F21) with --record: SIGNOFF PASS, 30 checks passed; 137 cells added, 0 moved or resized; frozen passes; drop 1.02%; 27 minutes"
+A1,2026-12-23,acceptance,,,,,,,"make acceptance on F21 and E5: both revisions pass (pins of five views, four copies on the planned outline, Liberty port slacks within 23.0 ps of flat, netlist with SPEF within 18.2 ps); check-revisions passes"

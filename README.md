@@ -12,8 +12,9 @@ the base and a late functional change (centroid step 1/4 for the first 32
 samples of each window's first pass), made as an edit of the base's routed
 database.
 
-Release 1.0. The figures below come from the sign-off runs named in each row,
-on commit `RELEASE_COMMIT`.
+Release 1.0. The figures below come from the runs named in each row: sign-off
+S3 on commit `a2a36bb` and sign-off E5 of the late change on commit
+`193025a`, with the same RTL and layout scripts. RELEASE_RUN
 
 ![Routed base, run F21](doc/images/orr_layout.png)
 
@@ -26,23 +27,23 @@ on each revision, with the run that measured it. Runs are listed in
 
 | Target | Required | Base | Late change | Run |
 |---|---|---|---|---|
-| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | 8.70 ns, slack >= 0 | +1.169 ns | E5_SETUP | S3, E5 |
-| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.117 ns | E5_HOLD | S3, E5 |
-| Hold, slow corner | slack >= 0 | +0.351 ns | E5_HOLD_SLOW | S3, E5 |
+| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | 8.70 ns, slack >= 0 | +1.169 ns | +1.169 ns | S3, E5 |
+| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.117 ns | +0.117 ns | S3, E5 |
+| Hold, slow corner | slack >= 0 | +0.351 ns | +0.351 ns | S3, E5 |
 | Ring clock `ring_clk` | 50 ns | met (in the setup slack above) | met | S3, E5 |
-| Scan shift, both clocks | 40 ns | +18.65 ns setup, +0.117 ns hold | E5_SHIFT | S3, E5 |
-| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | sdc and slack pass; port skew 0.067 ns | E5_PORTSKEW | S3, E5 |
+| Scan shift, both clocks | 40 ns | +18.65 ns setup, +0.117 ns hold | +18.65 ns setup, +0.117 ns hold | S3, E5 |
+| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | sdc and slack pass; port skew 0.067 ns | sdc and slack pass; port skew 0.095 ns | S3, E5 |
 | Resolve time of a window | <= 3,200 cycles | 3,082 cycles | 3,082 cycles | S3, E5 bench |
 | Outline | about 3:2 at 52% | die 2,073.60 x 1,357.02 um (1.528); 52.2% of the floorplan core | the same outline | F21, `make check-floorplan`; E5 frozen |
 | Pins, pin order, layers | samples, ring west; downlink east; Metal1 to Metal5, TopMetal1 grid | as required | identical to the base | `make check-floorplan`, `make check-revisions` |
-| Static IR drop | <= 3% per rail (block share 1.5%) | 1.02% | E5_IR | S3, E5 |
-| Size | about 31,000 cells | 30,455 cells, 4 lanes (23,782 after synthesis) | E5_CELLS | S3, E5 |
+| Static IR drop | <= 3% per rail (block share 1.5%) | 1.02% | 1.02% | S3, E5 |
+| Size | about 31,000 cells | 30,455 cells, 4 lanes (23,782 after synthesis) | 30,592 cells (137 added to the base) | S3, E5 |
 | Late change | at most 150 cells added, 300 moved or resized; base frozen | | 137 added, 0 moved or resized; frozen passes | E5 |
 | Equivalence | netlist equal to its RTL | sign-off equiv and rtl pass, `make eqcheck` passes | sign-off equiv passes, `make eco-eqcheck` passes | S3, E5 |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | E5_DRC | S3, E5 |
-| Chip top accepts the views | four copies, pins and port timing agree | passes | passes | `make acceptance` ACCEPTANCE_RUN |
+| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | S3, E5 |
+| Chip top accepts the views | four copies, pins and port timing agree | passes | passes | `make acceptance`, run A1 |
 
-Power on the workload run is 20.09 mW for the base (S3) and E5_POWER for the
+Power on the workload run is 20.09 mW for the base (S3) and 20.12 mW (E5) for the
 late change. Sign-off's own `utilisation_pct` reads 57.8%, because it takes the
 core from the rows of the DEF, and no row runs under the SRAM strips at the
 north and south core edges. The plan's figure, cells and macros over the
@@ -57,7 +58,7 @@ Closed:
   adders, packed write enables), and the project's own checks (scan shift
   through all nine chains, the four-state reset simulation, floorplan and scan
   targets on the final DEF) pass on the same views.
-- The late change is signed off: run E5 gave E5_VERDICT. It is
+- The late change is signed off: run E5 gave SIGNOFF PASS with 30 checks passed, 137 cells added and none moved or resized. It is
   `flow/eco.tcl`, an explicit list of edits on the base's routed database
   (`runs/E3_eco.rst`), proved equal to the changed RTL by sign-off and by
   `make eco-eqcheck`.
@@ -74,7 +75,14 @@ Known limits and open items, each with its reason:
   reply B inside reply A's preamble costs reply A (specification, section
   4.2). In the `workload` run 4 of 32 replies B were detected as B and 12 more
   opened windows as reply A.
-- Mutants: MUTANT_STATUS
+- Two mutants of the base survive sign-off's mutant check: 28 of 30 are
+  caught (S3, E5), and all 20 in control logic since the test `clear_timing`
+  (E5; S3 ran before it and caught 19).
+  Mutant 5 (window store) differs only for a demodulator read select of 3,
+  which needs two buffers clustering at once, and mutant 18 (corrector) loads
+  the same candidate entry one cycle apart. Both change an output only if
+  samples arrive closer than the interface allows, which the testbench checks
+  on every run; no formal proof of that was run.
 - The slow and fast SPEF of the hand-off are the nominal extraction with
   capacitance scaled by 1.12 and 0.88, the rule by which sign-off times its
   corners, since the kit's RC deck is nominal only (integration notes, section
