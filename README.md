@@ -43,8 +43,8 @@ on each revision, with the run that measured it. Runs are listed in
 | DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | S3, E5 |
 | Chip top accepts the views | four copies, pins and port timing agree | passes | passes | `make acceptance`, run A1 |
 
-Power on the workload run is 20.09 mW for the base (S3) and 20.12 mW (E5) for the
-late change. Sign-off's own `utilisation_pct` reads 57.8%, because it takes the
+Power on the workload run is 20.09 mW for the base (S3) and 20.12 mW for the
+late change (E5). Sign-off's own `utilisation_pct` reads 57.8%, because it takes the
 core from the rows of the DEF, and no row runs under the SRAM strips at the
 north and south core edges. The plan's figure, cells and macros over the
 floorplan core, is the 52.2% above.
@@ -58,8 +58,9 @@ Closed:
   adders, packed write enables), and the project's own checks (scan shift
   through all nine chains, the four-state reset simulation, floorplan and scan
   targets on the final DEF) pass on the same views.
-- The late change is signed off: run E5 gave SIGNOFF PASS with 30 checks passed, 137 cells added and none moved or resized. It is
-  `flow/eco.tcl`, an explicit list of edits on the base's routed database
+- The late change is signed off: run E5 gave SIGNOFF PASS with 30 checks
+  passed, 137 cells added and none moved or resized. It is `flow/eco.tcl`,
+  an explicit list of edits on the base's routed database
   (`runs/E3_eco.rst`), proved equal to the changed RTL by sign-off and by
   `make eco-eqcheck`.
 - Both revisions' views (GDS, LEF, Liberty at three corners, netlist with
@@ -77,16 +78,20 @@ Known limits and open items, each with its reason:
   opened windows as reply A.
 - Two mutants of the base survive sign-off's mutant check: 28 of 30 are
   caught (S3, E5), and all 20 in control logic since the test `clear_timing`
-  (E5; S3 ran before it and caught 19).
-  Mutant 5 (window store) differs only for a demodulator read select of 3,
+  (E5; S3 ran before it and caught 19). Mutant 5 (window store) differs only for a demodulator read select of 3,
   which needs two buffers clustering at once, and mutant 18 (corrector) loads
   the same candidate entry one cycle apart. Both change an output only if
   samples arrive closer than the interface allows, which the testbench checks
   on every run; no formal proof of that was run.
 - The slow and fast SPEF of the hand-off are the nominal extraction with
   capacitance scaled by 1.12 and 0.88, the rule by which sign-off times its
-  corners, since the kit's RC deck is nominal only (integration notes, section
-  2.2).
+  corners (integration notes, section 2.2, which also says why the kit's
+  minimum and maximum extraction decks are not used).
+- Sign-off's DRC did not check density rules, as its own note says, and the
+  block has no metal fill of its own.
+- Branch coverage is 99.7%: the test-mode bypass of the reset synchronizer
+  (`rtl/orr_reset_sync.sv`, line 23) is not reached by the function
+  testbench; the scan shift simulation runs through it.
 - Sign-off's rtl check rests 110 of 15,726 compare points, all products of the
   demodulator lanes, on 20,000 random cycles rather than on a proof.
 - The RTL changed after its freeze at commit `22496f6`, each change with a
