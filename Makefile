@@ -322,7 +322,7 @@ signoff: gds handoff
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) xcheck RESET_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final/orr.def
-	$(MAKE) eco eco-handoff
+	$(MAKE) eco eco-rtl eco-handoff
 	signoff run signoff/orr_eco.toml --out build/signoff/orr_eco $(SIGNOFF_FLAGS)
 	$(MAKE) eco-eqcheck
 	$(MAKE) eco-scan-sim
