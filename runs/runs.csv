@@ -35,3 +35,4 @@ S3,2026-12-23,sign-off,1.169,0.000,0.117,0,0,518200,"whole sign-off of F21 with 
 E5,2026-12-23,sign-off,1.169,0.000,0.117,0,0,520756,"whole sign-off of the late change (E4 script on F21) with --record: SIGNOFF PASS, 30 checks passed; 137 cells added, 0 moved or resized; frozen passes; drop 1.02%; 27 minutes"
 A1,2026-12-23,acceptance,,,,,,,"make acceptance on F21 and E5: both revisions pass (pins of five views, four copies on the planned outline, Liberty port slacks within 23.0 ps of flat, netlist with SPEF within 18.2 ps); check-revisions passes"
 R1,2026-12-23,release (clean clone),1.169,0.000,0.117,0,0,518200,"make signoff on a clean clone of 98ccec0: base SIGNOFF PASS with record 63 of 63 figures within 2% of S3, own checks pass; late change SIGNOFF FAIL because make signoff had not built its patched testbench (no file build/eco/tb/orr_model.sv); Makefile mended"
+R2,2026-12-23,release (clean clone),1.169,0.000,0.117,0,0,518200,"make signoff on a clean clone of 18eaa4d, 47 minutes: base SIGNOFF PASS and late change SIGNOFF PASS, record 63 of 63 and 64 of 64 figures within 2% of S3 and E5; scan-sim, xcheck, check-floorplan, eco-eqcheck, eco-scan-sim, acceptance of both revisions and check-revisions pass"

@@ -14,7 +14,11 @@ database.
 
 Release 1.0. The figures below come from the runs named in each row: sign-off
 S3 on commit `a2a36bb` and sign-off E5 of the late change on commit
-`193025a`, with the same RTL and layout scripts. RELEASE_RUN
+`193025a`, with the same RTL and layout scripts. The release run R2,
+`make signoff` on a clean clone of commit `18eaa4d`, repeated both sign-offs
+with the same figures (sign-off's record check within 2% on every figure) and
+passed the own checks and the acceptance of both revisions
+(`runs/R2_release.rst`).
 
 ![Routed base, run F21](doc/images/orr_layout.png)
 
