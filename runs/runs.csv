@@ -29,7 +29,7 @@ K0,2026-12-23,finish,1.202,0.000,0.043,0,0,516685,RTL before the kept step nets 
 K1,2026-12-23,finish,1.073,0.000,0.058,0,0,516320,update adders with kept difference and step nets; all 104 nets in the final DEF; centroid slack 1.35 ns placed and 1.13 ns routed; worst path downlink_ready in both
 F21,2026-12-23,finish,1.178,0.000,0.120,0,0,518200,"RTL with the six-chip detector rule, kept step nets and packed write enables (commit 18be9de), flow of F20; 23,782 cells after synthesis, 30,455 placed; partial sign-off P1 passed every layout, logic and timing check"
 P1,2026-12-23,sign-off (partial),1.169,0.000,0.117,0,0,518200,"sign-off of F21 without the bench groups, power, drop, DRC and LVS: 18 checks passed, rtl among them with no [[retimed]] entry"
-E3,2026-12-23,eco (routed),1.041,0.000,0.105,0,0,,"step change as explicit edits of the K1 base: 96 step selects, 14 select buffers, 6 count registers, 21 count cells; 137 cells added, 0 removed, moved or resized; equal to the changed RTL (eqcheck, sign-off equiv); frozen, slack, electrical, clocks, routing, antenna pass; runs/E3_eco.rst"
+E3,2026-12-23,eco (routed),1.041,0.000,0.105,0,0,,"step change as explicit edits of the K1 base: 96 step selects, 14 select buffers, 6 count registers, 21 count cells; 137 cells added, 0 removed, moved or resized; equal to the changed RTL (the project's proof and sign-off equiv); frozen, slack, electrical, clocks, routing, antenna pass; runs/E3_eco.rst"
 E4,2026-12-23,eco (routed),1.169,0.000,0.117,0,0,,"E3 script on the base after the packed write enables of the window store: 137 cells added (one tap buffer on a full elapsed net), 0 moved or resized; equal to the changed RTL; frozen, slack, electrical, clocks, routing, antenna pass; bench 8 of 12 as on the base RTL"
 S3,2026-12-23,sign-off,1.169,0.000,0.117,0,0,518200,"whole sign-off of F21 with --record: SIGNOFF PASS, 29 checks passed; drop 1.02%; no [[retimed]] entry; 23 minutes"
 E5,2026-12-23,sign-off,1.169,0.000,0.117,0,0,520756,"whole sign-off of the late change (E4 script on F21) with --record: SIGNOFF PASS, 30 checks passed; 137 cells added, 0 moved or resized; frozen passes; drop 1.02%; 27 minutes"
