@@ -87,3 +87,11 @@ max    = 3200
 [[goal]]
 figure = "die_area_um2"
 max    = 2814000
+
+# ------------------------------------------------------------------------------
+# Power on the workload run, release 1.1
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max    = 15.0
