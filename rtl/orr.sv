@@ -73,6 +73,7 @@ module orr #(
     logic [7:0]  open_index;
     logic        reply_b;
     logic [6:0]  reply_b_offset;
+    logic        window_event_next;
     logic [2:0]  buffer_eligible;
 
     // Window store to clustering engine
@@ -141,6 +142,7 @@ module orr #(
     orr_capture u_capture (
         .clk                 (clk),
         .rst_n               (core_reset_n),
+        .test_enable         (scan_en),
         .sample_valid        (sample_valid),
         .sample_i            (sample_i),
         .sample_q            (sample_q),
@@ -156,6 +158,7 @@ module orr #(
         .open_index          (open_index),
         .reply_b             (reply_b),
         .reply_b_offset      (reply_b_offset),
+        .window_event_next   (window_event_next),
         .event_window_opened (event_window_opened),
         .event_too_soon      (event_too_soon),
         .event_no_buffer     (event_no_buffer)
@@ -165,6 +168,7 @@ module orr #(
     orr_window_store u_window_store (
         .clk                    (clk),
         .rst_n                  (core_reset_n),
+        .test_enable            (scan_en),
         .store_write            (store_write),
         .store_address          (store_address),
         .store_sample           (store_sample),
@@ -174,6 +178,7 @@ module orr #(
         .open_index             (open_index),
         .reply_b                (reply_b),
         .reply_b_offset         (reply_b_offset),
+        .window_event_next      (window_event_next),
         .buffer_eligible        (buffer_eligible),
         .cluster_start          (cluster_start),
         .cluster_buffer         (cluster_buffer),

@@ -6,6 +6,7 @@
 module orr_capture (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        sample_valid,
     input  logic [9:0]  sample_i,
@@ -24,6 +25,7 @@ module orr_capture (
     output logic [7:0]  open_index,
     output logic        reply_b,
     output logic [6:0]  reply_b_offset,
+    output logic        window_event_next,
 
     output logic        event_window_opened,
     output logic        event_too_soon,
@@ -74,6 +76,16 @@ module orr_capture (
     logic        latest_has_reply_b;
     logic [7:0]  window_index;
 
+    // Clock gates of the banks that load on a stage's valid
+    logic        count_clock_enable;
+    logic        chip_clock_enable;
+    logic        sum_clock_enable;
+    logic        rule_clock_enable;
+    logic        count_clk;
+    logic        chip_clk;
+    logic        sum_clk;
+    logic        rule_clk;
+
     // -------------------------------------------------------------------------
     // Input registers at the pins
     // -------------------------------------------------------------------------
@@ -95,7 +107,23 @@ module orr_capture (
     assign store_address = sample_count[9:0];
     assign store_sample  = {input_q, input_i};
 
+    // Sample count clock gate
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_clock_enable <= 1'b1;
+        end else begin
+            count_clock_enable <= sample_valid;
+        end
+    end
+
+    orr_clock_gate u_count_clock_gate (
+        .clk         (clk),
+        .enable      (count_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_count <= '0;
             history_full <= 1'b0;
@@ -136,12 +164,33 @@ module orr_capture (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            recent     <= '{default: '0};
-            chips      <= '{default: '0};
             chip_valid <= 1'b0;
         end else begin
             chip_valid <= magnitude_valid;
+        end
+    end
 
+    // Chip history clock gate
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chip_clock_enable <= 1'b1;
+        end else begin
+            chip_clock_enable <= input_valid;
+        end
+    end
+
+    orr_clock_gate u_chip_clock_gate (
+        .clk         (clk),
+        .enable      (chip_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (chip_clk)
+    );
+
+    always_ff @(posedge chip_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recent <= '{default: '0};
+            chips  <= '{default: '0};
+        end else begin
             if (magnitude_valid) begin
                 recent[0] <= magnitude;
                 recent[1] <= recent[0];
@@ -161,13 +210,36 @@ module orr_capture (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pulse_sum <= '0;
-            quiet_sum <= '0;
             sum_valid <= 1'b0;
         end else begin
+            sum_valid <= chip_valid;
+        end
+    end
+
+    // The chips change only at an edge that also raises chip_valid, so the
+    // sums hold the same values when they load only with it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_clock_enable <= 1'b1;
+        end else begin
+            sum_clock_enable <= magnitude_valid;
+        end
+    end
+
+    orr_clock_gate u_sum_clock_gate (
+        .clk         (clk),
+        .enable      (sum_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pulse_sum <= '0;
+            quiet_sum <= '0;
+        end else if (chip_valid) begin
             pulse_sum <= {2'd0, chips[36]} + {2'd0, chips[28]} + {2'd0, chips[8]}  + {2'd0, chips[0]};
             quiet_sum <= {2'd0, chips[32]} + {2'd0, chips[24]} + {2'd0, chips[16]} + {2'd0, chips[4]};
-            sum_valid <= chip_valid;
         end
     end
 
@@ -207,6 +279,9 @@ module orr_capture (
     assign any_eligible  = |buffer_eligible;
     assign opening       = detected && !reply_b_taken && !spacing_short && any_eligible;
 
+    // The window store's descriptors load on the next cycle's window or reply B
+    assign window_event_next = opening || reply_b_taken;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open_window     <= 1'b0;
@@ -238,8 +313,24 @@ module orr_capture (
         end
     end
 
-    // Hold-off and distance from the latest window start
+    // Window rule clock gate
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rule_clock_enable <= 1'b1;
+        end else begin
+            rule_clock_enable <= chip_valid;
+        end
+    end
+
+    orr_clock_gate u_rule_clock_gate (
+        .clk         (clk),
+        .enable      (rule_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (rule_clk)
+    );
+
+    // Hold-off and distance from the latest window start
+    always_ff @(posedge rule_clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_off <= '0;
             distance <= DISTANCE_NONE;
@@ -259,7 +350,7 @@ module orr_capture (
     end
 
     // Latest window
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge rule_clk or negedge rst_n) begin
         if (!rst_n) begin
             latest_has_reply_b <= 1'b0;
             window_index       <= '0;

@@ -6,6 +6,7 @@
 module orr_window_store (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        store_write,
     input  logic [9:0]  store_address,
@@ -16,6 +17,7 @@ module orr_window_store (
     input  logic [7:0]  open_index,
     input  logic        reply_b,
     input  logic [6:0]  reply_b_offset,
+    input  logic        window_event_next,
     output logic [2:0]  buffer_eligible,
 
     output logic        cluster_start,
@@ -75,6 +77,12 @@ module orr_window_store (
     /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0][19:0]   bank_data    [BUFFERS];
 
+    // Clock gates of the descriptors and of each macro's output register
+    logic               descriptor_clock_enable;
+    logic               descriptor_clk;
+    logic [1:0]         data_clock_enable [BUFFERS];
+    logic [1:0]         data_clk          [BUFFERS];
+
     // Read selects, one stage for each step of a read
     logic [2:0]         cluster_bank;
     logic [1:0]         demod_buffer_step [3];
@@ -126,6 +134,21 @@ module orr_window_store (
     // -------------------------------------------------------------------------
 
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            descriptor_clock_enable <= 1'b1;
+        end else begin
+            descriptor_clock_enable <= window_event_next;
+        end
+    end
+
+    orr_clock_gate u_descriptor_clock_gate (
+        .clk         (clk),
+        .enable      (descriptor_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk or negedge rst_n) begin
         if (!rst_n) begin
             start_count   <= '{default: '0};
             index         <= '{default: '0};
@@ -277,18 +300,42 @@ module orr_window_store (
     // Registers at the macro pins and read selects
     // -------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bank_data         <= '{default: '0};
-            cluster_bank      <= '0;
-            demod_buffer_step <= '{default: '0};
-        end else begin
-            for (int b = 0; b < BUFFERS; b++) begin
-                for (int k = 0; k < 2; k++) begin
+    // A macro's output changes only after an edge that selects it, so each
+    // output register is clocked only in the cycle after its macro's request.
+    for (genvar b = 0; b < BUFFERS; b++) begin : g_data
+        for (genvar k = 0; k < 2; k++) begin : g_bank
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    data_clock_enable[b][k] <= 1'b1;
+                end else begin
+                    data_clock_enable[b][k] <= bank_enable[b][k];
+                end
+            end
+
+            orr_clock_gate u_data_clock_gate (
+                .clk         (clk),
+                .enable      (data_clock_enable[b][k]),
+                .test_enable (test_enable),
+                .gated_clk   (data_clk[b][k])
+            );
+
+            always_ff @(posedge data_clk[b][k] or negedge rst_n) begin
+                if (!rst_n) begin
+                    bank_data[b][k] <= '0;
+                end else begin
                     bank_data[b][k] <= bank_read[b][k][19:0];
                 end
             end
 
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cluster_bank      <= '0;
+            demod_buffer_step <= '{default: '0};
+        end else begin
             cluster_bank         <= {cluster_bank[1:0], cluster_read_address[0]};
             demod_buffer_step[0] <= demod_read_buffer;
             demod_buffer_step[1] <= demod_buffer_step[0];
