@@ -134,6 +134,7 @@ module orr #(
     logic         entry_write;
     logic [159:0] entry_data;
     logic         entry_valid;
+    logic         entry_valid_next;
     logic         entry_take;
     logic [159:0] entry_out;
     logic [1:0]   queue_held;
@@ -303,29 +304,33 @@ module orr #(
 
     // Candidate list
     orr_candidate_list u_candidate_list (
-        .clk            (clk),
-        .rst_n          (core_reset_n),
-        .entry_write    (entry_write),
-        .entry_data     (entry_data),
-        .entry_valid    (entry_valid),
-        .entry_take     (entry_take),
-        .entry_out      (entry_out),
-        .queue_held     (queue_held),
-        .event_overflow (event_overflow)
+        .clk              (clk),
+        .rst_n            (core_reset_n),
+        .test_enable      (scan_en),
+        .entry_write      (entry_write),
+        .entry_data       (entry_data),
+        .entry_valid      (entry_valid),
+        .entry_valid_next (entry_valid_next),
+        .entry_take       (entry_take),
+        .entry_out        (entry_out),
+        .queue_held       (queue_held),
+        .event_overflow   (event_overflow)
     );
 
     // Downlink queue
     orr_downlink u_downlink (
-        .clk            (clk),
-        .rst_n          (core_reset_n),
-        .entry_valid    (entry_valid),
-        .entry_take     (entry_take),
-        .entry_out      (entry_out),
-        .queue_held     (queue_held),
-        .downlink_valid (downlink_valid),
-        .downlink_data  (downlink_data),
-        .downlink_ready (downlink_ready),
-        .event_sent     (event_sent)
+        .clk              (clk),
+        .rst_n            (core_reset_n),
+        .test_enable      (scan_en),
+        .entry_valid      (entry_valid),
+        .entry_valid_next (entry_valid_next),
+        .entry_take       (entry_take),
+        .entry_out        (entry_out),
+        .queue_held       (queue_held),
+        .downlink_valid   (downlink_valid),
+        .downlink_data    (downlink_data),
+        .downlink_ready   (downlink_ready),
+        .event_sent       (event_sent)
     );
 
     // Register ring

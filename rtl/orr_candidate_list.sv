@@ -6,11 +6,13 @@
 module orr_candidate_list (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_enable,
 
     input  logic         entry_write,
     input  logic [159:0] entry_data,
 
     output logic         entry_valid,
+    output logic         entry_valid_next,
     input  logic         entry_take,
     output logic [159:0] entry_out,
     input  logic [1:0]   queue_held,
@@ -40,6 +42,10 @@ module orr_candidate_list (
     logic [63:0] low_read;
     logic [63:0] mid_read;
     logic [31:0] high_read;
+
+    // Output entry
+    logic        entry_out_clock_enable;
+    logic        entry_out_clk;
 
     // -------------------------------------------------------------------------
     // Capacity
@@ -125,15 +131,39 @@ module orr_candidate_list (
     // Pin registers to the queue
     // -------------------------------------------------------------------------
 
+    // Next entry_valid, also read by the downlink's second word gate
+    assign entry_valid_next = read_returned || (entry_valid && !entry_take);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_returned <= 1'b0;
             entry_valid   <= 1'b0;
-            entry_out     <= '0;
         end else begin
             read_returned <= read_pending;
-            entry_valid   <= read_returned || (entry_valid && !entry_take);
+            entry_valid   <= entry_valid_next;
+        end
+    end
 
+    // Entry out clock gate
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_out_clock_enable <= 1'b1;
+        end else begin
+            entry_out_clock_enable <= read_pending;
+        end
+    end
+
+    orr_clock_gate u_entry_out_clock_gate (
+        .clk         (clk),
+        .enable      (entry_out_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (entry_out_clk)
+    );
+
+    always_ff @(posedge entry_out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_out <= '0;
+        end else begin
             if (read_returned) begin
                 entry_out <= {high_read, mid_read, low_read};
             end

@@ -110,6 +110,8 @@ module orr_demod #(
     logic signed [23:0]  base [2];
     logic signed [23:0]  difference [2];
     logic [1:0]          difference_done;
+    logic                difference_clock_enable;
+    logic                difference_clk;
 
     // Confidence
     logic [22:0]         magnitude [2];
@@ -127,6 +129,8 @@ module orr_demod #(
     logic [1:0]          decision_due;
     logic [4:0]          decision_word [2];
     logic [47:0]         decision_data [2];
+    logic                word_clock_enable;
+    logic                word_clk;
 
     // Confidence macros
     logic [1:0]          memory_enable;
@@ -137,6 +141,8 @@ module orr_demod #(
     logic [1:0]          read_returned;
     logic [47:0]         memory_pins [2];
     logic                read_reply;
+    logic                pin_clock_enable;
+    logic                pin_clk;
 
     // -------------------------------------------------------------------------
     // Control
@@ -382,8 +388,33 @@ module orr_demod #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            difference      <= '{default: '0};
             difference_done <= '0;
+        end else begin
+            for (int reply = 0; reply < 2; reply++) begin
+                difference_done[reply] <= stage_valid[ACCUMULATE] && active[reply] && last[reply];
+            end
+        end
+    end
+
+    // Difference clock gate
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            difference_clock_enable <= 1'b1;
+        end else begin
+            difference_clock_enable <= stage_valid[ACCUMULATE-1];
+        end
+    end
+
+    orr_clock_gate u_difference_clock_gate (
+        .clk         (clk),
+        .enable      (difference_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (difference_clk)
+    );
+
+    always_ff @(posedge difference_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            difference <= '{default: '0};
         end else begin
             for (int reply = 0; reply < 2; reply++) begin
                 if (stage_valid[ACCUMULATE] && active[reply]) begin
@@ -393,8 +424,6 @@ module orr_demod #(
                         difference[reply] <= base[reply] + 24'(pair[reply]);
                     end
                 end
-
-                difference_done[reply] <= stage_valid[ACCUMULATE] && active[reply] && last[reply];
             end
         end
     end
@@ -463,10 +492,8 @@ module orr_demod #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bit_count       <= '{default: '0};
-            confidence_pack <= '{default: '0};
-            decision_pack   <= '{default: '0};
-            decision_due    <= '0;
+            bit_count    <= '{default: '0};
+            decision_due <= '0;
         end else begin
             for (int reply = 0; reply < 2; reply++) begin
                 if (demod_start) begin
@@ -475,12 +502,39 @@ module orr_demod #(
                     bit_count[reply] <= bit_count[reply] + 7'd1;
                 end
 
+                decision_due[reply] <= confidence_valid[reply] && (bit_count[reply] == 7'd47 || bit_count[reply] == 7'd95 || bit_count[reply] == 7'd111);
+            end
+        end
+    end
+
+    // Word clock gate
+    // The macros' write data also loads one cycle after a confidence, on a
+    // decision word, so the enable stays on for that cycle too.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_clock_enable <= 1'b1;
+        end else begin
+            word_clock_enable <= |magnitude_valid || |confidence_valid;
+        end
+    end
+
+    orr_clock_gate u_word_clock_gate (
+        .clk         (clk),
+        .enable      (word_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            confidence_pack <= '{default: '0};
+            decision_pack   <= '{default: '0};
+        end else begin
+            for (int reply = 0; reply < 2; reply++) begin
                 if (confidence_valid[reply]) begin
                     confidence_pack[reply] <= {confidence[reply], confidence_pack[reply][47:6]};
                     decision_pack[reply]   <= {confidence_bit[reply], decision_pack[reply][47:1]};
                 end
-
-                decision_due[reply] <= confidence_valid[reply] && (bit_count[reply] == 7'd47 || bit_count[reply] == 7'd95 || bit_count[reply] == 7'd111);
             end
         end
     end
@@ -496,7 +550,6 @@ module orr_demod #(
             memory_enable  <= '0;
             memory_write   <= '0;
             memory_address <= '{default: '0};
-            memory_data    <= '{default: '0};
         end else begin
             for (int reply = 0; reply < 2; reply++) begin
                 if (confidence_read && confidence_read_select == 1'(reply)) begin
@@ -507,14 +560,30 @@ module orr_demod #(
                     memory_enable[reply]  <= 1'b1;
                     memory_write[reply]   <= 1'b1;
                     memory_address[reply] <= {2'd0, demod_index[0], 1'b0, bit_count[reply][6:3]};
-                    memory_data[reply]    <= {confidence[reply], confidence_pack[reply][47:6]};
                 end else if (decision_due[reply]) begin
                     memory_enable[reply]  <= 1'b1;
                     memory_write[reply]   <= 1'b1;
                     memory_address[reply] <= {2'd0, demod_index[0], decision_word[reply]};
-                    memory_data[reply]    <= decision_data[reply];
                 end else begin
                     memory_enable[reply]  <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Write data, on the word clock. A read of the macro takes the port
+    // first and leaves the data as it was.
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            memory_data <= '{default: '0};
+        end else begin
+            for (int reply = 0; reply < 2; reply++) begin
+                if (!(confidence_read && confidence_read_select == 1'(reply))) begin
+                    if (confidence_valid[reply] && bit_count[reply][2:0] == 3'd7) begin
+                        memory_data[reply] <= {confidence[reply], confidence_pack[reply][47:6]};
+                    end else if (decision_due[reply]) begin
+                        memory_data[reply] <= decision_data[reply];
+                    end
                 end
             end
         end
@@ -538,23 +607,46 @@ module orr_demod #(
         .read_data    (memory_read[1])
     );
 
-    // Pin registers hold a word until the next read of their macro
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_returned <= '0;
-            memory_pins   <= '{default: '0};
             read_reply    <= 1'b0;
         end else begin
             for (int reply = 0; reply < 2; reply++) begin
                 read_returned[reply] <= memory_enable[reply] && !memory_write[reply];
-
-                if (read_returned[reply]) begin
-                    memory_pins[reply] <= memory_read[reply];
-                end
             end
 
             if (confidence_read) begin
                 read_reply <= confidence_read_select;
+            end
+        end
+    end
+
+    // Pin clock gate
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pin_clock_enable <= 1'b1;
+        end else begin
+            pin_clock_enable <= |(memory_enable & ~memory_write);
+        end
+    end
+
+    orr_clock_gate u_pin_clock_gate (
+        .clk         (clk),
+        .enable      (pin_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (pin_clk)
+    );
+
+    // Pin registers hold a word until the next read of their macro
+    always_ff @(posedge pin_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            memory_pins <= '{default: '0};
+        end else begin
+            for (int reply = 0; reply < 2; reply++) begin
+                if (read_returned[reply]) begin
+                    memory_pins[reply] <= memory_read[reply];
+                end
             end
         end
     end
