@@ -15,7 +15,7 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: acceptance-broken-outline all synth place gds handoff cell-count unit-cells ci-flow eqcheck eqcheck-broken rtl-equiv rtl-equiv-module rtl-equiv-broken rtl-freeze-copies check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
+.PHONY: acceptance-broken-outline all synth place gds handoff cell-count unit-cells ci-flow eqcheck eqcheck-broken rtl-equiv rtl-equiv-group rtl-equiv-broken rtl-release-copies check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
@@ -68,7 +68,7 @@ $(eval $(call layout_stage,pdn,$(BUILD)/scan.odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/pdn.odb))
 $(eval $(call layout_stage,stitch_scan,$(BUILD)/global_place.odb))
 $(eval $(call layout_stage,detailed_place,$(BUILD)/stitch_scan.odb))
-$(eval $(call layout_stage,cts,$(BUILD)/detailed_place.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/detailed_place.odb flow/clock_tree_table.tcl))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,detailed_route,$(BUILD)/global_route.odb))
 $(eval $(call layout_stage,finish,$(BUILD)/detailed_route.odb))
@@ -191,50 +191,70 @@ eqcheck-broken: $(BUILD)/stitch_scan.odb
 	! cmp -s $(EQUIVALENCE_NETLIST) $(BUILD)/eqcheck_broken_netlist/orr.v
 	$(EQUIVALENCE) $(BUILD)/eqcheck_broken_netlist/orr.v $(BUILD)/synth/stages $(BUILD)/eqcheck_broken $(RTL_FILES)
 
-# The modules changed since the RTL freeze against their text at the freeze,
-# RTL against RTL, with the other modules as they are now: the window store's
-# packed write enables, and the clustering engine's kept step operands. The
-# broken target takes a copy of the window store whose buffer 0 gets buffer
-# 2's write enable on one bank, which fails.
-RTL_EQUIV_MODULES ?= orr_window_store orr_cluster
-RTL_EQUIV_MODULE  ?= orr_window_store
-RTL_EQUIV_BASE    ?= 22496f6
-RTL_EQUIV_BUILD   = build/rtl_equiv/$(RTL_EQUIV_MODULE)
+# Release 1.1's clock gates against release 1.0's text, RTL against RTL. Each
+# group is proved from reset as one unit: the capture and window store with the
+# window store's next-event port between them, the demodulator, and the
+# candidate list with the downlink's next-entry port. A group's shell in
+# equivalence/ joins its modules, and the golden's copy drops the lines of
+# ports that release 1.0 lacks. The window store's macros are taken as the
+# read-hold model there, because at their pins alone the output would change in
+# every cycle.
+RTL_RELEASE        := 3fc2db0
+RTL_RELEASE_COPIES := equivalence/release_1_0
+RTL_EQUIV_GROUPS   ?= front_pair orr_demod queue_pair
+RTL_EQUIV_GROUP    ?= front_pair
+RTL_EQUIV_ROOT     ?= build/rtl_equiv
 
-# The frozen texts are committed, so that the proof needs no history. This
-# target writes them again from the commit.
-RTL_FREEZE := tests/cases/rtl_freeze
+front_pair_modules := orr_capture orr_window_store
+orr_demod_modules  := orr_demod
+queue_pair_modules := orr_candidate_list orr_downlink
+front_pair_models  := orr_sram_512x32:equivalence/sram_512x32_model.sv
 
-rtl-freeze-copies:
-	@mkdir -p $(RTL_FREEZE)
+RTL_EQUIV_MODULES := $(sort $(foreach group,$(RTL_EQUIV_GROUPS),$($(group)_modules)))
+
+# The release texts are committed, so that the proof needs no history. This
+# target writes them again from the release commit.
+rtl-release-copies:
+	@mkdir -p $(RTL_RELEASE_COPIES)
 	for module in $(RTL_EQUIV_MODULES); do \
-	  { echo "// Copy of rtl/$$module.sv at commit $(RTL_EQUIV_BASE), written by make rtl-freeze-copies"; \
-	    git show $(RTL_EQUIV_BASE):rtl/$$module.sv; } > $(RTL_FREEZE)/$$module.sv || exit 1; \
+	  { echo "// Copy of rtl/$$module.sv at release 1.0 (commit $(RTL_RELEASE)), written by make rtl-release-copies"; \
+	    git show $(RTL_RELEASE):rtl/$$module.sv; } > $(RTL_RELEASE_COPIES)/$$module.sv || exit 1; \
 	done
 
-# Folder and the candidate's text of the module
+# Folder, group, and the folder that holds the candidate's own texts
 define rtl_equiv
 	@mkdir -p $(1)
-	cp $(RTL_FREEZE)/$(RTL_EQUIV_MODULE).sv $(1)/base.sv
-	sed 's:^rtl/$(RTL_EQUIV_MODULE)\.sv$$:$(1)/base.sv:' $(RTL_FILES) > $(1)/golden.f
-	sed 's:^rtl/$(RTL_EQUIV_MODULE)\.sv$$:$(2):' $(RTL_FILES) > $(1)/candidate.f
-	$(EQUIVALENCE_RTL) $(RTL_EQUIV_MODULE) $(1)/golden.f $(1)/candidate.f $(1)/proof
+	sed $(foreach module,$($(2)_modules),-e 's:^rtl/$(module)\.sv$$:$(RTL_RELEASE_COPIES)/$(module).sv:') \
+	  $(foreach model,$($(2)_models),-e 's:^rtl/$(word 1,$(subst :, ,$(model)))\.sv$$:$(word 2,$(subst :, ,$(model))):') \
+	  $(RTL_FILES) > $(1)/golden.f
+	sed $(foreach module,$($(2)_modules),-e 's:^rtl/$(module)\.sv$$:$(3)/$(module).sv:') \
+	  $(foreach model,$($(2)_models),-e 's:^rtl/$(word 1,$(subst :, ,$(model)))\.sv$$:$(word 2,$(subst :, ,$(model))):') \
+	  $(RTL_FILES) > $(1)/candidate.f
+	if [ -f equivalence/$(2).sv ]; then \
+	  grep -v '// new$$' equivalence/$(2).sv > $(1)/golden_shell.sv && \
+	  echo $(1)/golden_shell.sv >> $(1)/golden.f && \
+	  echo equivalence/$(2).sv >> $(1)/candidate.f; \
+	fi
+	$(EQUIVALENCE_RTL) $(2) $(1)/golden.f $(1)/candidate.f $(1)/proof
 endef
 
 rtl-equiv:
-	for module in $(RTL_EQUIV_MODULES); do \
-	  $(MAKE) --no-print-directory rtl-equiv-module RTL_EQUIV_MODULE=$$module || exit 1; \
+	for group in $(RTL_EQUIV_GROUPS); do \
+	  $(MAKE) --no-print-directory rtl-equiv-group RTL_EQUIV_GROUP=$$group || exit 1; \
 	done
 
-rtl-equiv-module:
-	$(call rtl_equiv,$(RTL_EQUIV_BUILD),rtl/$(RTL_EQUIV_MODULE).sv)
+rtl-equiv-group:
+	$(call rtl_equiv,$(RTL_EQUIV_ROOT)/$(RTL_EQUIV_GROUP),$(RTL_EQUIV_GROUP),rtl)
 
-rtl-equiv-broken: RTL_EQUIV_MODULE = orr_window_store
+# A window store whose first output register is clocked on its macro's write
+# enable, not on its request, which misses every read and fails
 rtl-equiv-broken:
-	@mkdir -p $(RTL_EQUIV_BUILD)_broken
-	sed '0,/write_enable (bank_write\[0\])/s//write_enable (bank_write[2])/' rtl/orr_window_store.sv \
-	  > $(RTL_EQUIV_BUILD)_broken/orr_window_store.sv
-	$(call rtl_equiv,$(RTL_EQUIV_BUILD)_broken,$(RTL_EQUIV_BUILD)_broken/orr_window_store.sv)
+	@mkdir -p $(RTL_EQUIV_ROOT)/broken/rtl
+	cp $(foreach module,$(front_pair_modules),rtl/$(module).sv) $(RTL_EQUIV_ROOT)/broken/rtl/
+	sed -i 's/data_clock_enable\[b\]\[k\] <= bank_enable\[b\]\[k\];/data_clock_enable[b][k] <= bank_write[b];/' \
+	  $(RTL_EQUIV_ROOT)/broken/rtl/orr_window_store.sv
+	! cmp -s rtl/orr_window_store.sv $(RTL_EQUIV_ROOT)/broken/rtl/orr_window_store.sv
+	$(call rtl_equiv,$(RTL_EQUIV_ROOT)/broken/front_pair,front_pair,$(RTL_EQUIV_ROOT)/broken/rtl)
 
 # ------------------------------------------------------------------------------
 # Netlist simulations
