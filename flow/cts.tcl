@@ -281,6 +281,9 @@ foreach net $leaves {
 }
 close $leaf_table
 
+source flow/clock_tree_table.tcl
+clock_tree_table $reports/clock_tree.rpt
+
 set summary [open $reports/summary.rpt w]
 puts $summary "placed wires, propagated clocks; times in ns"
 foreach scene $scenes {
