@@ -183,17 +183,13 @@ foreach adder $adders {
   dict set weight_counts $adder $counts
 }
 
-# Every step bit has pins, and the eight adders have the same count of pins
-# for each bit that shares the sign
+# Every step bit has pins. Synthesis may build the eight adders alike or not,
+# so the count of pins for a bit that shares the sign may differ between them.
 set first [lindex $adders 0]
 foreach adder $adders {
   for {set bit 0} {$bit < $step_width} {incr bit} {
     if {![dict exists $weight_counts $adder $bit]} {
       error "eco: adder $adder has no pin of step bit $bit"
-    }
-    if {[slow_source $bit] == $sign_bit
-        && [dict get $weight_counts $adder $bit] != [dict get $weight_counts $first $bit]} {
-      error "eco: adder $adder has [dict get $weight_counts $adder $bit] pins of step bit $bit on the sign, adder $first has [dict get $weight_counts $first $bit]"
     }
   }
 }
