@@ -47,19 +47,19 @@ orr,bench_workload_b_sent,32
 orr,bench_workload_data_windows,0
 orr,bench_workload_no_buffer,0
 orr,bench_workload_too_soon,0
-orr,cell_area_um2,518200
+orr,cell_area_um2,524752
 orr,core_area_um2,2.47608e+06
 orr,die_area_um2,2.81392e+06
 orr,excepted_endpoints,1252
 orr,exceptions,14
-orr,hold_slack_ns,0.117363
+orr,hold_slack_ns,0.12612
 orr,max_delays_ns,98.7
 orr,period_ns,8.7
-orr,power_mw,20.0944
-orr,setup_slack_ns,1.16921
-orr,synth_cells,23782
-orr,timed_endpoints,23307
-orr,wire_length_um,1.60811e+06
+orr,power_mw,11.7478
+orr,setup_slack_ns,1.2527
+orr,synth_cells,23498
+orr,timed_endpoints,23419
+orr,wire_length_um,1.64088e+06
 orr_eco,bench_data_patterns_a_delivered,14
 orr_eco,bench_data_patterns_a_detected,16
 orr_eco,bench_data_patterns_a_sent,16
