@@ -24,3 +24,8 @@ SIMULATE_NETLIST = poppy sim --threads 4 --build-threads 4 -nospecify +define+FU
 
 # Testbench on RTL with the kit's SRAM models: top, file list, test and seed
 SIMULATE_BENCH = poppy sim --threads 4 --build-threads 4 +define+FUNCTIONAL --seed $(4) --top $(1) -f $(2) +test=$(3)
+
+# Testbench built in Verilator, the simulator of sign-off's bench: top, file
+# list and folder. Only this build repeats the traffic of sign-off's workload
+# run, because the two simulators evaluate a call's arguments in opposite orders.
+BUILD_BENCH_VERILATOR = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --top-module $(1) -Mdir $(3) -o $(1) -f $(2)
