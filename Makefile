@@ -550,3 +550,64 @@ acceptance-broken-outline: $(call handoff_files,,,$(HANDOFF)) build/signoff_slac
 	cp $(call handoff_files,,,$(HANDOFF)) $(ACCEPTANCE)/wide_outline/views/
 	awk '$$1 == "SIZE" { $$2 += 10.08 } { print }' $(HANDOFF)/orr.lef > $(ACCEPTANCE)/wide_outline/views/orr.lef
 	$(call acceptance_run,wide_outline,$(ACCEPTANCE)/wide_outline/views,build/signoff_slack)
+
+# ------------------------------------------------------------------------------
+# Delivery split of the bench runs, metal density
+# ------------------------------------------------------------------------------
+
+DELIVERY      := build/delivery
+DELIVERY_RUNS := workload overlap
+DELIVERY_LOGS := $(foreach run,$(DELIVERY_RUNS),$(DELIVERY)/$(run).log)
+
+.PHONY: delivery-split delivery-split-broken delivery-split-broken-count metal-density
+
+# The locked testbench with scripts/delivery_monitor.sv bound into it
+$(DELIVERY)/bench.f: rtl/files.f
+	@mkdir -p $(DELIVERY)
+	{ echo $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
+	  for macro in 512x32 256x16 256x48 256x64 256x32; do \
+	    echo $(SRAM_MODELS)/RM_IHPSG13_1P_$${macro}_c2_bm_bist.v; \
+	  done; \
+	  echo tb/models/sg13g2_slgcp_1.v; \
+	  cat rtl/files.f; \
+	  for file in tb/orr_model.sv tb/orr_tb_pkg.sv tb/orr_tb.sv scripts/delivery_monitor.sv; do \
+	    echo $$file; \
+	  done; } > $@
+
+$(DELIVERY)/obj/orr_tb: $(DELIVERY)/bench.f $(RTL_SOURCES) $(wildcard tb/*.sv tb/models/*.v) scripts/delivery_monitor.sv
+	$(call BUILD_BENCH_VERILATOR,orr_tb,$(DELIVERY)/bench.f,$(DELIVERY)/obj) > $(DELIVERY)/build.log 2>&1 \
+	  || { tail -20 $(DELIVERY)/build.log; exit 1; }
+
+# A run that fails keeps its log beside the target
+$(DELIVERY_LOGS): $(DELIVERY)/%.log: $(DELIVERY)/obj/orr_tb
+	$(DELIVERY)/obj/orr_tb +test=$* > $@.run 2>&1 || { tail -5 $@.run; exit 1; }
+	mv $@.run $@
+
+$(DELIVERY)/split.md: $(DELIVERY_LOGS) scripts/delivery_split.py
+	python3 scripts/delivery_split.py $(DELIVERY_LOGS) > $@
+
+delivery-split: $(DELIVERY)/split.md
+	cat $<
+
+# The workload log with one reply line removed, which the tally refuses
+delivery-split-broken: $(DELIVERY_LOGS)
+	grep -v '^DELIVERY reply 17 ' $(DELIVERY)/workload.log > $(DELIVERY)/workload_removed.log
+	! cmp -s $(DELIVERY)/workload.log $(DELIVERY)/workload_removed.log
+	python3 scripts/delivery_split.py $(DELIVERY)/workload_removed.log $(DELIVERY)/overlap.log
+
+# The same with the first reply that left as reply A counted as lost
+delivery-split-broken-count: $(DELIVERY_LOGS)
+	sed '0,/ as_a 1 as_b 0$$/s// as_a 0 as_b 0/' $(DELIVERY)/workload.log > $(DELIVERY)/workload_count.log
+	! cmp -s $(DELIVERY)/workload.log $(DELIVERY)/workload_count.log
+	python3 scripts/delivery_split.py $(DELIVERY)/workload_count.log $(DELIVERY)/overlap.log
+
+# The GDS is read as the flow left it (make gds), so no layout stage runs here
+DENSITY     := build/density
+DENSITY_GDS ?= $(BUILD)/final/orr.gds
+
+metal-density:
+	@mkdir -p $(DENSITY)
+	sha256sum $(DENSITY_GDS) > $(DENSITY)/gds.sha256
+	python3 scripts/metal_density.py $(DENSITY_GDS) orr > $(DENSITY)/density.txt \
+	  || { cat $(DENSITY)/density.txt; exit 1; }
+	cat $(DENSITY)/gds.sha256 $(DENSITY)/density.txt

@@ -392,8 +392,147 @@ The late change puts its six new flip-flops into chain 6, which then holds
 netlist and compares what leaves, and ``make eco-scan-sim`` does the same for
 the late change. A chain never ends on the first stage of a synchronizer.
 
-9 Known limits
-==============
+9 Metal fill
+============
+
+The block carries no fill on any layer. Its sign-off DRC (run S3) ran the
+kit's main and extra rule decks and left the density rules out, as the note of
+that check says ("density was not checked"), so no density rule was met or
+waived at the block's level. The chip's fill must bring the area of each copy
+to the kit's density rules together with the rest of the die, and must keep
+out of the SRAMs as described below.
+
+9.1 Layers
+----------
+
+The block uses its layers as listed below. The abstract has obstructions on
+Metal1 to TopMetal1 and none on TopMetal2.
+
+=========  ===================================================================
+Layer      Content
+=========  ===================================================================
+Metal1     cell wiring, followpin rails of 0.44 um
+Metal2     signal routing (vertical)
+Metal3     signal routing (horizontal), signal pins at the west and east edges
+Metal4     signal routing (vertical), SRAM supply bars
+Metal5     signal routing (horizontal), supply stripes of 3.0 um at a 30 um
+           pitch across each SRAM
+TopMetal1  supply stripes of 2.2 um, each net at a 75.6 um pitch (section 5)
+TopMetal2  nothing
+=========  ===================================================================
+
+Over the SRAM footprints, Metal1 to Metal4 also hold the macros' own layout.
+
+9.2 Density
+-----------
+
+The drawn density of each layer is listed below. It was measured by
+``scripts/metal_density.py`` on the GDS of layout run F21, the GDS that
+sign-off S3 checked. ``make metal-density`` runs the script on the flow's GDS
+and writes its table and the GDS's checksum into ``build/density``. A layer
+counts its drawn and filler shapes less its slits, as the kit's density deck
+forms it, over the outline of 2,073.60 x 1,357.02 um, of which the 13 SRAM
+footprints take 32.5%. The window column gives the least and greatest density
+of 15 windows of 800 x 800 um at a 400 um step from the block's south-west
+corner. The chip's windows fall elsewhere, so these show the spread and not a
+verdict.
+
+=========  =====  ===========  ===========  ===============
+Layer      Block  Over SRAMs   Elsewhere    Windows
+           (%)    (%)          (%)          (%)
+=========  =====  ===========  ===========  ===============
+Activ      31.59  36.09        29.42        30.25 to 33.98
+GatPoly    24.28  19.89        26.39        21.32 to 26.58
+Metal1     25.21  38.82        18.66        22.36 to 30.08
+Metal2     15.27  37.10        4.78         10.41 to 20.41
+Metal3     16.88  40.69        5.44         11.32 to 22.63
+Metal4     18.46  47.54        4.48         11.80 to 24.87
+Metal5     8.11   17.46        3.62         5.77 to 10.32
+TopMetal1  5.68   5.82         5.61         5.69 to 6.06
+TopMetal2  0.00   0.00         0.00         0.00
+=========  =====  ===========  ===========  ===============
+
+The kit's density deck, run once by hand on the same GDS, printed the same
+global figures. On the block alone it marks AFil.g, M1.j to M5.j, TM1.c and
+TM2.c, M1Fil.h in 7 of the 15 windows and M2Fil.h to M5Fil.h in all 15, and
+no maximum rule. The script finds no metal plate that holds a square of
+35 x 35 um on any layer, so the block needs no slits (Slt.i).
+
+9.3 Rules
+---------
+
+The density rules of the kit's rule deck that apply over the block are listed
+below with their values.
+
+=====================  ==========================  ======================
+Layer                  Global density              Any 800 x 800 um window
+=====================  ==========================  ======================
+Activ                  AFil.g >= 35%,              AFil.g2 >= 25%,
+                       AFil.g1 <= 55%              AFil.g3 <= 65%
+GatPoly                GFil.g >= 15%
+Metal1 to Metal5       M1.j to M5.j >= 35%,        M1Fil.h to M5Fil.h >= 25%,
+                       M1.k to M5.k <= 60%         M1Fil.k to M5Fil.k <= 75%
+TopMetal1              TM1.c >= 25%, TM1.d <= 70%
+TopMetal2              TM2.c >= 25%, TM2.d <= 70%
+=====================  ==========================  ======================
+
+Every layer of the block is below its global minimum except GatPoly, and
+Metal2 to Metal5 are below the window minimum in every window. Metal1 to
+Metal5 therefore need fill over each copy to meet the window rules. Activ,
+TopMetal1 and TopMetal2 meet their window rules or have none, but the chip's
+fill must make up the block's share of their global minimum.
+
+9.4 SRAM keep-outs
+------------------
+
+The 13 SRAMs are the kit's macros, which sign-off checked only at their edges.
+Their abstracts obstruct Metal1, Metal2 and Metal3 over the whole footprint
+and Metal4 over about 91% of it, with obstructions and the supply bars. Fill
+on Metal1 to Metal4 must stay out of the footprints, as the abstracts declare.
+The macros need none there, since their own layout holds 37 to 48% on those
+layers. Note that the macros carry no fill-exclusion layer, and their SRAM
+marker layer covers only part of each macro (0.56 of their 0.91 mm2), so the
+keep-outs must be taken from the macro outlines of the floorplan document,
+section 2. Metal5 and the top metals over the SRAMs are open to fill.
+
+With fill kept out of the footprints, the rest of each copy must carry the
+whole deficit of Metal1 to Metal4. The table gives, from the densities of
+section 9.2, the density outside the SRAMs at which the copy's area reaches
+35%, and the fill that this adds there, both as a share of the area outside
+the SRAMs.
+
+======  ===================  =================
+Layer   Outside SRAMs (%)    Fill (%)
+======  ===================  =================
+Metal1  33.2                 14.5
+Metal2  34.0                 29.2
+Metal3  32.3                 26.8
+Metal4  29.0                 24.5
+======  ===================  =================
+
+To reach their global minimum over the copy, Metal5 needs fill on 26.9% of
+the outline and TopMetal1 on 19.3%, and both may lie over the SRAMs.
+TopMetal1 fill must keep 3 um (TM1Fil.c) from the block's stripes, which
+leave gaps of 35.6 um between each other.
+
+9.5 TopMetal2
+-------------
+
+TopMetal2 belongs to the chip. The block draws nothing on it, so the density
+of TopMetal2 over each copy is that of the chip's straps (section 5) and fill
+alone, and must meet TM2.c and TM2.d like any other part of the die.
+
+9.6 Not checked
+---------------
+
+No fill was drawn over the block, and neither DRC nor timing was run with
+fill. The block's views and its extraction assume none. Fill adds coupling
+capacitance to the signal wires on Metal1 to Metal5, and its effect on the
+block's timing has not been measured. The block's worst slack without fill is
+1.169 ns for setup and 0.117 ns for hold (S3).
+
+10 Known limits
+===============
 
 * A reply B fires the detector only where the specification's rule gives it:
   for every format and phase at 5 times reply A's amplitude or more, and in a
@@ -406,4 +545,6 @@ the late change. A chain never ends on the first stage of a synchronizer.
 * The reset pins are bounded by one period of their clock with latency ignored,
   which the views cannot express; section 7.4 gives the flat margin.
 * The drop figure assumes the chip's straps of section 5.
+* The block carries no fill, and the chip's fill must meet the kit's density
+  rules over it and keep out of the SRAMs on Metal1 to Metal4 (section 9).
 

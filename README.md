@@ -103,6 +103,65 @@ Known limits and open items, each with its reason:
   window store and the clustering engine are proved equal to their frozen text
   (`make rtl-equiv`), and the outline is unchanged.
 
+### Delivery shares of the bench runs
+
+The testbench counts a reply as delivered only in its own role, reply A or
+reply B, and sign-off recorded 17 of 72 replies delivered in the `workload`
+run and 26 of 62 in the `overlap` run (S3). `make delivery-split` runs both
+again with a monitor bound into the locked testbench
+(`scripts/delivery_monitor.sv`) and sorts every reply by outcome
+(`scripts/delivery_split.py`). The tally fails unless its counts equal the
+testbench's own totals of the same run, and `make delivery-split-broken`
+shows it failing on a log with one line removed. The runs are built in the
+simulator of sign-off's bench, because the workload's traffic depends on the
+simulator's order of evaluating arguments (tool notes in `tools/`,
+section 1).
+
+The figures below are those of the bench at commit `2808831`. `make
+delivery-split` at commit `6abfacf`, whose RTL differs only in its clock
+gates, printed the same tables. The table gives the outcome of each reply.
+
+| Outcome | `workload` reply A | `workload` reply B | `overlap` reply A | `overlap` reply B |
+|---|---|---|---|---|
+| Sent | 40 | 32 | 31 | 31 |
+| Delivered in its own role | 14 | 3 | 12 | 14 |
+| Delivered in the other role | 0 | 10 | 0 | 11 |
+| FAILED, short format (DF below 16) | 9 | 3 | 3 | 0 |
+| FAILED, DF17 or DF18 | 2 | 0 | 3 | 0 |
+| FAILED, other long format | 0 | 0 | 0 | 0 |
+| Dropped, too soon or no free buffer | 0 | 0 | 0 | 0 |
+| Not detected, reply B opened the window (offset below 40) | 12 |  | 11 |  |
+| Not detected, nor the other reply of its pair | 3 | 3 | 2 | 2 |
+| Not detected, reply B below 5 times reply A |  | 11 |  | 4 |
+| Not detected, reply B 5 times reply A or more |  | 0 |  | 0 |
+| Not detected, its place taken by a fire at no reply start |  | 2 |  | 0 |
+| Not detected, other | 0 | 0 | 0 | 0 |
+
+A reply B delivered in the other role opened a window of its own, so 27 of 72
+and 37 of 62 messages leave the block, and the candidate list never
+overflowed. Three causes are limits of the specification: a short format is
+never accepted and the corrector flips only the five least confident bits
+(section 4.6), and a strong reply B at an offset below 40 stops reply A
+(section 4.2). A reply B below 5 times reply A is outside the range in which
+its detection is specified.
+
+The detector also fired where no reply starts, as the table gives.
+
+| Fires at no reply start | `workload` | `overlap` |
+|---|---|---|
+| Window opened | 0 | 0 |
+| Taken as reply B | 2 | 1 |
+| Too soon | 0 | 0 |
+| No free buffer | 0 | 0 |
+
+Both fires of the workload came 28 samples after a reply A that a reply B of
+about its amplitude followed by 55 or 56 samples, so reply A's last two
+preamble pulses and reply B's first two passed the detector's rule. Each fire
+took the window's reply B place and was FAILED, and the true reply B was not
+detected. The specification does not describe this case. The fire of the
+overlap run came 27 samples after a reply B that had opened its own window,
+and was not examined further.
+
 ## Layout of the repository
 
 | Folder | Content |
