@@ -101,3 +101,31 @@ No.  Failing case                                                 Severity  Fix 
                                                                             the counter rule fixes whether a clear takes them
 ===  ===========================================================  ========  ===================================================  ===========================
 
+
+5 Power recovery plan
+=====================
+
+The plan of release 1.1 (power recovery by register clock gates) was read
+against the requirements and the release 1.0 RTL, flow and run records. The
+cases below were found before any run, and the fixes were built into release
+1.1.
+
+===  ===========================================================  ========  ===================================================  ===========================
+No.  Failing case                                                 Severity  Fix                                                  Covered by
+===  ===========================================================  ========  ===================================================  ===========================
+P1   Capture and window store gated on the accepted sample: the   serious   Each bank gated on its own load condition (chip      every bench run,
+     chip history loads one cycle later, the sums three, the                history on the magnitude stage's valid, sums on      ``make rtl-equiv``
+     window rules four and the macro output registers on every              the chip stage's, rules on the sum stage's); each    (capture with window
+     read, so no window would open                                          macro's output register on its own request           store)
+P2   The demodulator's lanes named as the saving, though they     serious   Difference, packed words with the macros' write      ``make rtl-equiv``
+     already sit behind a gate; about 700 other registers run               data, and the macro pin registers gated on their     (demodulator), sign-off
+     on the free clock                                                      loads (specification, section 8)                     power of run S4
+P3   The downlink head gated on its load saves nothing, and a     serious   The head stays on the free clock; the second word    ``make rtl-equiv``
+     gate on a word entering it carries ``downlink_ready`` to a             is gated on an enable that leaves out                (candidate list with
+     clock pin up to 1 ns early                                             ``downlink_ready``                                   downlink), sign-off S4
+P4   A gate closed during reset leaves its flip-flops without a   serious   Every new gate is an ``orr_clock_gate`` whose        ``make xcheck``,
+     clock edge in a gate-level run that starts in reset                    enable is a register that resets to 1                ``make scan-sim``
+P5   Synthesis clock gating on the centroid registers would       serious   No synthesis clock gating; the clustering engine     tree stage (one-gate
+     break the one-gate query of the tree and late-change                   keeps exactly one gate                               query), late change E6
+     scripts
+===  ===========================================================  ========  ===================================================  ===========================

@@ -240,17 +240,32 @@ fullest leaf with a copy of its driver on the same input net, so that no level
 is added. In run F17 the 420 registers behind the gate hang on 97 leaves with
 356 free sinks, and nothing was split.
 
-The trees of run F17 are given below, at the slow corner on placed wires.
+Release 1.1 adds 16 clock gates, each an ``orr_clock_gate`` instance in the
+RTL beside its bank (specification, section 8.2). The tree builder gives each
+gate's output a subtree of its own, and the placer puts each gate among its
+flip-flops, so the gate's clock pin sees the clock 0.5 to 0.9 ns before its
+flip-flops. A gate's enable is a flip-flop on the free clock, timed to that
+pin at the slow corner, with hold at the fast corner. Sign-off's ``clocks``
+check holds the enables of all 22 gates within the limits (run S4).
 
-==========  =====  ================  =============  ===========
-Clock       Sinks  Tree cells        Latency (ns)   Skew (ns)
-==========  =====  ================  =============  ===========
-clk         4,030  966               1.39 to 1.52   0.132
-ring_clk    410    111               1.04 to 1.06   0.019
-==========  =====  ================  =============  ===========
+The trees are given below, from the table that the tree stage writes
+(``flow/clock_tree_table.tcl``, ``build/flow/cts/clock_tree.rpt``) at the slow
+corner on placed wires. Release 1.0 is run F21, release 1.1 is run F22.
 
-Sign-off measured 0.180 ns of skew and a mean latency of 1.44 ns at the slow
-corner, and a clock slew of 55 ps at the typical corner, on extracted wires.
+==========  =======  =====  ======  ===========  ==============  ==========
+Clock       Release  Sinks  Gates   Tree cells   Latency (ns)    Skew (ns)
+==========  =======  =====  ======  ===========  ==============  ==========
+clk         1.0      4,030  5       1,204        1.530 to 1.854  0.324
+clk         1.1      4,046  21      1,069        1.513 to 1.795  0.282
+ring_clk    1.0      410    1       103          1.038 to 1.060  0.022
+ring_clk    1.1      410    1       113          0.999 to 1.022  0.023
+==========  =======  =====  ======  ===========  ==============  ==========
+
+The sinks include the SRAM clock pins, which hang one buffer higher than the
+flip-flops and give the lowest latencies. On the free branch of ``clk`` the
+sinks fell from 2,336 to 809, and the tree cells on it from 781 to 293. The
+leaves behind the clustering engine's gate keep 468 free sinks in F21 and
+316 in F22, and the late change needs 6.
 
 7 Scan
 ======

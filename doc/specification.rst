@@ -344,7 +344,8 @@ From, to                                  Signals
 capture to window store                   ``store_write`` with ``store_address[9:0]``,
                                           ``store_sample[19:0]``; ``open_window`` with
                                           ``open_buffer[1:0]`` and the descriptor; ``reply_b``
-                                          with ``reply_b_offset[6:0]``
+                                          with ``reply_b_offset[6:0]``; ``window_event_next``,
+                                          a window or reply B at the next edge
 window store to capture                   ``buffer_eligible[2:0]``
 window store to cluster                   ``cluster_start`` with ``cluster_buffer[1:0]`` and the
                                           descriptor; read port ``cluster_read``,
@@ -358,7 +359,8 @@ demod to window store                     read port ``demod_read``, ``demod_read
 demod to cluster                          label read port ``label_read``, ``label_read_select``,
                                           ``label_read_address[7:0]``, ``label_read_data[15:0]``
 corrector to candidate list               ``entry_write``, ``entry_data[159:0]``
-candidate list to downlink                ``entry_valid``, ``entry_take``, ``entry_out[159:0]``
+candidate list to downlink                ``entry_valid``, ``entry_valid_next``, ``entry_take``,
+                                          ``entry_out[159:0]``
 units to ring node                        one-cycle event pulses for each counter,
                                           ``signature_valid`` with index, centroids and CRC,
                                           ``resolve_cycles[15:0]``
@@ -439,3 +441,138 @@ plan, and not the plan itself: synthesis settings alone move the count by up
 to half (the mapping script, the register policy, the adder forms), and a size
 check must not fail on such a setting. The requirement's 31,000 stays the
 plan against which the table above is judged.
+
+8 Power
+=======
+
+8.1 Where the power goes
+------------------------
+
+Power is the sign-off's figure on the testbench's ``workload`` run at the
+typical corner, on the final netlist with its parasitics. Release 1.0 drew
+20.09 mW (run S3). Most of it was clock power at flip-flops whose data
+changes once a sample (one cycle in 14.4) or once a word, and whose clock
+pins toggled in every cycle. The split below comes from the sign-off's
+per-instance table (``scripts/power_split.py``), for release 1.0 (S3) and
+release 1.1 (S4).
+
+=========================  ==========  ============  ============
+Class                      Cells 1.1   1.0 (mW)      1.1 (mW)
+=========================  ==========  ============  ============
+flip-flops                 4,443       10.91         4.70
+clock tree buffers         1,182       5.12          2.95
+SRAMs                      13          3.16          3.16
+other logic                22,411      0.79          0.83
+hold delay cells           785         0.10          0.07
+clock gates                22          0.01          0.05
+total                                  20.09         11.75
+=========================  ==========  ============  ============
+
+The flip-flops split by unit as follows.
+
+=======================  ===========  ============  ============  ============
+Unit                     Flip-flops   1.0 (mW)      1.1 (mW)      1.1 (uW each)
+=======================  ===========  ============  ============  ============
+``u_demod``              1,024        3.04          1.28          1.25
+``u_capture``            659          2.93          0.75          1.14
+``u_window_store``       345          1.55          0.68          1.98
+``u_downlink``           324          1.43          0.64          1.99
+``u_cluster``            477          0.62          0.62          1.29
+``u_ring_node``          878          0.40          0.40          0.46
+``u_candidate_list``     199          0.79          0.18          0.88
+``u_corrector``          533          0.13          0.13          0.24
+=======================  ===========  ============  ============  ============
+
+8.2 Gated banks
+---------------
+
+A flip-flop on the free clock draws 4.0 to 4.6 uW on the workload, and one
+behind a closed gate about 0.24 uW. Each bank below is clocked through an
+``orr_clock_gate`` instance, added in release 1.1. The bank keeps its own load
+condition in the RTL, and the gate's enable is a register that loads the
+condition's value for the next cycle and resets to 1. The gate is therefore
+open in every cycle in which the bank loads, and from reset until the first
+edge after it. Every flip-flop takes the same value in every cycle as in
+release 1.0 (section 8.4). The expected saving was taken before the run as 4.0 uW a
+flip-flop for the share of cycles in which the gate is closed. The duty is
+the share of ``clk`` cycles in which the gate passes an edge on the workload
+(sign-off activity of run S4).
+
+=====================================  ==============================  ==========================  ======  ======  ========
+Gate                                   Bank                            Load condition              Flops   Duty    Expected
+                                                                                                                   (mW)
+=====================================  ==============================  ==========================  ======  ======  ========
+``u_capture.u_chip_clock_gate``        chip sums and recent            magnitude stage valid       514     6.96%   1.91
+                                       magnitudes
+``u_capture.u_sum_clock_gate``         pulse and quiet sums            chip stage valid            30      6.96%   0.11
+``u_capture.u_rule_clock_gate``        hold-off, distance, latest      sum stage valid             20      6.96%   0.07
+                                       window
+``u_capture.u_count_clock_gate``       sample count                    accepted sample             18      6.96%   0.07
+``u_window_store.u_descriptor_...``    descriptors of all three        window opened or reply B    101     0.01%   0.40
+                                       buffers                         marked
+``u_window_store.g_data[b].g_bank[k]`` output register of each         the macro's request in      6 x 20  3.5 to  0.44
+``.u_data_clock_gate``                 512x32 macro, one gate a        the previous cycle                  9.3%
+                                       macro
+``u_demod.u_difference_clock_gate``    difference of each reply        accumulate stage valid      48      2.77%   0.19
+``u_demod.u_word_clock_gate``          packed confidence and           a confidence, or a          276     1.44%   1.09
+                                       decision words, macro write     decision word due
+                                       data
+``u_demod.u_pin_clock_gate``           confidence macro output         a returned read             96      0.12%   0.38
+                                       registers
+``u_candidate_list.u_entry_out_...``   output entry                    a returned read             160     0.01%   0.64
+``u_downlink.u_second_data_...``       second word                     a word arriving behind a    160     0.01%   0.64
+                                                                       full head
+=====================================  ==============================  ==========================  ======  ======  ========
+
+The gates were expected to save 5.9 mW at the flip-flops. Run S4 measured
+6.21 mW there and 2.17 mW more in the clock tree, whose leaves behind a closed
+gate stop too. The downlink's gate leaves ``downlink_ready`` out of its enable
+(a word may arrive whenever the candidate list holds one), so no path from the
+port reaches a gate. The clustering engine keeps its one gate, and no gate is
+inferred by synthesis.
+
+8.3 Banks left on the free clock
+--------------------------------
+
+The banks below stay on the free clock, each for the reason given.
+
+=================================================  ======  ==============================================================
+Bank                                               Flops   Reason
+=================================================  ======  ==============================================================
+capture input registers                            21      port registers, loaded in every cycle
+capture magnitude, descriptor fields, events       53      loaded in every cycle without a condition; gating would
+                                                           change their contents
+window store macro requests, write data, states    116     loaded in most cycles
+and read selects
+demodulator pipeline stages (sample, cluster,      171     loaded in every cycle without a condition; their values
+projection, pair, magnitude, confidence)                   change while the demodulator is idle, so a gate on the busy
+                                                           state changes their contents between windows. Such a gate
+                                                           (167 flip-flops) passed the testbench, but its proof
+                                                           against release 1.0 gave no answer in 19 minutes (run G1),
+                                                           so the bank stays ungated. It would save about 0.6 mW.
+demodulator control (elapsed, fetch offset,        72      the next value of their load condition needs the clustering
+stream index, bit counts, memory address)                  engine's next ``demod_start`` or the corrector's next read,
+                                                           which the demodulator does not see
+downlink head                                      160     loads whenever the port is free, nearly every cycle, and its
+                                                           load condition carries ``downlink_ready``, the block's
+                                                           latest input
+valid flags and enables of the gated banks         about   loaded in every cycle
+                                                   60
+=================================================  ======  ==============================================================
+
+What remains is the SRAM accesses (3.16 mW), the trunk of the clock tree, the
+clock-gate enables and the banks above.
+
+8.4 Proof of the gated banks
+----------------------------
+
+``make rtl-equiv`` proves each changed unit equal to its release 1.0 text,
+from reset, on its outputs: the capture with the window store (the next-event
+port lies between them), the demodulator, and the candidate list with the
+downlink (the next-entry port lies between them). The window store's macros
+are taken there as a model whose output changes only at an edge that reads
+it, as the kit's model does, with eight words for the 512. The proof thus
+covers the gates, not the depth of the macros. A macro's output register
+also loads at the first edge after reset, while its enable still holds its
+reset value, so it holds the macro's power-up output from then on, as in
+release 1.0.
