@@ -36,3 +36,9 @@ E5,2026-12-23,sign-off,1.169,0.000,0.117,0,0,520756,"whole sign-off of the late 
 A1,2026-12-23,acceptance,,,,,,,"make acceptance on F21 and E5: both revisions pass (pins of five views, four copies on the planned outline, Liberty port slacks within 23.0 ps of flat, netlist with SPEF within 18.2 ps); check-revisions passes"
 R1,2026-12-23,release (clean clone),1.169,0.000,0.117,0,0,518200,"make signoff on a clean clone of 98ccec0: base SIGNOFF PASS with record 63 of 63 figures within 2% of S3, own checks pass; late change SIGNOFF FAIL because make signoff had not built its patched testbench (no file build/eco/tb/orr_model.sv); Makefile mended"
 R2,2026-12-23,release (clean clone),1.169,0.000,0.117,0,0,518200,"make signoff on a clean clone of 18eaa4d, 47 minutes: base SIGNOFF PASS and late change SIGNOFF PASS, record 63 of 63 and 64 of 64 figures within 2% of S3 and E5; scan-sim, xcheck, check-floorplan, eco-eqcheck, eco-scan-sim, acceptance of both revisions and check-revisions pass"
+F22,2026-12-23,finish,1.253,0.000,0.126,0,0,524752,"release 1.1: sixteen register clock gates in the RTL (commits 2808831, 8afec6c), layout scripts of F21 with the clock tree table (a2bf7cb); 23,498 cells after synthesis, 30,548 final; under a minute to GDS"
+S4,2026-12-23,sign-off,1.253,0.000,0.126,0,0,524752,"whole sign-off of F22 with --record: power 11.75 mW; SIGNOFF FAIL only because the pending row of the base's power goal no longer failed"
+G1,2026-12-23,proof,,,,,,,"gate on the demodulator's pipeline stages (167 flip-flops, runs/G1_pipeline_gate.diff): testbench passed, proof against release 1.0 gave no answer in 1,141 s of its 1,800 s budget; not taken"
+S5,2026-12-23,sign-off,1.253,0.000,0.126,0,0,524752,"whole sign-off of F22 with --record after the pending row was removed: SIGNOFF PASS, 29 checks passed; power 11.75 mW, drop 0.53%; 24 minutes; runs/S5_E6_power.rst"
+E6,2026-12-23,sign-off,1.245,0.000,0.126,0,0,527308,"late change made again on F22 (flow/eco.tcl of bc9beda), whole sign-off with --record: SIGNOFF PASS, 30 checks passed; 137 cells added, 0 moved or resized; power 11.77 mW; 25 minutes"
+A2,2026-12-23,acceptance,,,,,,,"make acceptance on F22 and E6: both revisions pass (Liberty port slacks within 18.3 ps of flat, netlist with SPEF within 17.4 ps); check-revisions passes"

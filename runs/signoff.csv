@@ -108,17 +108,17 @@ orr_eco,bench_workload_b_sent,32
 orr_eco,bench_workload_data_windows,0
 orr_eco,bench_workload_no_buffer,0
 orr_eco,bench_workload_too_soon,0
-orr_eco,cell_area_um2,520756
+orr_eco,cell_area_um2,527308
 orr_eco,cells_moved_or_resized,0
 orr_eco,core_area_um2,2.47608e+06
 orr_eco,die_area_um2,2.81392e+06
 orr_eco,excepted_endpoints,1252
 orr_eco,exceptions,14
-orr_eco,hold_slack_ns,0.117363
+orr_eco,hold_slack_ns,0.12612
 orr_eco,max_delays_ns,98.7
 orr_eco,period_ns,8.7
-orr_eco,power_mw,20.1183
-orr_eco,setup_slack_ns,1.16856
-orr_eco,synth_cells,23615
-orr_eco,timed_endpoints,23337
-orr_eco,wire_length_um,1.62695e+06
+orr_eco,power_mw,11.7697
+orr_eco,setup_slack_ns,1.24477
+orr_eco,synth_cells,23598
+orr_eco,timed_endpoints,23449
+orr_eco,wire_length_um,1.65943e+06
