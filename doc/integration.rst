@@ -83,19 +83,19 @@ a number: an input delay is the budget plus the clock arrival at the register
 nearest the mean, and an output delay is the budget less that arrival. A
 ``-max`` delay takes the late arrival and a ``-min`` delay the early one, as
 sign-off's timer applies them. The arrivals of the base in function mode are
-listed below (``make handoff`` on the database of run F21). Those of the late
-change (run E5) differ by 1 ps at most, and those of ``shift`` mode are the
+listed below (``make handoff`` on the database of run F22). Those of the late
+change (run E6) differ by 2 ps at most, and those of ``shift`` mode are the
 same.
 
 ======  ============  ===========  ==========
 Corner  Clock         Early (ns)   Late (ns)
 ======  ============  ===========  ==========
-slow    ``clk``       1.541        1.703
-slow    ``ring_clk``  0.957        1.057
-typ     ``clk``       0.992        1.097
-typ     ``ring_clk``  0.610        0.674
-fast    ``clk``       0.678        0.749
-fast    ``ring_clk``  0.413        0.456
+slow    ``clk``       1.517        1.676
+slow    ``ring_clk``  0.913        1.010
+typ     ``clk``       0.981        1.084
+typ     ``ring_clk``  0.581        0.643
+fast    ``clk``       0.672        0.743
+fast    ``ring_clk``  0.393        0.434
 ======  ============  ===========  ==========
 
 The written constraints keep the block's exceptions but not the comments that
@@ -146,20 +146,12 @@ section 2.
 ``clk`` (115 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other.
 Port budgets count from the mean arrival of each clock at the block's
 registers, so the chip top balances its own flip-flops on the same interface to
-that arrival. The arrivals at the registers that sign-off measured on the base
-(run S3) are listed below; section 2.3 gives the early and late arrival of the
-register nearest the mean, which the hand-off constraints use.
-
-======  ============  ==================  =================
-Corner  Clock         Mean arrival (ns)   Skew, all (ns)
-======  ============  ==================  =================
-slow    ``clk``       1.606               0.202
-slow    ``ring_clk``  1.000
-typ     ``clk``       1.034
-typ     ``ring_clk``  0.638
-fast    ``clk``       0.707
-fast    ``ring_clk``  0.432
-======  ============  ==================  =================
+that arrival. Sign-off measured a mean latency of 1.582 ns and a skew of
+0.171 ns at the slow corner on the base (run S5, release 1.1). Section 2.3
+gives the early and late arrival of the register nearest the mean at each
+corner, which the hand-off constraints use. Release 1.1 clocks 1,543
+flip-flops more through clock gates than release 1.0 (floorplan document,
+section 6), and its arrivals lie within 50 ps of release 1.0's.
 
 The SRAMs take their clock one buffer earlier than the flip-flops, which the
 arrivals above do not include. Each clock enters at one buffer beside its pin
@@ -206,19 +198,24 @@ clock trees                     as built                 the same, with six new
                                                          flip-flops on leaves
                                                          behind the clustering
                                                          engine's clock gate
-scan chain 6                    502 flip-flops           508 flip-flops
+scan chain 6                    504 flip-flops           510 flip-flops
 function                        step 1/16 throughout     step 1/4 for the first
                                                          32 samples of a first
                                                          pass
-port timing                     section 7.3              within 2 ps of the
-                                                         base, but scan outputs
+port timing                     section 7.3              within 6 ps of the
+                                                         base
 ==============================  =======================  =======================
 
 ``make check-revisions`` compares the two revisions' abstracts and pin orders:
 the outline of 2,073.60 x 1,357.02 um, all 227 pins with their direction, use
 and shapes, the six obstructed layers and the pin order. It passed on the base
-of run F21 and the late change of run E5, whose abstracts differ only in the
-shapes of their obstructions. ``make check-revisions-broken`` runs it on a copy
+of run F22 and the late change of run E6 (release 1.1), whose abstracts differ
+only in the shapes of their obstructions. Release 1.1 keeps release 1.0's
+outline, pins and pin order (the same comparison between the base views of
+both releases passed), so its views replace release 1.0's without a change at
+the chip top. Its clock gates draw 8.3 mW less on the workload
+(specification, section 8), and its clock arrivals move by up to 50 ps
+(section 2.3). ``make check-revisions-broken`` runs it on a copy
 of the late change's abstract with ``downlink_valid`` moved 10.08 um north, and
 fails as it should::
 
@@ -291,10 +288,11 @@ between table points, the flat sign-off its own extraction and timer.
 7.3 Results
 -----------
 
-Both revisions passed: ``make acceptance`` on the base of run F21 and the late
-change of run E5, against sign-off's slack check on the same databases, which
-measured a setup slack of 1.169 ns and a hold slack of 0.117 ns for both, as
-runs S3 and E5 did. The port timing of the base is compared below, by port
+Both revisions of release 1.1 passed (run A2): ``make acceptance`` on the base
+of run F22 and the late change of run E6, against sign-off's slack check on the
+same databases, which measured a setup slack of 1.253 ns and a hold slack of
+0.126 ns for the base, as run S5 did. The table is printed by
+``scripts/acceptance_table.py`` from the run's slack files. The port timing of the base is compared below, by port
 group: the worst setup slack at the slow corner and the worst hold slack at the
 fast corner, flat and on the Liberty view at the top, and the range of the
 largest difference (view less flat) of each check over the three corners.
@@ -303,22 +301,20 @@ largest difference (view less flat) of each check over the three corners.
 Group           Pins  Setup flat  Setup view  Hold flat  Hold view  Difference
                       slow (ns)   slow (ns)   fast (ns)  fast (ns)  (ps)
 ==============  ====  ==========  ==========  =========  =========  ==============
-Samples         21    3.308       3.306       0.171      0.165      -13.5 to +9.8
-Ring in         9     28.654      28.650      0.120      0.122      -9.2 to +6.6
-Ring out        9     28.827      28.821      0.190      0.192      -10.3 to +7.7
-Downlink ready  1     1.169       1.168       0.190      0.188      -3.8 to +0.8
-Downlink out    161   1.947       1.935       0.170      0.175      -22.9 to +19.2
-Scan in         9     5.244       5.242       0.140      0.139      -11.4 to +4.9
-Scan out        9     4.937       4.933       0.178      0.182      -14.5 to +11.8
+Samples         21    3.301       3.295       0.151      0.152      -6.0 to +5.6
+Ring in         9     28.657      28.658      0.158      0.160      -7.7 to +5.8
+Ring out        9     29.001      28.985      0.190      0.193      -16.5 to +14.6
+Downlink ready  1     1.257       1.250       0.228      0.227      -7.2 to -1.5
+Downlink out    161   1.753       1.738       0.166      0.169      -18.3 to +14.9
+Scan in         9     5.180       5.175       0.143      0.143      -12.3 to +6.7
+Scan out        9     5.420       5.419       0.201      0.204      -12.4 to +8.9
 ==============  ====  ==========  ==========  =========  =========  ==============
 
-The late change's figures lie within 2 ps of these, except its scan outputs,
-whose worst setup slack is 4.805 ns flat and 4.797 ns on the view. Its
-differences range from -23.0 to +19.3 ps. The flat step gave every port slack
-within 18.2 ps of sign-off's in both modes, at all three corners, for both
-revisions. The differences are largest on outputs, whose arcs through the view
-add up the clock tree, the port register and the output buffer, and the
-downlink outputs come within 2.1 ps of the tolerance at the slow corner.
+The late change's figures lie within 6 ps of these, and its differences range
+from -18.3 to +15.0 ps. The flat step gave every port slack within 17.4 ps of
+sign-off's in both modes, at all three corners, for both revisions. The
+differences are largest on outputs, whose arcs through the view add up the
+clock tree, the port register and the output buffer.
 
 7.4 Not compared
 ----------------
@@ -334,9 +330,9 @@ Pins                        Reason
 ``rst_n``, ``ring_rst_n``   the block bounds them by one period with clock
                             latency ignored, which the view folds into its
                             arcs, so the top times them as plain inputs and
-                            reads 1.24 ns and 0.69 ns more slack than flat at
-                            the slow corner (7.691 against 6.448 ns, 49.168
-                            against 48.480 ns for the base). The flat step
+                            reads 1.18 ns and 0.66 ns more slack than flat at
+                            the slow corner (7.565 against 6.388 ns, 49.204
+                            against 48.543 ns for the base of release 1.1). The flat step
                             compares them within 18.2 ps.
 ==========================  ==================================================
 
@@ -377,18 +373,19 @@ placement. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``.
 Each chain shifts from ``scan_in[n]`` to ``scan_out[n]`` while ``scan_en`` is 1,
 which also holds the clock gates open, and ``test_mode`` at 1 bypasses the
 reset synchronizers. Both clocks shift at 40 ns or slower. The chain lengths of the base
-are listed below (``stitch_scan.rpt`` of run F21).
+are listed below (``stitch_scan.rpt`` of run F22). Release 1.1 adds 16
+flip-flops, the enables of its clock gates, to the chains.
 
 =======  ============  ======================
 Chain    Clock         Flip-flops
 =======  ============  ======================
-0 to 6   ``clk``       502 each
-7        ``clk``       503
+0 to 6   ``clk``       504 each
+7        ``clk``       505
 8        ``ring_clk``  410
 =======  ============  ======================
 
 The late change puts its six new flip-flops into chain 6, which then holds
-508. ``make scan-sim`` shifts a random pattern through every chain of the final
+510. ``make scan-sim`` shifts a random pattern through every chain of the final
 netlist and compares what leaves, and ``make eco-scan-sim`` does the same for
 the late change. A chain never ends on the first stage of a synchronizer.
 
@@ -529,7 +526,7 @@ No fill was drawn over the block, and neither DRC nor timing was run with
 fill. The block's views and its extraction assume none. Fill adds coupling
 capacitance to the signal wires on Metal1 to Metal5, and its effect on the
 block's timing has not been measured. The block's worst slack without fill is
-1.169 ns for setup and 0.117 ns for hold (S3).
+1.253 ns for setup and 0.126 ns for hold (S5, release 1.1).
 
 10 Known limits
 ===============

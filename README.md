@@ -12,96 +12,107 @@ the base and a late functional change (centroid step 1/4 for the first 32
 samples of each window's first pass), made as an edit of the base's routed
 database.
 
-Release 1.0. The figures below come from the runs named in each row: sign-off
-S3 on commit `a2a36bb` and sign-off E5 of the late change on commit
-`193025a`, with the same RTL and layout scripts. The release run R2,
-`make signoff` on a clean clone of commit `18eaa4d`, repeated both sign-offs
-with the same figures (sign-off's record check within 2% on every figure) and
-passed the own checks and the acceptance of both revisions
+Release 1.1 adds register clock gates for power and changes nothing at the
+block's boundary. Its figures come from flow run F22 and sign-off S5 of the
+base, on the RTL of commit `8afec6c` and the layout scripts of `a2bf7cb`, and
+sign-off E6 of the late change, made with the script of commit `bc9beda`.
+Release 1.0 (commit `3fc2db0`, local tag `v1.0`, from which that release still
+builds) was signed off as S3 and E5 and repeated by the release run R2
 (`runs/R2_release.rst`).
 
-![Routed base, run F21](doc/images/orr_layout.png)
+![Routed base of release 1.1, run F22](doc/images/orr_layout.png)
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-on each revision, with the run that measured it. Runs are listed in
-`runs/runs.csv`; S3 and E5 are the whole sign-offs recorded in
-`runs/signoff.csv`, the base on layout F21 and the late change on its edit E5.
+on each revision of both releases, with the run that measured it. Runs are
+listed in `runs/runs.csv`; S3, E5, S5 and E6 are the whole sign-offs recorded
+in `runs/signoff.csv`.
 
-| Target | Required | Base | Late change | Run |
-|---|---|---|---|---|
-| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | 8.70 ns, slack >= 0 | +1.169 ns | +1.169 ns | S3, E5 |
-| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.117 ns | +0.117 ns | S3, E5 |
-| Hold, slow corner | slack >= 0 | +0.351 ns | +0.351 ns | S3, E5 |
-| Ring clock `ring_clk` | 50 ns | met (in the setup slack above) | met | S3, E5 |
-| Scan shift, both clocks | 40 ns | +18.65 ns setup, +0.117 ns hold | +18.65 ns setup, +0.117 ns hold | S3, E5 |
-| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | sdc and slack pass; port skew 0.067 ns | sdc and slack pass; port skew 0.095 ns | S3, E5 |
-| Resolve time of a window | <= 3,200 cycles | 3,082 cycles | 3,082 cycles | S3, E5 bench |
-| Outline | about 3:2 at 52% | die 2,073.60 x 1,357.02 um (1.528); 52.2% of the floorplan core | the same outline | F21, `make check-floorplan`; E5 frozen |
-| Pins, pin order, layers | samples, ring west; downlink east; Metal1 to Metal5, TopMetal1 grid | as required | identical to the base | `make check-floorplan`, `make check-revisions` |
-| Static IR drop | <= 3% per rail (block share 1.5%) | 1.02% | 1.02% | S3, E5 |
-| Size | about 31,000 cells | 30,455 cells, 4 lanes (23,782 after synthesis) | 30,592 cells (137 added to the base) | S3, E5 |
-| Late change | at most 150 cells added, 300 moved or resized; base frozen | | 137 added, 0 moved or resized; frozen passes | E5 |
-| Equivalence | netlist equal to its RTL | sign-off equiv and rtl pass, `make eqcheck` passes | sign-off equiv passes, `make eco-eqcheck` passes | S3, E5 |
-| DRC, LVS, antennas, router | clean | 0, pass, 0, 0 | 0, pass, 0, 0 | S3, E5 |
-| Chip top accepts the views | four copies, pins and port timing agree | passes | passes | `make acceptance`, run A1 |
+| Target | Required | 1.0 base (S3) | 1.0 late change (E5) | 1.1 base (S5) | 1.1 late change (E6) |
+|---|---|---|---|---|---|
+| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | 8.70 ns, slack >= 0 | +1.169 ns | +1.169 ns | +1.253 ns | +1.245 ns |
+| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.117 ns | +0.117 ns | +0.126 ns | +0.126 ns |
+| Hold, slow corner | slack >= 0 | +0.351 ns | +0.351 ns | +0.391 ns | +0.393 ns |
+| Ring clock `ring_clk` | 50 ns | met | met | met | met |
+| Scan shift, both clocks, setup | 40 ns | +18.65 ns | +18.65 ns | +18.66 ns | +18.66 ns |
+| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | pass, skew 0.067 ns | pass, skew 0.095 ns | pass, skew 0.087 ns | pass, skew 0.086 ns |
+| Power on the `workload` run | <= 15.0 mW | 20.09 mW | 20.12 mW | 11.75 mW | 11.77 mW |
+| Resolve time of a window | <= 3,200 cycles | 3,082 | 3,082 | 3,082 | 3,082 |
+| Outline | about 3:2 at 52% | die 2,073.60 x 1,357.02 um; 52.2% of the floorplan core | the same | the same | the same |
+| Pins, pin order, layers | samples, ring west; downlink east; Metal1 to Metal5, TopMetal1 grid | as required | identical | identical to 1.0 | identical |
+| Static IR drop | <= 3% per rail (block share 1.5%) | 1.02% | 1.02% | 0.53% | 0.53% |
+| Size | about 31,000 cells | 30,455 | 30,592 | 30,548 | 30,685 |
+| Late change | at most 150 cells added, 300 moved or resized; base frozen | | 137 added, 0 moved; frozen passes | | 137 added, 0 moved; frozen passes |
+| Equivalence | netlist equal to its RTL | pass | pass | pass | pass |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean |
+| Chip top accepts the views | four copies, pins and port timing agree | passes (A1) | passes (A1) | passes (A2) | passes (A2) |
 
-Power on the workload run is 20.09 mW for the base (S3) and 20.12 mW for the
-late change (E5). Sign-off's own `utilisation_pct` reads 57.8%, because it takes the
-core from the rows of the DEF, and no row runs under the SRAM strips at the
-north and south core edges. The plan's figure, cells and macros over the
-floorplan core, is the 52.2% above.
+The outline is checked by `make check-floorplan` and frozen in the late
+change; pins and pin order by `make check-revisions`, which also passed
+between the base views of the two releases. Sign-off's own `utilisation_pct`
+reads 58.0% on release 1.1, because it takes the core from the rows of the
+DEF, and no row runs under the SRAM strips at the north and south core edges.
+The plan's figure, cells and macros over the floorplan core, is the 52.2%
+above.
 
 ## Status
 
-Closed:
+Closed in release 1.1:
 
-- The base revision is signed off: run S3 gave SIGNOFF PASS on the changed RTL
-  (detector rule of specification section 4.2, kept step nets of the update
-  adders, packed write enables), and the project's own checks (scan shift
-  through all nine chains, the four-state reset simulation, floorplan and scan
-  targets on the final DEF) pass on the same views.
-- The late change is signed off: run E5 gave SIGNOFF PASS with 30 checks
-  passed, 137 cells added and none moved or resized. It is `flow/eco.tcl`,
-  an explicit list of edits on the base's routed database
-  (`runs/E3_eco.rst`), proved equal to the changed RTL by sign-off and by
-  `make eco-eqcheck`.
-- Both revisions' views (GDS, LEF, Liberty at three corners, netlist with
-  scan, SPEF of each corner, standalone SDC by mode and corner, pin order) are
-  built by `make handoff` and `make eco-handoff`, and the chip top's acceptance
-  run (`make acceptance`) passes on both (integration notes, section 7).
+- Power. Sixteen register banks are clocked through `orr_clock_gate`
+  instances on their own load conditions, each enable a register that resets
+  to 1 (specification, section 8). The base draws 11.75 mW (S5) and the late
+  change 11.77 mW (E6) on the `workload` run, against 20.09 and 20.12 mW in
+  release 1.0, with every other target held (`runs/S5_E6_power.rst`).
+- The gated units are proved equal to their release 1.0 text from reset by
+  `make rtl-equiv`, and the locked testbench passes unchanged.
+- The base and the late change are signed off (S5 and E6, SIGNOFF PASS), the
+  late change again as an edit of the base's routed database with 137 cells
+  added and none moved. Both revisions' views are rebuilt and accepted by the
+  chip top's acceptance run (A2). Scan shift through all nine chains, through
+  every new gate, the reset simulation and the floorplan check pass on the
+  final views.
+- The integration notes say what the chip's metal fill must do over the block
+  (section 9), and the delivery shares of the bench runs are explained below.
 
 Known limits and open items, each with its reason:
 
+- The demodulator's pipeline stages (171 flip-flops), its control registers
+  and the downlink's head stay on the free clock (specification, section 8.3).
+  A gate on the pipeline stages passed the testbench, but its proof against
+  release 1.0 gave no answer within its budget (run G1), so it was not taken.
 - Reply B is detected inside reply A for every format and phase only at 5
   times reply A's amplitude or more. At smaller ratios the share that fires
   falls (99% at 3, 75% at 2, 16% at 1, testbench run `overlap`), and a strong
   reply B inside reply A's preamble costs reply A (specification, section
-  4.2). In the `workload` run 4 of 32 replies B were detected as B and 12 more
-  opened windows as reply A.
-- Two mutants of the base survive sign-off's mutant check: 28 of 30 are
-  caught (S3, E5), and all 20 in control logic since the test `clear_timing`
-  (E5; S3 ran before it and caught 19). Mutant 5 (window store) differs only for a demodulator read select of 3,
+  4.2). A reply B 55 or 56 samples after reply A at about its amplitude can
+  fire the detector 28 samples after reply A, which the specification does not
+  describe (delivery shares below).
+- Two mutants survive sign-off's mutant check in S5 and E6 (28 of 30 caught):
+  mutant 21 (window store) differs only for a demodulator read select of 3,
   which needs two buffers clustering at once, and mutant 18 (corrector) loads
   the same candidate entry one cycle apart. Both change an output only if
   samples arrive closer than the interface allows, which the testbench checks
   on every run; no formal proof of that was run.
+- The testbench draws a reply's format and phase as two arguments of one call.
+  The simulator of the team's own targets evaluates them in the other order
+  than the simulator of sign-off's bench, so its `workload` run carries other
+  traffic (22 of 72 replies delivered against sign-off's 17); both pass.
+- The window store's proof takes its SRAMs as a model of eight words whose
+  output changes only at an edge that reads them, as the kit's model does; it
+  covers the gates, not the macros' depth.
 - The slow and fast SPEF of the hand-off are the nominal extraction with
   capacitance scaled by 1.12 and 0.88, the rule by which sign-off times its
-  corners (integration notes, section 2.2, which also says why the kit's
-  minimum and maximum extraction decks are not used).
-- Sign-off's DRC did not check density rules, as its own note says, and the
-  block has no metal fill of its own.
+  corners (integration notes, section 2.2).
+- Sign-off's DRC did not check density rules, and the block has no metal fill
+  of its own (integration notes, section 9).
 - Branch coverage is 99.7%: the test-mode bypass of the reset synchronizer
   (`rtl/orr_reset_sync.sv`, line 23) is not reached by the function
   testbench; the scan shift simulation runs through it.
-- Sign-off's rtl check rests 110 of 15,726 compare points, all products of the
-  demodulator lanes, on 20,000 random cycles rather than on a proof.
-- The RTL changed after its freeze at commit `22496f6`, each change with a
-  reason from the review (findings 15 to 19 of the review document). The
-  window store and the clustering engine are proved equal to their frozen text
-  (`make rtl-equiv`), and the outline is unchanged.
+- Sign-off's rtl check rests 109 compare points of about 15,780, all products
+  of the demodulator lanes, on 20,000 random cycles rather than on a proof
+  (S5, E6).
 
 ### Delivery shares of the bench runs
 
@@ -118,8 +129,8 @@ simulator's order of evaluating arguments (tool notes in `tools/`,
 section 1).
 
 The figures below are those of the bench at commit `2808831`. `make
-delivery-split` at commit `6abfacf`, whose RTL differs only in its clock
-gates, printed the same tables. The table gives the outcome of each reply.
+delivery-split` at commit `bc9beda`, whose RTL has all sixteen clock gates,
+printed the same tables. The table gives the outcome of each reply.
 
 | Outcome | `workload` reply A | `workload` reply B | `overlap` reply A | `overlap` reply B |
 |---|---|---|---|---|
@@ -168,7 +179,8 @@ and was not examined further.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, file list `rtl/files.f` |
 | `tb/` | reference model, testbench, clock-gate simulation model |
-| `tests/cases/` | test inputs of the directed tests, frozen module texts for the RTL-against-RTL proof |
+| `tests/cases/` | test inputs of the directed tests (locked) |
+| `equivalence/` | release 1.0 texts of the gated units, proof shells and the SRAM read model for `make rtl-equiv` |
 | `eco/` | the late change's RTL and testbench patches |
 | `designs/` | the late change's design description for sign-off |
 | `constraints/` | SDC by mode (`func`, `shift`) |
@@ -192,10 +204,11 @@ The test command is `.ci/run`. The table lists the main targets.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the continuous-integration test: bench, coverage and mutants, flow through scan stitching with the floorplan check, equivalence, RTL against the freeze, early sign-off, the late change with its proof |
+| `.ci/run` | the continuous-integration test: bench, coverage and mutants, flow through scan stitching with the floorplan check, equivalence, RTL against release 1.0, early sign-off, the late change with its proof |
 | `make ci-flow` | synthesis and layout through scan stitching, with the floorplan and scan check |
 | `make eqcheck` | the stitched netlist proved equal to the RTL |
-| `make rtl-equiv` | the window store and the clustering engine proved equal to their text at the RTL freeze |
+| `make rtl-equiv` | the units gated in release 1.1 proved equal to their release 1.0 text |
+| `make delivery-split`, `make metal-density` | delivery of each reply in the bench's `workload` and `overlap` runs; drawn density by layer of the final GDS |
 | `make gds` | the whole flow to the final DEF, netlist and GDS |
 | `make handoff`, `make eco-handoff` | each revision's GDS, LEF, Liberty for three corners, SPEF, netlist, SDC and pin order |
 | `make eco` | the late change on the base's routed database, to GDS |
