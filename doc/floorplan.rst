@@ -244,9 +244,12 @@ Release 1.1 adds 16 clock gates, each an ``orr_clock_gate`` instance in the
 RTL beside its bank (specification, section 8.2). The tree builder gives each
 gate's output a subtree of its own, and the placer puts each gate among its
 flip-flops, so the gate's clock pin sees the clock 0.5 to 0.9 ns before its
-flip-flops. A gate's enable is a flip-flop on the free clock, timed to that
-pin at the slow corner, with hold at the fast corner. Sign-off's ``clocks``
-check holds the enables of all 22 gates within the limits (run S4).
+flip-flops. A gate's enable is a flip-flop on the free clock, and the timer
+checks it at the gate's latch against that early clock, for setup at the slow
+corner and hold at the fast corner, among the endpoints of sign-off's slack
+check (run S5). At the tree stage of F22 the chip history's enable had 6.30 ns
+of setup slack and the downlink's 6.97 ns, since each enable comes straight
+from its flip-flop.
 
 The trees are given below, from the table that the tree stage writes
 (``flow/clock_tree_table.tcl``, ``build/flow/cts/clock_tree.rpt``) at the slow
