@@ -42,3 +42,4 @@ G1,2026-12-23,proof,,,,,,,"gate on the demodulator's pipeline stages (167 flip-f
 S5,2026-12-23,sign-off,1.253,0.000,0.126,0,0,524752,"whole sign-off of F22 with --record after the pending row was removed: SIGNOFF PASS, 29 checks passed; power 11.75 mW, drop 0.53%; 24 minutes; runs/S5_E6_power.rst"
 E6,2026-12-23,sign-off,1.245,0.000,0.126,0,0,527308,"late change made again on F22 (flow/eco.tcl of bc9beda), whole sign-off with --record: SIGNOFF PASS, 30 checks passed; 137 cells added, 0 moved or resized; power 11.77 mW; 25 minutes"
 A2,2026-12-23,acceptance,,,,,,,"make acceptance on F22 and E6: both revisions pass (Liberty port slacks within 18.3 ps of flat, netlist with SPEF within 17.4 ps); check-revisions passes"
+R3,2026-12-23,release (clean clone),1.253,0.000,0.126,0,0,524752,"make signoff on a clean clone of 2b94c21, 53 minutes: base and late change SIGNOFF PASS, record 63 of 63 and 64 of 64; own checks, eco-eqcheck, eco-scan-sim, acceptance of both revisions and check-revisions pass; runs/R3_release.rst"

@@ -16,9 +16,12 @@ Release 1.1 adds register clock gates for power and changes nothing at the
 block's boundary. Its figures come from flow run F22 and sign-off S5 of the
 base, on the RTL of commit `8afec6c` and the layout scripts of `a2bf7cb`, and
 sign-off E6 of the late change, made with the script of commit `bc9beda`.
-Release 1.0 (commit `3fc2db0`, local tag `v1.0`, from which that release still
-builds) was signed off as S3 and E5 and repeated by the release run R2
-(`runs/R2_release.rst`).
+The release run R3, `make signoff` on a clean clone of commit `2b94c21`,
+repeated both sign-offs with the same figures (record check 63 of 63 and 64 of
+64) and passed the own checks and the acceptance of both revisions
+(`runs/R3_release.rst`). Release 1.0 (commit `3fc2db0`, local tag `v1.0`, from
+which that release still builds) was signed off as S3 and E5 and repeated by
+the release run R2 (`runs/R2_release.rst`).
 
 ![Routed base of release 1.1, run F22](doc/images/orr_layout.png)
 
