@@ -1,41 +1,9 @@
 # ------------------------------------------------------------------------------
 # orr_eco.toml
-# Sign-off configuration of the centroid step revision
+# Sign-off of the flight revision at 115 MHz
 # ------------------------------------------------------------------------------
 
-include = "signoff/orr.limits.toml"
-design  = "designs/orr_eco.json"
-patience = 3
-
-[files]
-synth = "build/eco/synth/orr.v"
-def   = "build/eco/final/orr.def"
-gds   = "build/eco/final/orr.gds"
-
-# ------------------------------------------------------------------------------
-# Frozen base and the change's own targets
-# ------------------------------------------------------------------------------
-
-# The change is wired onto spare cells of the base's routed layout: no cell is
-# added, moved, resized or removed, and the spare flip-flops that the count
-# takes were already sinks of the clustering engine's gated clock and links of
-# a scan chain. Its routes stay on Metal1 to Metal4 and every other net keeps
-# its wires, so the layers above Metal4 are the base's.
-[frozen]
-start  = "build/flow/final/orr.def"
-keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "the late change is made in metal and via masks up to Metal4 only"
-
-# The specification's limits on the change
-[[goal]]
-figure = "cells_added"
-max    = 150
-
-[[goal]]
-figure = "cells_moved_or_resized"
-value  = "cells_moved + cells_resized"
-max    = 300
+include = ["signoff/orr.limits.toml", "signoff/orr_block.toml", "signoff/orr_flight.toml"]
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -50,163 +18,8 @@ name = "shift"
 sdc  = ["constraints/orr_shift.sdc"]
 
 # ------------------------------------------------------------------------------
-# Port budgets beyond the specification's, as the SDC of each mode sets them
+# Workload
 # ------------------------------------------------------------------------------
 
-# Scan ports in function mode
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# Shift mode keeps the function mode's budgets on the data ports
-[[timing.port]]
-name     = "sample_*"
-modes    = ["shift"]
-input_ns = [0.0, 3.9]
-
-[[timing.port]]
-name     = "ring_in_*"
-modes    = ["shift"]
-input_ns = [0.0, 20.0]
-
-[[timing.port]]
-name      = "ring_out_*"
-modes     = ["shift"]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name      = "downlink_*"
-modes     = ["shift"]
-input_ns  = [0.0, 5.65]
-output_ns = [0.0, 5.65]
-
-# Scan ports in shift mode, a quarter of the 40 ns shift period
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched after the first global placement"
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "reset ports enter through two-flop reset synchronisers"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_node.config_request", "u_ring_node.config_acknowledge",
-          "u_ring_node.image_request", "u_ring_node.image_acknowledge"]
-reason = "four-phase request and acknowledge of the configuration and counter images, each through orr_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_node.core_ready", "u_ring_node.ring_ready"]
-reason = "each domain's out-of-reset state, a flip-flop set one edge after its reset ends, seen by the other domain through orr_sync"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.held_enable", "u_ring_node.held_threshold",
-          "u_ring_node.held_conf_shift", "u_ring_node.held_clear"]
-reason = "configuration image held while request and acknowledge are low, loaded in the core on the synchronised request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring_node.held_counters", "u_ring_node.held_resolve_max",
-          "u_ring_node.held_signature_seen", "u_ring_node.held_signature_index",
-          "u_ring_node.held_centroid_i", "u_ring_node.held_centroid_q",
-          "u_ring_node.held_crc"]
-reason = "counter and signature image held while request and acknowledge are low, loaded in the ring domain on the synchronised request"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# The chip top feeds the block where its TopMetal2 straps cross the block's
-# TopMetal1 stripes. The integration notes assume one strap of each supply at
-# y = 230, 680 and 1,130 um over the block, 450 um apart, so each stripe is fed
-# at three points (stripes every 75.6 um, VDD from x = 66.78 um, VSS from
-# x = 28.98 um).
 [power]
 workload = "test=workload"
-sources.VDD = [
-  ["TopMetal1", 66.78, 230.0], ["TopMetal1", 142.38, 230.0], ["TopMetal1", 217.98, 230.0], ["TopMetal1", 293.58, 230.0],
-  ["TopMetal1", 369.18, 230.0], ["TopMetal1", 444.78, 230.0], ["TopMetal1", 520.38, 230.0], ["TopMetal1", 595.98, 230.0],
-  ["TopMetal1", 671.58, 230.0], ["TopMetal1", 747.18, 230.0], ["TopMetal1", 822.78, 230.0], ["TopMetal1", 898.38, 230.0],
-  ["TopMetal1", 973.98, 230.0], ["TopMetal1", 1049.58, 230.0], ["TopMetal1", 1125.18, 230.0], ["TopMetal1", 1200.78, 230.0],
-  ["TopMetal1", 1276.38, 230.0], ["TopMetal1", 1351.98, 230.0], ["TopMetal1", 1427.58, 230.0], ["TopMetal1", 1503.18, 230.0],
-  ["TopMetal1", 1578.78, 230.0], ["TopMetal1", 1654.38, 230.0], ["TopMetal1", 1729.98, 230.0], ["TopMetal1", 1805.58, 230.0],
-  ["TopMetal1", 1881.18, 230.0], ["TopMetal1", 1956.78, 230.0], ["TopMetal1", 2032.38, 230.0], ["TopMetal1", 66.78, 680.0],
-  ["TopMetal1", 142.38, 680.0], ["TopMetal1", 217.98, 680.0], ["TopMetal1", 293.58, 680.0], ["TopMetal1", 369.18, 680.0],
-  ["TopMetal1", 444.78, 680.0], ["TopMetal1", 520.38, 680.0], ["TopMetal1", 595.98, 680.0], ["TopMetal1", 671.58, 680.0],
-  ["TopMetal1", 747.18, 680.0], ["TopMetal1", 822.78, 680.0], ["TopMetal1", 898.38, 680.0], ["TopMetal1", 973.98, 680.0],
-  ["TopMetal1", 1049.58, 680.0], ["TopMetal1", 1125.18, 680.0], ["TopMetal1", 1200.78, 680.0], ["TopMetal1", 1276.38, 680.0],
-  ["TopMetal1", 1351.98, 680.0], ["TopMetal1", 1427.58, 680.0], ["TopMetal1", 1503.18, 680.0], ["TopMetal1", 1578.78, 680.0],
-  ["TopMetal1", 1654.38, 680.0], ["TopMetal1", 1729.98, 680.0], ["TopMetal1", 1805.58, 680.0], ["TopMetal1", 1881.18, 680.0],
-  ["TopMetal1", 1956.78, 680.0], ["TopMetal1", 2032.38, 680.0], ["TopMetal1", 66.78, 1130.0], ["TopMetal1", 142.38, 1130.0],
-  ["TopMetal1", 217.98, 1130.0], ["TopMetal1", 293.58, 1130.0], ["TopMetal1", 369.18, 1130.0], ["TopMetal1", 444.78, 1130.0],
-  ["TopMetal1", 520.38, 1130.0], ["TopMetal1", 595.98, 1130.0], ["TopMetal1", 671.58, 1130.0], ["TopMetal1", 747.18, 1130.0],
-  ["TopMetal1", 822.78, 1130.0], ["TopMetal1", 898.38, 1130.0], ["TopMetal1", 973.98, 1130.0], ["TopMetal1", 1049.58, 1130.0],
-  ["TopMetal1", 1125.18, 1130.0], ["TopMetal1", 1200.78, 1130.0], ["TopMetal1", 1276.38, 1130.0], ["TopMetal1", 1351.98, 1130.0],
-  ["TopMetal1", 1427.58, 1130.0], ["TopMetal1", 1503.18, 1130.0], ["TopMetal1", 1578.78, 1130.0], ["TopMetal1", 1654.38, 1130.0],
-  ["TopMetal1", 1729.98, 1130.0], ["TopMetal1", 1805.58, 1130.0], ["TopMetal1", 1881.18, 1130.0], ["TopMetal1", 1956.78, 1130.0],
-  ["TopMetal1", 2032.38, 1130.0],
-]
-sources.VSS = [
-  ["TopMetal1", 28.98, 230.0], ["TopMetal1", 104.58, 230.0], ["TopMetal1", 180.18, 230.0], ["TopMetal1", 255.78, 230.0],
-  ["TopMetal1", 331.38, 230.0], ["TopMetal1", 406.98, 230.0], ["TopMetal1", 482.58, 230.0], ["TopMetal1", 558.18, 230.0],
-  ["TopMetal1", 633.78, 230.0], ["TopMetal1", 709.38, 230.0], ["TopMetal1", 784.98, 230.0], ["TopMetal1", 860.58, 230.0],
-  ["TopMetal1", 936.18, 230.0], ["TopMetal1", 1011.78, 230.0], ["TopMetal1", 1087.38, 230.0], ["TopMetal1", 1162.98, 230.0],
-  ["TopMetal1", 1238.58, 230.0], ["TopMetal1", 1314.18, 230.0], ["TopMetal1", 1389.78, 230.0], ["TopMetal1", 1465.38, 230.0],
-  ["TopMetal1", 1540.98, 230.0], ["TopMetal1", 1616.58, 230.0], ["TopMetal1", 1692.18, 230.0], ["TopMetal1", 1767.78, 230.0],
-  ["TopMetal1", 1843.38, 230.0], ["TopMetal1", 1918.98, 230.0], ["TopMetal1", 1994.58, 230.0], ["TopMetal1", 28.98, 680.0],
-  ["TopMetal1", 104.58, 680.0], ["TopMetal1", 180.18, 680.0], ["TopMetal1", 255.78, 680.0], ["TopMetal1", 331.38, 680.0],
-  ["TopMetal1", 406.98, 680.0], ["TopMetal1", 482.58, 680.0], ["TopMetal1", 558.18, 680.0], ["TopMetal1", 633.78, 680.0],
-  ["TopMetal1", 709.38, 680.0], ["TopMetal1", 784.98, 680.0], ["TopMetal1", 860.58, 680.0], ["TopMetal1", 936.18, 680.0],
-  ["TopMetal1", 1011.78, 680.0], ["TopMetal1", 1087.38, 680.0], ["TopMetal1", 1162.98, 680.0], ["TopMetal1", 1238.58, 680.0],
-  ["TopMetal1", 1314.18, 680.0], ["TopMetal1", 1389.78, 680.0], ["TopMetal1", 1465.38, 680.0], ["TopMetal1", 1540.98, 680.0],
-  ["TopMetal1", 1616.58, 680.0], ["TopMetal1", 1692.18, 680.0], ["TopMetal1", 1767.78, 680.0], ["TopMetal1", 1843.38, 680.0],
-  ["TopMetal1", 1918.98, 680.0], ["TopMetal1", 1994.58, 680.0], ["TopMetal1", 28.98, 1130.0], ["TopMetal1", 104.58, 1130.0],
-  ["TopMetal1", 180.18, 1130.0], ["TopMetal1", 255.78, 1130.0], ["TopMetal1", 331.38, 1130.0], ["TopMetal1", 406.98, 1130.0],
-  ["TopMetal1", 482.58, 1130.0], ["TopMetal1", 558.18, 1130.0], ["TopMetal1", 633.78, 1130.0], ["TopMetal1", 709.38, 1130.0],
-  ["TopMetal1", 784.98, 1130.0], ["TopMetal1", 860.58, 1130.0], ["TopMetal1", 936.18, 1130.0], ["TopMetal1", 1011.78, 1130.0],
-  ["TopMetal1", 1087.38, 1130.0], ["TopMetal1", 1162.98, 1130.0], ["TopMetal1", 1238.58, 1130.0], ["TopMetal1", 1314.18, 1130.0],
-  ["TopMetal1", 1389.78, 1130.0], ["TopMetal1", 1465.38, 1130.0], ["TopMetal1", 1540.98, 1130.0], ["TopMetal1", 1616.58, 1130.0],
-  ["TopMetal1", 1692.18, 1130.0], ["TopMetal1", 1767.78, 1130.0], ["TopMetal1", 1843.38, 1130.0], ["TopMetal1", 1918.98, 1130.0],
-  ["TopMetal1", 1994.58, 1130.0],
-]
