@@ -68,7 +68,7 @@ link_design orr
 # Clock gates of the RTL stay, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-read_sdc -read_dir /opt/signoff constraints/orr_func.sdc
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # ------------------------------------------------------------------------------
 # Build

@@ -3,6 +3,9 @@
 # Command lines of synthesis, layout, simulation and equivalence
 # ------------------------------------------------------------------------------
 
+# Commands that the lines below call
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
 # Synthesis: tools/synth.tcl reads RTL_FILES and writes into SYNTH_DIR
 SYNTHESIZE = gatesyn tools/synth.tcl
 
