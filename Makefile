@@ -15,10 +15,14 @@ FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRA
 export FLOW_BUILD = $(BUILD)
 export NETLIST    = $(BUILD)/synth/orr.v
 
-.PHONY: acceptance-broken-outline all synth place gds handoff cell-count unit-cells ci-flow eqcheck eqcheck-broken rtl-equiv rtl-equiv-group rtl-equiv-broken rtl-release-copies check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
+.PHONY: tool-names acceptance-broken-outline all synth place gds handoff cell-count unit-cells ci-flow eqcheck eqcheck-broken rtl-equiv rtl-equiv-group rtl-equiv-broken rtl-release-copies check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
 
 all: place
+
+# Commands of the team's tools, for the continuous integration's tool check
+tool-names:
+	@echo $(TOOL_COMMANDS)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -67,7 +71,8 @@ $(eval $(call layout_stage,scan,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan.odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/pdn.odb))
 $(eval $(call layout_stage,spares,$(BUILD)/global_place.odb flow/eco_queries.tcl))
-$(eval $(call layout_stage,stitch_scan,$(BUILD)/spares.odb))
+$(eval $(call layout_stage,replace,$(BUILD)/spares.odb flow/eco_queries.tcl))
+$(eval $(call layout_stage,stitch_scan,$(BUILD)/replace.odb))
 $(eval $(call layout_stage,detailed_place,$(BUILD)/stitch_scan.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/detailed_place.odb flow/clock_tree_table.tcl))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb flow/eco_queries.tcl $(ROUTER_HOOKS)))
@@ -340,18 +345,21 @@ clean:
 early-def: $(BUILD)/stitch_scan.odb
 	STAGE=stitch_scan $(LAYOUT) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
-# Every view to GDS, the sign-off command, and the project's own checks on the
-# final netlist and DEF, for both revisions, then the chip top's acceptance of
-# both. SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
+# Every view to GDS, the sign-off command at both speed grades, and the
+# project's own checks on the final netlist and DEF, for both revisions, then
+# the chip top's acceptance of both. SIGNOFF_FLAGS=--record writes the figures
+# into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: gds handoff
-	signoff run signoff/orr.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/orr.toml --out build/signoff/orr $(SIGNOFF_FLAGS)
+	signoff run signoff/orr_130.toml --out build/signoff/orr_130 $(SIGNOFF_FLAGS)
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) xcheck RESET_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final/orr.def
 	$(MAKE) eco eco-rtl eco-handoff
 	signoff run signoff/orr_eco.toml --out build/signoff/orr_eco $(SIGNOFF_FLAGS)
+	signoff run signoff/orr_eco_130.toml --out build/signoff/orr_eco_130 $(SIGNOFF_FLAGS)
 	$(MAKE) eco-eqcheck
 	$(MAKE) eco-scan-sim
 	$(MAKE) mask-diff
@@ -457,33 +465,47 @@ define eco_edits
 endef
 
 # A spare output that the base's wires shut in stops the router, which names
-# it. The edits are then made again passing over such spares, for up to four
-# rounds.
-ECO_ROUNDS := 1 2 3 4
+# it. The edits are then made again passing over such spares. A base pin of a
+# touched net shut in by held wires stops it too; the held nets beside the pin
+# are then released and routed again with the touched nets. Up to four rounds.
+ECO_ROUNDS := 1 2 3 4 5 6 7 8
+
+# Nets whose routes the change replaces: the touched ones and those released
+ECO_ROUTED_NETS := $(ECO_BUILD)/route/routed_nets.txt
 
 $(ECO_BUILD)/final/orr.def: $(BUILD)/finish.odb $(BUILD)/final/orr.spef $(BUILD)/final/orr.def \
   $(ECO_FLOW) $(ECO_ROUTE) $(FLOW_COMMON)
 	@mkdir -p $(ECO_BUILD)/route $(ECO_BUILD)/final
-	rm -f $(ECO_BUILD)/blocked_spares.txt
+	rm -f $(ECO_BUILD)/blocked_spares.txt $(ECO_BUILD)/released_nets.txt
+	touch $(ECO_BUILD)/released_nets.txt
 	for round in $(ECO_ROUNDS); do \
 	  $(call eco_edits_command,$(BUILD),$(ECO_BUILD)); \
 	  if ECO_PATCHED_DEF=$(ECO_BUILD)/patched.def ECO_TOUCHED_NETS=$(ECO_BUILD)/touched_nets.txt \
+	       ECO_RELEASED=$(ECO_BUILD)/released_nets.txt \
 	       ECO_ROUTE_BUILD=$(ECO_BUILD)/route ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
 	       $(LAYOUT) flow/eco_route.tcl > $(ECO_BUILD)/route/eco_route_$$round.log 2>&1; then \
 	    cp $(ECO_BUILD)/route/eco_route_$$round.log $(ECO_BUILD)/route/eco_route.log; break; \
 	  fi; \
-	  if [ ! -s $(ECO_BUILD)/route/blocked_spares.txt ] || [ $$round = $(lastword $(ECO_ROUNDS)) ]; then \
+	  if [ $$round = $(lastword $(ECO_ROUNDS)) ] || \
+	     { [ ! -s $(ECO_BUILD)/route/blocked_spares.txt ] && [ ! -s $(ECO_BUILD)/route/released_nets.txt ]; }; then \
 	    tail -5 $(ECO_BUILD)/route/eco_route_$$round.log; exit 1; \
 	  fi; \
-	  echo "round $$round: $$(wc -l < $(ECO_BUILD)/route/blocked_spares.txt) spares shut in, edits again"; \
-	  cat $(ECO_BUILD)/route/blocked_spares.txt >> $(ECO_BUILD)/blocked_spares.txt; \
+	  if [ -s $(ECO_BUILD)/route/blocked_spares.txt ]; then \
+	    echo "round $$round: $$(wc -l < $(ECO_BUILD)/route/blocked_spares.txt) spares shut in, edits again"; \
+	    cat $(ECO_BUILD)/route/blocked_spares.txt >> $(ECO_BUILD)/blocked_spares.txt; \
+	  fi; \
+	  if [ -s $(ECO_BUILD)/route/released_nets.txt ]; then \
+	    echo "round $$round: $$(wc -l < $(ECO_BUILD)/route/released_nets.txt) held nets released beside shut-in base pins"; \
+	    cat $(ECO_BUILD)/route/released_nets.txt >> $(ECO_BUILD)/released_nets.txt; \
+	  fi; \
 	done
-	python3 flow/eco_splice.py --patched $(ECO_BUILD)/patched.def --touched $(ECO_BUILD)/touched_nets.txt \
+	cat $(ECO_BUILD)/touched_nets.txt $(ECO_BUILD)/released_nets.txt > $(ECO_ROUTED_NETS)
+	python3 flow/eco_splice.py --patched $(ECO_BUILD)/patched.def --touched $(ECO_ROUTED_NETS) \
 	  --base $(BUILD)/final/orr.def --route-build $(ECO_BUILD)/route --top-layer $(ECO_TOP_LAYER) \
 	  splice --routed $(ECO_BUILD)/route/routed.def --flight $@.new --report $(ECO_BUILD)/route/eco_splice.rpt
 	mv $@.new $@
 
-$(ECO_BUILD)/patched.def $(ECO_BUILD)/touched_nets.txt: $(ECO_BUILD)/final/orr.def ;
+$(ECO_BUILD)/patched.def $(ECO_BUILD)/touched_nets.txt $(ECO_ROUTED_NETS): $(ECO_BUILD)/final/orr.def ;
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/final/orr.def flow/eco_views.tcl flow/eco_timing.tcl $(FLOW_COMMON)
 	ECO_BUILD=$(ECO_BUILD) $(LAYOUT) flow/eco_views.tcl > $(ECO_BUILD)/eco_views.log 2>&1 \
@@ -511,9 +533,9 @@ eco-broken: $(BUILD)/finish.odb $(ECO_FLOW) flow/eco_broken_base.tcl
 # A flight DEF whose held net has moved by one track, which the splice check
 # refuses, so this fails
 eco-route-broken: $(ECO_BUILD)/final/orr.def
-	python3 flow/eco_splice.py --touched $(ECO_BUILD)/touched_nets.txt \
+	python3 flow/eco_splice.py --touched $(ECO_ROUTED_NETS) \
 	  shift --flight $(ECO_BUILD)/final/orr.def --out $(ECO_BUILD)/route/moved.def
-	python3 flow/eco_splice.py --patched $(ECO_BUILD)/patched.def --touched $(ECO_BUILD)/touched_nets.txt \
+	python3 flow/eco_splice.py --patched $(ECO_BUILD)/patched.def --touched $(ECO_ROUTED_NETS) \
 	  --base $(BUILD)/final/orr.def --route-build $(ECO_BUILD)/route --top-layer $(ECO_TOP_LAYER) \
 	  verify --flight $(ECO_BUILD)/route/moved.def --report $(ECO_BUILD)/route/moved.rpt
 

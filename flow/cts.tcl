@@ -247,7 +247,7 @@ puts "cts: $held_flops spare flip-flops held"
 
 # Port budgets now count from the trees' mean arrival
 set ::clock_tree_built 1
-source constraints/orr_func.sdc
+source $func_sdc
 
 read_sdc -mode shift constraints/orr_shift.sdc
 define_scene slow_shift -mode shift -liberty $slow_libs
@@ -259,9 +259,14 @@ define_scene fast_shift -mode shift -liberty $fast_libs
 
 # SRAM inputs hold long at the slow corner too, so hold is aimed past zero
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set_clock_uncertainty -hold $sram_repair_hold_uncertainty [get_pins [find_macro_clock_pins]]
+# downlink_ready loads registers clocked before and after the mean arrival
+# that its budget counts from; hold delay goes on the late branches only,
+# never on the trunk ahead of the setup-critical early ones
+set_dont_touch [port_trunk downlink_ready]
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [port_trunk downlink_ready]
 detailed_placement
 global_connect
 check_placement

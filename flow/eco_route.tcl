@@ -29,11 +29,23 @@ set tech  [ord::get_db_tech]
 # Touched nets
 # ------------------------------------------------------------------------------
 
-set handle [open $touched_list]
-set names [lsearch -all -inline -not [lmap line [split [read $handle] \n] { string trim $line }] {}]
-close $handle
+proc read_names {path} {
+  set handle [open $path]
+  set names [lsearch -all -inline -not [lmap line [split [read $handle] \n] { string trim $line }] {}]
+  close $handle
+  return $names
+}
+
+set names [read_names $touched_list]
 if {![llength $names]} {
   error "eco_route: $touched_list lists no net"
+}
+
+# Held nets released in an earlier round, because their wires shut in a pin
+# of a touched net, are routed again with the touched nets
+set released_list $::env(ECO_RELEASED)
+if {[file exists $released_list]} {
+  lappend names {*}[read_names $released_list]
 }
 
 # Any wire that a touched net still has is routed again from scratch
@@ -101,12 +113,14 @@ proc hold_net {net} {
 
 set held 0
 set held_wires 0
+set held_nets {}
 foreach net [$block getNets] {
   if {[info exists touched($net)] || [$net isSpecial]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
     incr held_wires
+    lappend held_nets $net
   }
   hold_net $net
   incr held
@@ -139,7 +153,8 @@ regexp {(\d+) gcell edges exceed the adjusted capacity} $route_messages -> overf
 # over it. The router then finds no way in and stops; the spares it names are
 # written out, so that the edits can take others.
 set blocked_file $route_build/blocked_spares.txt
-file delete $blocked_file
+file delete $blocked_file $route_build/released_nets.txt
+set release_margin [ord::microns_to_dbu 1.0]
 set route_command [list detailed_route \
   -bottom_routing_layer $bottom_layer \
   -top_routing_layer    $top_layer \
@@ -148,13 +163,59 @@ set route_command [list detailed_route \
   -verbose              1]
 set failed [catch {tee -variable route_log $route_command} message]
 if {$failed} {
-  set found [regexp -all -inline {No access point for (spare_[^/ ]+)/} [expr {[info exists route_log] ? $route_log : ""}]]
-  set names [lsort -unique [lmap {match name} $found { set name }]]
-  if {[llength $names]} {
+  set route_log [expr {[info exists route_log] ? $route_log : ""}]
+  set found [regexp -all -inline {No access point for (spare_[^/ ]+)/} $route_log]
+  set blocked [lsort -unique [lmap {match name} $found { set name }]]
+  if {[llength $blocked]} {
     set handle [open $blocked_file w]
-    puts $handle [join $names \n]
+    puts $handle [join $blocked \n]
     close $handle
-    error "eco_route: [llength $names] spare outputs have no way in, listed in $blocked_file"
+    error "eco_route: [llength $blocked] spare outputs have no way in, listed in $blocked_file"
+  }
+
+  # A base cell's pin on a touched net shut in by held wires: the held nets
+  # with wire within release_margin of the pin are released for the next
+  # round, if none of their wire lies above the change's top layer
+  set found [regexp -all -inline {No access point for ([^/ ]+)/(\S+) } $route_log]
+  set release {}
+  foreach {match inst_name pin_name} $found {
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set box   [$iterm getBBox]
+    set x1 [expr {[$box xMin] - $release_margin}]
+    set y1 [expr {[$box yMin] - $release_margin}]
+    set x2 [expr {[$box xMax] + $release_margin}]
+    set y2 [expr {[$box yMax] + $release_margin}]
+    foreach net $held_nets {
+      set near 0
+      set high 0
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia]} {
+            set layer [$sbox getTechLayer]
+          } elseif {[$sbox getTechVia] ne "NULL"} {
+            set layer [[$sbox getTechVia] getTopLayer]
+          } else {
+            set layer [[$sbox getBlockVia] getTopLayer]
+          }
+          if {[$layer getRoutingLevel] > $top_level} {
+            set high 1
+          }
+          if {[$sbox xMin] < $x2 && [$sbox xMax] > $x1 && [$sbox yMin] < $y2 && [$sbox yMax] > $y1} {
+            set near 1
+          }
+        }
+      }
+      if {$near && !$high} {
+        lappend release [$net getName]
+      }
+    }
+  }
+  set release [lsort -unique $release]
+  if {[llength $release]} {
+    set handle [open $route_build/released_nets.txt w]
+    puts $handle [join $release \n]
+    close $handle
+    error "eco_route: [expr {[llength $found] / 3}] base pins have no way in; [llength $release] held nets near them released, listed in $route_build/released_nets.txt"
   }
   error $message
 }

@@ -24,7 +24,7 @@ foreach lib [concat $slow_libs $fast_libs] {
 read_def $final/orr.def
 
 set ::clock_tree_built 1
-read_sdc -mode func constraints/orr_func.sdc
+read_sdc -mode func $func_sdc
 define_scene slow -mode func -liberty $slow_libs
 define_scene fast -mode func -liberty $fast_libs
 read_sdc -mode shift constraints/orr_shift.sdc

@@ -33,7 +33,7 @@ if {![llength $step_nets]} {
 }
 set_dont_touch $step_nets
 
-read_sdc constraints/orr_func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 
 # ------------------------------------------------------------------------------

@@ -54,9 +54,14 @@ global_route -congestion_report_file $build/global_route_congestion.rpt
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set_clock_uncertainty -hold $sram_repair_hold_uncertainty [get_pins [find_macro_clock_pins]]
+# downlink_ready loads registers clocked before and after the mean arrival
+# that its budget counts from; hold delay goes on the late branches only,
+# never on the trunk ahead of the setup-critical early ones
+set_dont_touch [port_trunk downlink_ready]
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [port_trunk downlink_ready]
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -69,3 +69,17 @@ proc find_macro_clock_pins {} {
   }
   return $pins
 }
+
+# A port's net and, behind a lone input buffer, that buffer's output net
+proc port_trunk {port} {
+  set net   [[[ord::get_db_block] findBTerm $port] getNet]
+  set trunk [list [$net getName]]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match *buf* [[$inst getMaster] getName]]} {
+      lappend trunk [[[$inst getFirstOutput] getNet] getName]
+    }
+  }
+  get_nets $trunk
+}

@@ -12,7 +12,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $build/$stage_input.odb
-tee -variable func_constraints {read_sdc -mode func constraints/orr_func.sdc}
+tee -variable func_constraints "read_sdc -mode func $func_sdc"
 define_scene slow -mode func -liberty $slow_libs
 source $platform/setRC.tcl
 

@@ -4,6 +4,16 @@
 # ------------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The layout is implemented at the faster grade, 130 MHz: synthesis and every
+# layout stage time clk at 7.69 ns. Setup at the product grade (115 MHz,
+# constraints/orr_func.sdc) follows on the same layout, since the two texts
+# differ only in the period, and hold does not depend on it.
+set func_sdc constraints/orr_func_130.sdc
+
+# ------------------------------------------------------------------------------
 # Kit
 # ------------------------------------------------------------------------------
 
@@ -218,6 +228,12 @@ set eco_free_sinks 6
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+# Setup is aimed past zero because the repair's estimates use nominal wire RC,
+# while sign-off times the slow corner on an extraction 12% higher: the worst
+# update path read 0.133 ns on nominal and 0.049 ns on the scaled extraction
+# (run F25).
+set setup_margin 0.15
 
 # Hold is aimed past zero because the SRAM inputs hold long at both corners.
 # From global routes to sign-off's extraction at the fast corner, the worst

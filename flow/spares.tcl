@@ -282,6 +282,100 @@ foreach group [group_pins $open_inputs $fanout_limit] {
   incr ties
 }
 
+# ------------------------------------------------------------------------------
+# Legal sites, fixed
+# ------------------------------------------------------------------------------
+
+# The spares and their ties take the free site nearest their point and are
+# fixed there, so that the whole design is placed again around them
+# (replace.tcl) and the update loop is planned with them in place.
+set site_dbu [ord::microns_to_dbu $site_width]
+set rows [lsort -integer -index 0 [lmap site_row [$block getRows] {
+  set box [$site_row getBBox]
+  list [$box yMin] [$box xMin] [$box xMax] [$site_row getOrient]
+}]]
+set row_ys [lsort -integer -unique [lmap site_row $rows { lindex $site_row 0 }]]
+
+array set taken {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  foreach y $row_ys {
+    if {$y + $row > [$box yMin] && $y < [$box yMax]} {
+      lappend taken($y) [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+proc site_free {y x1 x2} {
+  global taken
+  if {![info exists taken($y)]} {
+    return 1
+  }
+  foreach span $taken($y) {
+    if {$x1 < [lindex $span 1] && [lindex $span 0] < $x2} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc fix_on_site {inst} {
+  global rows row_ys row site_dbu taken
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] x y
+  set nearest [lindex [lsort -integer -index 1 [lmap row_y $row_ys { list $row_y [expr {abs($row_y - $y)}] }]] 0 0]
+  set first [lsearch -exact $row_ys $nearest]
+  set best ""
+  for {set reach 0} {$reach < 100} {incr reach} {
+    if {$best ne "" && $reach * $row > [lindex $best 0]} break
+    foreach index [lsort -unique [list [expr {$first - $reach}] [expr {$first + $reach}]]] {
+      if {$index < 0 || $index >= [llength $row_ys]} continue
+      set row_y [lindex $row_ys $index]
+      foreach candidate $rows {
+        lassign $candidate cy x_min x_max orient
+        if {$cy != $row_y || $x_max - $x_min < $width} continue
+        set site_x [expr {$x_min + round(double(min(max($x, $x_min), $x_max - $width) - $x_min) / $site_dbu) * $site_dbu}]
+        for {set step 0} {$step < 400} {incr step} {
+          set offset [expr {($step + 1) / 2 * ($step % 2 ? 1 : -1) * $site_dbu}]
+          set left [expr {$site_x + $offset}]
+          if {$left < $x_min || $left + $width > $x_max} continue
+          if {[site_free $row_y $left [expr {$left + $width}]]} {
+            set cost [expr {abs($left - $x) + abs($row_y - $y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+              set best [list $cost $left $row_y $orient]
+            }
+            break
+          }
+        }
+      }
+    }
+  }
+  if {$best ne ""} {
+    lassign $best cost left row_y orient
+    $inst setOrient $orient
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
+    lappend taken($row_y) [list $left [expr {$left + $width}]]
+    return $cost
+  }
+  error "spares: no free site near [$inst getName]"
+}
+
+set moved {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set distance [fix_on_site $inst]
+    lappend moved $distance
+    if {$distance > [ord::microns_to_dbu 20.0]} {
+      puts [format "spares: %s moved %.2f um to a free site" [$inst getName] [ord::dbu_to_microns $distance]]
+    }
+  }
+}
+set moved [lsort -integer $moved]
+puts [format "spares: %d cells fixed on sites, moved a median %.2f um, at most %.2f um" [llength $moved] \
+  [ord::dbu_to_microns [lindex $moved [expr {[llength $moved] / 2}]]] [ord::dbu_to_microns [lindex $moved end]]]
+
 # Combinational spares are held from here on. The flip-flops stay free until
 # the clock tree has taken them, because the tree builder stops on a held sink.
 foreach name $spares {

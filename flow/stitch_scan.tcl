@@ -3,7 +3,7 @@
 # Scan chains stitched by location, and the scan enable tree
 # ------------------------------------------------------------------------------
 
-set stage_input spares
+set stage_input replace
 source flow/read_design.tcl
 
 set block [ord::get_db_block]

@@ -21,7 +21,7 @@ if {$from_def} {
 } else {
   read_db $::env(CHECK_DB)
 }
-read_sdc -mode func constraints/orr_func.sdc
+read_sdc -mode func $func_sdc
 define_scene slow -mode func -liberty $slow_libs
 
 set block [ord::get_db_block]
