@@ -31,7 +31,35 @@ set step_nets [get_nets u_cluster.g_candidate*.u_step_*.difference*]
 if {![llength $step_nets]} {
   error "floorplan: no difference net of the centroid update adders"
 }
+
+# A sign net may reach more loads than the fanout limit, which repair cannot
+# mend on a kept net. The loads of the step bits that stay on the sign in the
+# late change (bits 12 and 13) then go behind a buffer of their own, which the
+# change leaves in place.
+set block [ord::get_db_block]
+set fanout_limit 8
+source flow/eco_queries.tcl
+source flow/eco_step_pins.tcl
+set moved [concat {*}[dict values $moved_loads]]
+set sign_buffers 0
+foreach net [$block getNets] {
+  if {![regexp {u_step_[iq]\.difference} [$net getName]]} continue
+  set loads [sinks $net]
+  if {[llength $loads] <= $fanout_limit} continue
+  set staying [lmap iterm $loads { expr {$iterm in $moved ? [continue] : $iterm} }]
+  if {[llength $loads] - [llength $staying] + 1 > $fanout_limit || [llength $staying] < 2} {
+    error "floorplan: [$net getName] has [llength $loads] loads, [llength $staying] of them on unchanged step bits"
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap pin $staying { sta::db_to_sta_pin $pin }] \
+    -buffer_name sign_buffer -net_name sign_load
+  incr sign_buffers
+}
+puts "floorplan: $sign_buffers sign nets over the fanout limit split"
+
 set_dont_touch $step_nets
+if {$sign_buffers} {
+  set_dont_touch [get_cells sign_buffer*]
+}
 
 read_sdc $func_sdc
 source $platform/setRC.tcl
