@@ -235,15 +235,18 @@ set eco_free_sinks 6
 # (run F25).
 set setup_margin 0.15
 
-# Hold is aimed past zero because the SRAM inputs hold long at both corners.
-# From global routes to sign-off's extraction at the fast corner, the worst
-# SRAM input lost 0.09 to 0.12 ns of hold slack (runs F13 and F14).
-set hold_margin 0.15
+# Hold is aimed past zero, because the flow's hold estimate on flip-flop
+# paths reads up to 0.05 ns better than sign-off's extraction at the fast
+# corner (0.15 ns aimed, +0.100 ns signed off in S6). A wider margin added
+# 3,500 um2 of hold cells at 7.69 ns and took the utilization past 53% (run
+# F28).
+set hold_margin 0.10
 
-# The SRAM inputs lose a further 0.1 ns or so of hold from the repair's
-# estimates to extraction, so their clock pins carry a larger hold uncertainty
-# while hold is repaired: the constraints' 0.05 ns and 0.10 ns more.
-set sram_repair_hold_uncertainty 0.15
+# The SRAM inputs lose more, 0.09 to 0.12 ns from global routes to sign-off
+# (runs F13 and F14), so their clock pins carry a larger hold uncertainty
+# while hold is repaired: the constraints' 0.05 ns and 0.15 ns more, which
+# keeps their aim of release 1.2.
+set sram_repair_hold_uncertainty 0.20
 
 # ------------------------------------------------------------------------------
 # Scan
