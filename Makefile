@@ -103,7 +103,11 @@ $(BUILD)/final/orr.gds: $(BUILD)/finish.odb $(GDS_INPUTS)
 # Each corner's timing view is written in a session of its own, from the
 # constraints less the chip top's driving cells.
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES   := func shift
+
+# Function mode at 115 MHz (func) and at 130 MHz (func_130), and scan shift,
+# each from constraints/orr_MODE.sdc. The Liberty views are written from the
+# product constraints alone, because their arcs do not depend on the period.
+HANDOFF_MODES   := func func_130 shift
 
 # Views of one revision: database, GDS, folder
 handoff_files = $(3)/orr.gds $(3)/orr.lef $(3)/orr.v $(3)/orr_pins.csv $(3)/orr_clock_arrival.csv \
@@ -569,7 +573,8 @@ eco-scan-sim: $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/stitch_scan.rpt
 # Hand-off views of the late change, and the chip top's acceptance run
 # ------------------------------------------------------------------------------
 
-.PHONY: eco-handoff check-revisions check-revisions-broken acceptance acceptance-base acceptance-eco acceptance-broken mask-diff mask-diff-broken
+.PHONY: eco-handoff check-revisions check-revisions-broken acceptance acceptance-base acceptance-eco acceptance-base-130 acceptance-eco-130 \
+  acceptance-broken acceptance-broken-grade acceptance-broken-period mask-diff mask-diff-broken
 
 ECO_HANDOFF := $(ECO_BUILD)/handoff
 
@@ -601,20 +606,37 @@ check-revisions-broken: $(HANDOFF)/orr_pins.csv $(ECO_HANDOFF)/orr_pins.csv
 	  $(ECO_HANDOFF)/orr.lef > $(ACCEPTANCE)/moved_pin/orr.lef
 	tclsh scripts/acceptance/revisions.tcl $(HANDOFF) $(ACCEPTANCE)/moved_pin
 
-# Flat port slack of each revision, from sign-off's own timing
-build/signoff_slack/report.json: $(BUILD)/final/orr.gds signoff/orr.toml $(CONSTRAINTS)
+# Speed grades: the chip top's clk period and the function mode of the
+# hand-off SDC. Sign-off calls the function mode func at both grades.
+grade_period_115 := 8.70
+grade_period_130 := 7.69
+grade_mode_115   := func
+grade_mode_130   := func_130
+
+# Flat port slack of each revision at each grade, from sign-off's own timing
+SIGNOFF_CONFIGS := $(wildcard signoff/*.toml)
+
+build/signoff_slack/report.json: $(BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
 	signoff run signoff/orr.toml --only slack --out build/signoff_slack -j 4
 
-build/signoff_eco_slack/report.json: $(ECO_BUILD)/final/orr.gds signoff/orr_eco.toml $(CONSTRAINTS)
+build/signoff_eco_slack/report.json: $(ECO_BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
 	signoff run signoff/orr_eco.toml --only slack --out build/signoff_eco_slack -j 4
 
-# Acceptance of one revision: name, views, flat timing, pin check, floorplan
-# of four copies and port timing against the flat sign-off at each corner
+build/signoff_130_slack/report.json: $(BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
+	signoff run signoff/orr_130.toml --only slack --out build/signoff_130_slack -j 4
+
+build/signoff_eco_130_slack/report.json: $(ECO_BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
+	signoff run signoff/orr_eco_130.toml --only slack --out build/signoff_eco_130_slack -j 4
+
+# Acceptance of one revision at one grade: name, views, flat timing, grade.
+# Pin check, floorplan of four copies and port timing against the flat
+# sign-off at each corner.
 # The outline frozen with the RTL (specification, section 7)
 PLANNED_OUTLINE := 2073.60 1357.02
 
 define acceptance_run
 	REVISION=$(1) VIEWS=$(2) FLAT_TIMING=$(3) ACCEPTANCE_DIR=$(ACCEPTANCE)/$(1) PLANNED_OUTLINE='$(PLANNED_OUTLINE)' \
+	  GRADE=$(4) CLK_PERIOD=$(grade_period_$(4)) FUNC_MODE=$(grade_mode_$(4)) \
 	  CORNERS='$(HANDOFF_CORNERS)' SLACK_TOLERANCE=$(SLACK_TOLERANCE) \
 	  LAYOUT='$(LAYOUT)' PYTHON='$(PYTHON_EXE)' tclsh scripts/acceptance/run.tcl
 endef
@@ -622,12 +644,18 @@ endef
 ACCEPTANCE_SCRIPTS := $(wildcard scripts/acceptance/*)
 
 acceptance-base: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
-	$(call acceptance_run,base,$(HANDOFF),build/signoff_slack)
+	$(call acceptance_run,base,$(HANDOFF),build/signoff_slack,115)
 
 acceptance-eco: $(call handoff_files,,,$(ECO_HANDOFF)) build/signoff_eco_slack/report.json $(ACCEPTANCE_SCRIPTS)
-	$(call acceptance_run,eco,$(ECO_HANDOFF),build/signoff_eco_slack)
+	$(call acceptance_run,eco,$(ECO_HANDOFF),build/signoff_eco_slack,115)
 
-acceptance: acceptance-base acceptance-eco check-revisions
+acceptance-base-130: $(call handoff_files,,,$(HANDOFF)) build/signoff_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,base_130,$(HANDOFF),build/signoff_130_slack,130)
+
+acceptance-eco-130: $(call handoff_files,,,$(ECO_HANDOFF)) build/signoff_eco_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,eco_130,$(ECO_HANDOFF),build/signoff_eco_130_slack,130)
+
+acceptance: acceptance-base acceptance-eco acceptance-base-130 acceptance-eco-130 check-revisions
 
 # The base's views with downlink_ready renamed in the Liberty views, the
 # netlist and the GDS (a name of the same length there), which fails
@@ -638,7 +666,7 @@ acceptance-broken: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report
 	sed -i 's/"downlink_ready"/"downlink_rdy"/' $(ACCEPTANCE)/renamed_pin/views/orr_*.lib
 	sed -i 's/\<downlink_ready\>/downlink_rdy/g' $(ACCEPTANCE)/renamed_pin/views/orr.v
 	LC_ALL=C sed -i 's/downlink_ready/downlink_readY/g' $(ACCEPTANCE)/renamed_pin/views/orr.gds
-	$(call acceptance_run,renamed_pin,$(ACCEPTANCE)/renamed_pin/views,build/signoff_slack)
+	$(call acceptance_run,renamed_pin,$(ACCEPTANCE)/renamed_pin/views,build/signoff_slack,115)
 
 # The base's views with an abstract 10.08 um wider than the planned outline,
 # which fails the floorplan step
@@ -647,7 +675,24 @@ acceptance-broken-outline: $(call handoff_files,,,$(HANDOFF)) build/signoff_slac
 	mkdir -p $(ACCEPTANCE)/wide_outline/views
 	cp $(call handoff_files,,,$(HANDOFF)) $(ACCEPTANCE)/wide_outline/views/
 	awk '$$1 == "SIZE" { $$2 += 10.08 } { print }' $(HANDOFF)/orr.lef > $(ACCEPTANCE)/wide_outline/views/orr.lef
-	$(call acceptance_run,wide_outline,$(ACCEPTANCE)/wide_outline/views,build/signoff_slack)
+	$(call acceptance_run,wide_outline,$(ACCEPTANCE)/wide_outline/views,build/signoff_slack,115)
+
+# The base's views at 130 MHz with the product's function-mode SDC in place of
+# the grade's, which fails the flat step by the 1.01 ns between the periods
+acceptance-broken-grade: $(call handoff_files,,,$(HANDOFF)) build/signoff_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	rm -rf $(ACCEPTANCE)/product_sdc
+	mkdir -p $(ACCEPTANCE)/product_sdc/views
+	cp $(call handoff_files,,,$(HANDOFF)) $(ACCEPTANCE)/product_sdc/views/
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF)/orr_func_$$corner.sdc $(ACCEPTANCE)/product_sdc/views/orr_func_130_$$corner.sdc || exit 1; \
+	done
+	$(call acceptance_run,product_sdc,$(ACCEPTANCE)/product_sdc/views,build/signoff_130_slack,130)
+
+# The base's views at 130 MHz timed in a top whose clk runs at the product's
+# 8.70 ns, which fails the model step against the grade's flat sign-off
+acceptance-broken-period: grade_period_130 := $(grade_period_115)
+acceptance-broken-period: $(call handoff_files,,,$(HANDOFF)) build/signoff_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,product_period,$(HANDOFF),build/signoff_130_slack,130)
 
 # Masks that differ between the base's GDS and the late change's, compared
 # layer by layer on the flattened top cell. The late change is metal-only, so

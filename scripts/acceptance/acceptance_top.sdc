@@ -3,8 +3,9 @@
 # Function mode of the four-copy top, block budgets
 # ------------------------------------------------------------------------------
 
-# The timing script sets these from the block's clock arrival table before it
-# reads this file.
+# The timing script sets these from the speed grade and the block's clock
+# arrival table before it reads this file.
+#   clk_period            clk period of the grade, ns
 #   core_early core_late  clk arrival at the block's registers, ns
 #   ring_early ring_late  ring_clk arrival at the block's registers, ns
 
@@ -13,12 +14,12 @@
 # ------------------------------------------------------------------------------
 
 # Each copy's clock pins, straight from a port, as from a leaf of the chip's tree
-create_clock -name clk      -period 8.70 [get_ports {clk[*]}]
+create_clock -name clk      -period $clk_period [get_ports {clk[*]}]
 create_clock -name ring_clk -period 50.0 [get_ports {ring_clk[*]}]
 set_propagated_clock [get_clocks {clk ring_clk}]
 
 # The chip's own registers on each interface
-create_clock -name chip_clk      -period 8.70
+create_clock -name chip_clk      -period $clk_period
 create_clock -name chip_ring_clk -period 50.0
 
 set_clock_uncertainty -setup 0.26 [all_clocks]

@@ -12,11 +12,12 @@ source scripts/acceptance/flat_slack.tcl
 
 set views     $::env(VIEWS)
 set mode      $::env(MODE)
+set flat_mode $::env(FLAT_MODE)
 set corner    $::env(CORNER)
 set flat      $::env(FLAT_TIMING)
 set tolerance $::env(SLACK_TOLERANCE)
 
-if {[catch {flat_port_slacks $flat $mode $corner} reference]} {
+if {[catch {flat_port_slacks $flat $flat_mode $corner} reference]} {
   puts "FAIL  $reference"
   exit 1
 }

@@ -5,13 +5,22 @@
 
 # Every step runs, even after a failed one, so that one run shows every fault.
 # The make file passes the command lines of the layout tool and of Python.
-set revision $::env(REVISION)
-set views    $::env(VIEWS)
-set flat     $::env(FLAT_TIMING)
-set work     $::env(ACCEPTANCE_DIR)
-set corners  $::env(CORNERS)
-set layout   $::env(LAYOUT)
-set python   $::env(PYTHON)
+set revision  $::env(REVISION)
+set views     $::env(VIEWS)
+set flat      $::env(FLAT_TIMING)
+set work      $::env(ACCEPTANCE_DIR)
+set corners   $::env(CORNERS)
+set layout    $::env(LAYOUT)
+set python    $::env(PYTHON)
+set grade     $::env(GRADE)
+set func_mode $::env(FUNC_MODE)
+
+# The speed grade sets the top's clk period and the function mode of the views
+if {![string is double -strict $::env(CLK_PERIOD)] || $func_mode eq ""} {
+  puts "FAIL  grade $grade: no clk period or function mode"
+  puts "ACCEPTANCE FAIL $revision at $grade MHz: $work"
+  exit 1
+}
 
 file mkdir $work
 set ::env(GDS)            $views/orr.gds
@@ -46,8 +55,10 @@ step floorplan [list {*}$layout scripts/acceptance/floorplan.tcl]
 foreach corner $corners {
   set ::env(CORNER) $corner
   step timing_$corner [list {*}$layout scripts/acceptance/timing.tcl]
-  foreach mode {func shift} {
-    set ::env(MODE) $mode
+  # Mode of the hand-off SDC, and the sign-off's name of that mode
+  foreach {mode flat_mode} [list $func_mode func shift shift] {
+    set ::env(MODE)      $mode
+    set ::env(FLAT_MODE) $flat_mode
     step flat_${mode}_$corner [list {*}$layout scripts/acceptance/flat.tcl]
   }
 }
@@ -103,7 +114,7 @@ foreach {pattern group} $groups {
 close $table
 
 if {$failed} {
-  puts "ACCEPTANCE FAIL $revision: $work"
+  puts "ACCEPTANCE FAIL $revision at $grade MHz: $work"
   exit 1
 }
-puts "ACCEPTANCE PASS $revision: $work/summary.txt"
+puts "ACCEPTANCE PASS $revision at $grade MHz: $work/summary.txt"

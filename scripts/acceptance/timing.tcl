@@ -11,6 +11,7 @@ source flow/settings.tcl
 set views     $::env(VIEWS)
 set work      $::env(ACCEPTANCE_DIR)
 set corner    $::env(CORNER)
+set func_mode $::env(FUNC_MODE)
 set flat      $::env(FLAT_TIMING)
 set tolerance $::env(SLACK_TOLERANCE)
 
@@ -19,18 +20,25 @@ read_liberty $views/orr_$corner.lib
 read_db $work/floorplan.odb
 
 # ------------------------------------------------------------------------------
-# Constraints with the block's clock arrival at this corner
+# Constraints at the grade's period, with the block's clock arrival at this
+# corner
 # ------------------------------------------------------------------------------
+
+set clk_period $::env(CLK_PERIOD)
 
 set arrivals [open $views/orr_clock_arrival.csv]
 gets $arrivals
 while {[gets $arrivals line] >= 0} {
   lassign [split $line ,] mode row_corner clock early late
-  if {$mode eq "func" && $row_corner eq $corner} {
+  if {$mode eq $func_mode && $row_corner eq $corner} {
     dict set arrival $clock [list $early $late]
   }
 }
 close $arrivals
+if {![info exists arrival]} {
+  puts "FAIL  no clock arrival of mode $func_mode at the $corner corner in $views/orr_clock_arrival.csv"
+  exit 1
+}
 lassign [dict get $arrival clk]      core_early core_late
 lassign [dict get $arrival ring_clk] ring_early ring_late
 
