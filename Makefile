@@ -569,6 +569,24 @@ eco-scan-sim: $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/stitch_scan.rpt
 	$(MAKE) -o $(ECO_BUILD)/eco.odb scan-sim SCAN_NETLIST=$(ECO_BUILD)/final/orr.v \
 	  SCAN_REPORT=$(ECO_BUILD)/stitch_scan.rpt CHECK_BUILD=$(ECO_BUILD)/checks
 
+# Slack by path class of both revisions at both grades (flow/grade_timing.tcl),
+# on the router's extraction scaled to each corner
+GRADE_TIMING := build/grade_timing
+GRADE_SDC_115 := constraints/orr_func.sdc
+GRADE_SDC_130 := constraints/orr_func_130.sdc
+
+.PHONY: grade-timing
+grade-timing: $(BUILD)/finish.odb $(BUILD)/final/orr.spef $(ECO_BUILD)/eco.odb $(ECO_BUILD)/final/orr.spef flow/grade_timing.tcl
+	@mkdir -p $(GRADE_TIMING)
+	for grade in 115 130; do \
+	  sdc=$$(if [ $$grade = 115 ]; then echo $(GRADE_SDC_115); else echo $(GRADE_SDC_130); fi); \
+	  GRADE_DB=$(BUILD)/finish.odb GRADE_SPEF=$(BUILD)/final/orr.spef GRADE_SDC=$$sdc \
+	    GRADE_OUT=$(GRADE_TIMING)/base_$$grade.rpt $(LAYOUT) flow/grade_timing.tcl > $(GRADE_TIMING)/base_$$grade.log 2>&1 || exit 1; \
+	  GRADE_DB=$(ECO_BUILD)/eco.odb GRADE_SPEF=$(ECO_BUILD)/final/orr.spef GRADE_SDC=$$sdc \
+	    GRADE_OUT=$(GRADE_TIMING)/flight_$$grade.rpt $(LAYOUT) flow/grade_timing.tcl > $(GRADE_TIMING)/flight_$$grade.log 2>&1 || exit 1; \
+	done
+	cat $(GRADE_TIMING)/*.rpt
+
 # ------------------------------------------------------------------------------
 # Hand-off views of the late change, and the chip top's acceptance run
 # ------------------------------------------------------------------------------
