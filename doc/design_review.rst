@@ -169,3 +169,38 @@ passes over each spare that the router names and maps again. A touched net
 that the base had routed on Metal5 would change Metal5 when rerouted (15 nets
 in a trial), so the nets that the change rewires are held to Metal2 to Metal4
 in the base (floorplan document, section 7).
+
+7 Speed grade plan
+==================
+
+The plan of release 1.3 (the same layouts signed off at 115 and 130 MHz) was
+read against the requirements and the run records of release 1.2. The cases
+below were found before any run of the release.
+
+===  ===========================================================  ========  ===================================================  ===========================
+No.  Failing case                                                 Severity  Fix                                                  Covered by
+===  ===========================================================  ========  ===================================================  ===========================
+S1   The flight revision's update path could miss the grade       serious   The flight revision's own update path is timed       first figures P2 and P4,
+     where the base meets it, since the step select was                     beside the base's from the first run, and through    ``make grade-timing``
+     estimated at 0.3 ns                                                    the step selects as a class of its own               (E12 +0.428 ns), S10
+S2   A miss at the grade alone would replace the metal-only       serious   A miss at the grade is listed for that revision      not needed: S8 and S10
+     flight revision by the placed fallback                                 with its best period and keeps its 115 MHz           met the grade
+                                                                            sign-off; the fallback stands only for a miss of
+                                                                            the product's targets
+S3   The hold delay cell on ``downlink_ready`` stood at the       moderate  Hold repair keeps off the port's trunk, so hold      F27, F29 (one hold cell,
+     port, ahead of the setup-critical loads, although only                 delay can only go on branches; the budget's          on the branch to
+     the branches clocked after the mean need it                            minimum of 0 ns against the mean stays               ``u_downlink.event_sent``),
+                                                                                                                                 S8 slack
+S4   The ring ports were listed among the first misses, though    minor     The loss is stated for ``clk`` paths only, and the   S8 slack (ring ports on
+     they are timed on ``ring_clk`` at 50 ns and cross through              ring ports are left out of the path classes          ``ring_clk``)
+     synchronizers
+===  ===========================================================  ========  ===================================================  ===========================
+
+The reading of release 1.2 found two more cases. The README said that the
+late change's nets are routed on Metal1 to Metal4, where the run record and
+section 7 of the floorplan document say Metal2 to Metal4. The routes are on
+Metal2 to Metal4, and they reach the cells' pins through Via1, whose Metal1
+enclosures and the removed tie-offs' cuts change the Metal1 mask; the
+floorplan document, section 7, and the README now say so. The continuous
+integration's tool check named the team's tools in its own text; it now takes
+them from the make include in ``tools/`` (``make tool-names``).

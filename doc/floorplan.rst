@@ -275,9 +275,12 @@ leaves behind the clustering engine's gate keep 468 free sinks in F21 and
 
 From release 1.2 the base carries spare cells, so that the late change can be
 made in the metal and via masks alone. ``flow/spares.tcl`` places them after
-global placement and before scan stitching, finds every place by query, ties
-each input low through ``sg13g2_tielo`` cells of at most 8 loads and leaves
-each output open. The combinational spares and the tie cells are marked
+the first global placement, finds every place by query, ties each input low
+through ``sg13g2_tielo`` cells of at most 8 loads and leaves each output open.
+From release 1.3 it fixes each spare and tie cell on the free site nearest its
+place, and ``flow/replace.tcl`` then places the whole design again from the
+first placement's positions, so that the update loop is planned around the
+change set instead of being spread by legalization. The combinational spares and the tie cells are marked
 dont_touch when placed. The spare flip-flops stay unmarked until the clock
 tree has taken them, because the tree builder stops on a dont_touch sink, and
 ``flow/cts.tcl`` marks them after the tree is built. A spare is named
@@ -312,7 +315,13 @@ sg13g2_dlygate4sd3_1  0       4                   65.3        middle of the adde
 
 Each adder gets 18 multiplexers, one at the mean place of the loads of each of
 its 12 changed step bits and one more a row above every second bit, so that a
-step select never has to reach to the next adder. The buffers serve the
+step select never has to reach to the next adder. While the design is placed
+again, each bit's nearest select reads the bit's two difference nets, as the
+flight revision will, at a net weight of 8, and the tie-offs are restored
+afterwards. The adder cells then stay beside their fixed selects: in run F29
+the 96 bits lie a median 5.8 um from their selects, 90% within 12.5 um and
+all within 29.7 um (``build/flow/replace.rpt``). Without that pull the median
+was 21.4 um and the worst 83.6 um (run F25). The buffers serve the
 select's tree of 12 and 2 buffers. The delay cells are there for hold on the
 count and are counted apart from the buffers. The change set's flip-flops are
 sinks of the clustering engine's gated clock and take the centroid
@@ -335,14 +344,18 @@ Total                      726    10,255.0
 
 The spares and their tie cells take 10,255 um2, 1.9% of the standard cells,
 and raise the utilization of section 1 from 52.4% (run F22) to 52.8% (run F23)
-on the same outline. The spare flip-flops are stitched into the chains like
+on the same outline. Implemented at 130 MHz, run F29 has 52.9%. The spare flip-flops are stitched into the chains like
 any other (section 8).
 
 The router would otherwise cross an open spare output, so every net that the
 late change rewires is kept on Metal2 to Metal4 in the base: the adders' kept
 difference nets, the copies of the elapsed count, the tie nets and the spare
 flip-flops' outputs (315 nets in F23). The change's own routes then stay on
-Metal2 to Metal4, and Via4 and the layers above it are the base's.
+Metal2 to Metal4, and Via4 and the layers above it are the base's. They reach
+the cells' Metal1 pins through Via1 cuts (1,198 on the 335 routed nets of run
+E12), each with its Metal1 enclosure. Those enclosures, and the Via1 cuts of
+the tie-offs that the change removes, are why the Metal1 mask differs between
+the revisions, although no Metal1 wire is drawn.
 
 The picture shows the change set in the flight layout. Spares that the change
 uses are red, spares left free orange, the adder cells that the step selects
@@ -405,7 +418,29 @@ minimum RC, and only its timing checks were run (slack, electrical, clocks,
 sdc, constrained and exceptions). Placement, routing, antennas, grid, drop,
 DRC and LVS were not run by sign-off on this block.
 
-10 Runs
+10 Timing budgets at both grades
+================================
+
+The table gives the binding ``clk`` paths of the plan at the slow corner at
+both grades. Each budget is the period, less the port delay where there is
+one and the 0.26 ns setup uncertainty, times 0.95 for the 5% derate, so each
+``clk`` path loses 1.01 x 0.95 = 0.96 ns at 130 MHz. The SRAM row is the loop's
+budget less the 512x32 macro's slow-corner access of up to 6.52 ns and a
+register's setup time. The ring ports are timed on ``ring_clk`` at 50 ns at
+both grades. Slack is run F29's at 7.69 ns (``runs/F29_grade_timing.txt``).
+
+=====================================  ==========  ==========  ==============
+Path                                   8.70 ns     7.69 ns     F29 at 7.69 ns
+=====================================  ==========  ==========  ==============
+Centroid loop, register to register    8.02 ns     7.06 ns     +0.442 ns
+SRAM read to first register            1.3 ns      0.34 ns     +0.403 ns
+``downlink_ready`` to registers        2.65 ns     1.69 ns     +0.365 ns
+Register to ``downlink_*`` outputs     2.65 ns     1.69 ns     +0.824 ns
+``sample_*`` to registers              4.31 ns     3.35 ns     +2.295 ns
+Ring ports, on ``ring_clk``            28.25 ns    28.25 ns    not classed
+=====================================  ==========  ==========  ==============
+
+11 Runs
 =======
 
 All runs used ``make`` in this repository with 4 demodulator lanes, at 8
@@ -433,4 +468,11 @@ F14    port buffers and a hold margin of 0.15 ns
 F15    a hold margin of 0.20 ns, taken back
 F16    the settings of F14 again
 F17    the settings of this repository, with F14's figures
+F23    release 1.2: spares after global placement, 115 MHz
+F24    release 1.3: every stage at 7.69 ns, spares as in F23
+F25    spares fixed on sites, the design placed again with a pull of 8
+F26    setup aimed 0.15 ns past zero
+F27    hold repair off ``downlink_ready``'s trunk
+F28    sign nets over the fanout limit split at the floorplan
+F29    hold aimed 0.10 ns past zero, 0.30 ns at the SRAM clock pins
 =====  ====================================================================

@@ -36,8 +36,9 @@ File                          Content
 ``orr_fast.lib``              timing view at 1.32 V, -40 C
 ``orr.v``                     final netlist with scan, without fillers
 ``orr_<corner>.spef``         parasitics of each corner (section 2.2)
-``orr_<mode>_<corner>.sdc``   constraints of each mode (``func``, ``shift``) at
-                              each corner, standalone (section 2.3)
+``orr_<mode>_<corner>.sdc``   constraints of each mode at each corner,
+                              standalone (section 2.3): ``func`` at 115 MHz,
+                              ``func_130`` at 130 MHz, ``shift``
 ``orr_clock_arrival.csv``     clock arrivals that the constraints hold
 ``orr_pins.csv``              pin order: pin, direction, edge, position along the
                               edge, layer (section 3)
@@ -45,7 +46,9 @@ File                          Content
 
 Each Liberty view is written in a session of its own from constraints without
 the driving-cell lines, so that the fast view carries the fast clock-to-output
-delays. The views model function mode. Scan shift at the chip top is timed
+delays. The views model function mode. They are written from the product's
+constraints and serve both speed grades: written from the 130 MHz constraints,
+all three came out byte for byte the same. Scan shift at the chip top is timed
 flat, with the netlist, a SPEF and the ``shift`` constraints.
 
 2.2 Parasitics
@@ -143,11 +146,20 @@ section 2.
 4 Clocks and resets
 ===================
 
-``clk`` (115 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other.
+``clk`` (115 MHz, or 130 MHz at the faster grade) and ``ring_clk`` (20 MHz)
+are asynchronous to each other. The same layout of each revision is signed
+off at both grades of ``clk``. The grades differ only in its period: the
+constraints are one text (``constraints/orr_func_common.sdc``) with the period
+set by ``orr_func.sdc`` (8.70 ns) or ``orr_func_130.sdc`` (7.69 ns), and the
+port budgets, uncertainty, derates and the ring clock stay as they are. A chip
+top that runs ``clk`` at 130 MHz takes the ``func_130`` constraints of section
+2.1 and the same views. Its power figure is an upper bound, because the
+workload paces eight samples in 115 cycles at any period, which is 9.05 Msps
+at 7.69 ns against the beamformer's 8 Msps.
 Port budgets count from the mean arrival of each clock at the block's
 registers, so the chip top balances its own flip-flops on the same interface to
-that arrival. Sign-off measured a mean latency of 1.566 ns and a skew of
-0.180 ns at the slow corner on the base (run S6, release 1.2). Section 2.3
+that arrival. Sign-off measured a mean latency of 1.505 ns and a skew of
+0.225 ns at the slow corner on the base (run S7, release 1.3). Section 2.3
 gives the early and late arrival of the register nearest the mean at each
 corner, which the hand-off constraints use. Release 1.1 clocks 1,543
 flip-flops more through clock gates than release 1.0 (floorplan document,
@@ -270,7 +282,8 @@ chained between the copies. Its floorplan script places the copies from the
 LEF in two columns and two rows, all in orientation R0, with channels of
 100.80 um and 102.06 um on a die of 4,348.80 x 2,921.94 um.
 
-Its constraints (``scripts/acceptance/acceptance_top.sdc``) time each copy's
+Its constraints (``scripts/acceptance/acceptance_top.sdc``) run ``clk`` at
+the period of the grade under test (8.70 or 7.69 ns) and time each copy's
 ports against a virtual clock for the chip's own registers, with the budgets
 listed below counted from the block's clock arrival at the corner timed
 (section 2.3).
@@ -293,8 +306,9 @@ as in section 2.4 and the specification.
 7.2 Steps
 ---------
 
-``make acceptance`` runs the steps below for each revision and then the
-revision check of section 6. Every step runs even after a failed one, and a
+``make acceptance`` runs the steps below for each revision at each grade, four
+runs in all, and then the revision check of section 6. A run at 130 MHz takes
+the views' ``func_130`` constraints and sign-off's slack at that grade. Every step runs even after a failed one, and a
 step that stops without a verdict fails.
 
 ===========  ==============================================================
@@ -313,8 +327,9 @@ Flat         at each corner and in each mode, the netlist with the corner's
 ===========  ==============================================================
 
 The flat sign-off figures are the port slacks of sign-off's own slack check,
-run on the same database into a folder of its own (``build/signoff_slack``,
-``build/signoff_eco_slack``). The tolerance of 25 ps is half the hold
+run on the same database into a folder of its own for each configuration
+(``build/signoff_slack``, ``build/signoff_eco_slack``,
+``build/signoff_130_slack``, ``build/signoff_eco_130_slack``). The tolerance of 25 ps is half the hold
 uncertainty, so a port that meets its budget on the views keeps most of that
 margin flat. It covers what differs between the two analyses: the views carry
 the router's extraction and delay calculation and the model's interpolation
@@ -323,36 +338,34 @@ between table points, the flat sign-off its own extraction and timer.
 7.3 Results
 -----------
 
-Both revisions of release 1.2 passed (run A3): ``make acceptance`` on the base
-of run F23 and the flight revision of run E7, against sign-off's slack check
-on the same databases, which measured a setup slack of 0.822 ns and a hold
-slack of 0.100 ns for the base, as run S6 did. The table is printed by
-``scripts/acceptance_table.py`` from the run's slack files. The port timing
-of the base is compared below, by port group: the worst setup slack at the
-slow corner and the worst hold slack at the fast corner, flat and on the
-Liberty view at the top, and the range of the largest difference (view less
-flat) of each check over the three corners.
+Both revisions of release 1.3 passed at both grades (run A4): ``make
+acceptance`` on the base of run F29 and the flight revision of run E12,
+against sign-off's slack check on the same databases at each grade. The table
+is printed by ``scripts/acceptance_table.py`` from the run's slack files. The
+port timing of the base is compared below, by port group: the worst setup
+slack at the slow corner at each grade and the worst hold slack at the fast
+corner, flat and on the Liberty view at the top, and the range of the largest
+difference (view less flat) of each check over the three corners.
 
-==============  ====  ==========  ==========  =========  =========  ==============
-Group           Pins  Setup flat  Setup view  Hold flat  Hold view  Difference
-                      slow (ns)   slow (ns)   fast (ns)  fast (ns)  (ps)
-==============  ====  ==========  ==========  =========  =========  ==============
-Samples         21    3.236       3.239       0.133      0.131      -6.2 to +3.6
-Ring in         9     28.652      28.651      0.161      0.159      -8.1 to +3.8
-Ring out        9     28.850      28.845      0.183      0.186      -12.3 to +10.2
-Downlink ready  1     0.822       0.813       0.187      0.183      -8.9 to -1.1
-Downlink out    161   1.889       1.876       0.199      0.203      -19.9 to +16.8
-Scan in         9     5.137       5.135       0.109      0.109      -11.2 to +6.4
-Scan out        9     5.133       5.131       0.193      0.197      -12.4 to +9.1
-==============  ====  ==========  ==========  =========  =========  ==============
+==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
+Group           Pins  Setup flat   Setup view   Setup flat   Setup view   Hold flat  Hold view  Difference
+                      115 MHz      115 MHz      130 MHz      130 MHz      fast (ns)  fast (ns)  (ps)
+==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
+Samples         21    3.324        3.327        2.314        2.317        0.154      0.153      -9.8 to +5.2
+Ring in         9     28.799       28.797       28.799       28.797       0.115      0.118      -12.9 to +9.6
+Ring out        9     29.039       29.036       29.039       29.036       0.149      0.150      -7.2 to +5.7
+Downlink ready  1     1.407        1.406        0.397        0.396        0.159      0.157      -6.1 to +0.7
+Downlink out    161   1.913        1.913        0.903        0.903        0.177      0.179      -18.6 to +16.1
+Scan in         9     5.201        5.203        4.191        4.193        0.088      0.087      -6.5 to +3.9
+Scan out        9     5.489        5.482        4.479        4.472        0.221      0.222      -15.1 to +13.1
+==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
 
-The flight revision's figures lie within 4 ps of these, and its differences
-range from -20.0 to +16.9 ps. The flat step gave every port slack within
-21.3 ps of sign-off's in both modes, at all three corners, for both
-revisions. The differences are largest on outputs, whose arcs through the
-view add up the clock tree, the port register and the output buffer.
-``downlink_ready`` now carries the block's worst setup slack, as the
-requirements' risk list expects.
+Setup slack is in ns at the slow corner. The flight revision's figures lie
+within 10 ps of these at both grades, and its differences range from -18.6
+to +16.1 ps. Every port keeps the same slack at both grades except those
+timed on ``clk`` through a register, which lose the 1.01 ns between the
+periods; the ring ports are timed on ``ring_clk``, which does not change.
+``downlink_ready`` carries the block's worst port setup slack at both grades.
 
 7.4 Not compared
 ----------------
@@ -565,7 +578,8 @@ No fill was drawn over the block, and neither DRC nor timing was run with
 fill. The block's views and its extraction assume none. Fill adds coupling
 capacitance to the signal wires on Metal1 to Metal5, and its effect on the
 block's timing has not been measured. The block's worst slack without fill is
-0.822 ns for setup and 0.100 ns for hold (S6, release 1.2).
++0.393 ns for setup at 130 MHz, +1.403 ns at 115 MHz, and +0.067 ns for hold
+(S7 and S8, release 1.3).
 
 10 Known limits
 ===============
@@ -581,6 +595,8 @@ block's timing has not been measured. The block's worst slack without fill is
 * The reset pins are bounded by one period of their clock with latency ignored,
   which the views cannot express; section 7.4 gives the flat margin.
 * The drop figure assumes the chip's straps of section 5.
+* At 130 MHz the power figure is an upper bound, because the workload carries
+  9.05 Msps at that period (section 4).
 * The block carries no fill, and the chip's fill must meet the kit's density
   rules over it and keep out of the SRAMs on Metal1 to Metal4 (section 9).
 

@@ -49,3 +49,19 @@ S6,2026-12-23,sign-off,0.822,0.000,0.100,0,0,534321,"whole sign-off of F23 with 
 A3,2026-12-23,acceptance,,,,,,,"make acceptance on F23 and E7: both revisions pass (Liberty port slacks within 20.0 ps of flat, netlist with SPEF within 21.3 ps); check-revisions passes, also between the base views of F22 and F23; 3 minutes"
 E7,2026-12-23,sign-off,0.810,0.000,0.099,0,0,534321,"flight revision in metal and via masks only (make eco on F23): 145 spares of the change set wired, 13 passed over in three routing rounds, 334 nets routed on Metal1 to Metal4 with every other net held; whole sign-off with --record: SIGNOFF PASS, 30 checks, frozen passes with 0 added, removed, moved or resized; power 12.13 mW; masks Metal1 to Metal4 and Via1 to Via3 differ; 28 minutes"
 R4,2026-12-24,release (clean clone),0.822,0.000,0.100,0,0,534321,"make signoff on a clean clone of 348dd18 (67m4.129s): base and flight revision SIGNOFF PASS, record 63 of 63 and 64 of 64 against S6 and E7; scan-sim, xcheck, check-floorplan, eco-eqcheck, eco-scan-sim, mask-diff, acceptance of both revisions and check-revisions pass"
+P1,2026-12-24,sign-off slack,-0.188,-23.950,0.100,,,534321,"release 1.2 base (F23, rebuilt from tag v1.2) timed at 7.69 ns: signoff run signoff/orr_130.toml --only slack; 232 of 9510 endpoints miss, worst downlink_ready to u_downlink.downlink_data[77]; runs/F23_E7_130_first.rst"
+P2,2026-12-24,sign-off slack,-0.200,-25.270,0.099,,,534321,"release 1.2 flight revision (E7) timed at 7.69 ns: signoff run signoff/orr_eco_130.toml --only slack; 242 of 9516 endpoints miss, worst on the centroid update path"
+P3,2026-12-24,class timing,-0.243,-37.552,0.104,,,534321,"flow/grade_timing.tcl on F23 at 7.69 ns: update -0.243 ns (96 endpoints fail), downlink_ready -0.235 ns (161), every other class met"
+P4,2026-12-24,class timing,-0.261,-39.044,0.102,,,534321,"flow/grade_timing.tcl on E7 at 7.69 ns: update -0.261 ns (100 fail), update through the step selects +0.224 ns, downlink_ready -0.235 ns (161)"
+F24,2026-12-24,finish,0.259,0.000,0.094,0,0,,"release 1.3: synthesis and every stage at 7.69 ns, spares as in F23; class timing update +0.259 ns, downlink_ready +0.323 ns; its flight routing E8 stopped on a base cell's output shut in by held wires (_38668_/X)"
+F25,2026-12-24,finish,0.049,0.000,0.093,0,0,,"spares fixed on sites after the first global placement and the design placed again (flow/replace.tcl); without a pull the selects drifted a median 21.4 um (worst 83.6 um), with weight 4 5.8/56.3 um, 8 5.3/38.1 um, 16 4.7/51.4 um; weight 8 taken; update +0.049 ns scaled, +0.133 ns nominal; E9 refused a sign net buffered across changed and unchanged step bits while its dont_touch was cleared"
+F26,2026-12-24,finish,0.192,0.000,0.102,0,0,,"setup repair aimed 0.15 ns past zero: update +0.192 ns, downlink_ready +0.230 ns; E10 passed over 21 shut-in spares in four rounds and failed in the last, so eight rounds are allowed; flight update +0.183 ns"
+F27,2026-12-24,finish,0.192,0.000,0.102,0,0,,"hold repair kept off downlink_ready's trunk; figures equal to F26"
+F28,2026-12-24,finish,0.370,0.000,0.111,0,0,540403,"kept sign net of 9 loads split at the floorplan (sign-off's fanout check failed on F27); sign-off --only electrical,slack at 7.69 ns +0.370/+0.111 ns; utilization 53.0% missed (1,442 hold cells, 17,574 um2); E11 released 18 held nets beside a shut-in base pin and routed"
+F29,2026-12-24,finish,0.393,0.000,0.067,0,0,536705,"hold aimed 0.10 ns past zero, 0.30 ns at the SRAM clock pins: 1,073 hold cells, 14,098 um2, utilization 52.9%; selects a median 5.8 um, at most 29.7 um from their adder bits; 31,441 cells; slack figures are S8's at 7.69 ns"
+E12,2026-12-24,finish,0.393,0.000,0.067,0,0,536705,"flight revision on F29: 145 spares wired, 22 shut-in spares passed over in three rounds, 335 nets routed on Metal2 to Metal4 with every other net held; slack figures are S10's"
+S7,2026-12-24,sign-off,1.403,0.000,0.067,0,0,536705,"whole sign-off of F29 at 115 MHz (orr) with --record: SIGNOFF PASS, 29 checks; power 12.19 mW, drop 0.57%; runs/S7_S10_grade.rst"
+S8,2026-12-24,sign-off,0.393,0.000,0.067,0,0,536705,"whole sign-off of F29 at 130 MHz (orr_130) with --record: SIGNOFF PASS, 29 checks; power 13.75 mW (upper bound, 9.05 Msps), drop 0.65%"
+S9,2026-12-24,sign-off,1.403,0.000,0.067,0,0,536705,"whole sign-off of E12 at 115 MHz (orr_eco) with --record: SIGNOFF PASS, 30 checks, frozen passes with 0 added, removed, moved or resized; power 12.21 mW"
+S10,2026-12-24,sign-off,0.393,0.000,0.067,0,0,536705,"whole sign-off of E12 at 130 MHz (orr_eco_130) with --record: SIGNOFF PASS, 30 checks; power 13.77 mW (upper bound); make signoff of S7 to S10 with own checks and A4 took 133 minutes"
+A4,2026-12-24,acceptance,,,,,,,"make acceptance on F29 and E12 at 115 and 130 MHz: all four runs pass (views within 18.6 ps of flat); check-revisions passes; eco-eqcheck EQUIVALENT, scan-sim, eco-scan-sim, xcheck, check-floorplan and mask-diff (Metal1 to Metal4, Via1 to Via3) pass"
