@@ -65,3 +65,4 @@ S8,2026-12-24,sign-off,0.393,0.000,0.067,0,0,536705,"whole sign-off of F29 at 13
 S9,2026-12-24,sign-off,1.403,0.000,0.067,0,0,536705,"whole sign-off of E12 at 115 MHz (orr_eco) with --record: SIGNOFF PASS, 30 checks, frozen passes with 0 added, removed, moved or resized; power 12.21 mW"
 S10,2026-12-24,sign-off,0.393,0.000,0.067,0,0,536705,"whole sign-off of E12 at 130 MHz (orr_eco_130) with --record: SIGNOFF PASS, 30 checks; power 13.77 mW (upper bound); make signoff of S7 to S10 with own checks and A4 took 133 minutes"
 A4,2026-12-24,acceptance,,,,,,,"make acceptance on F29 and E12 at 115 and 130 MHz: all four runs pass (views within 18.6 ps of flat); check-revisions passes; eco-eqcheck EQUIVALENT, scan-sim, eco-scan-sim, xcheck, check-floorplan and mask-diff (Metal1 to Metal4, Via1 to Via3) pass"
+R5,2026-12-24,release (clean clone),0.393,0.000,0.067,0,0,536705,"make signoff on a clean clone of a1d32c5 (114m52.649s): orr, orr_130, orr_eco and orr_eco_130 SIGNOFF PASS, record 63 of 63, 63 of 63, 64 of 64 and 64 of 64 against S7 to S10 (setup +1.403/+0.393 ns, hold +0.067 ns, power 12.19/13.75/12.21/13.77 mW as recorded); scan-sim, xcheck, check-floorplan, eco-eqcheck, eco-scan-sim, mask-diff, acceptance of both revisions at 115 and 130 MHz and check-revisions pass"

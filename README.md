@@ -17,6 +17,11 @@ each revision at both grades. Function, RTL, outline, pins, memories and spare
 cells are those of release 1.2. The figures of release 1.3 come from flow run
 F29 and the flight revision E12, signed off as S7 and S8 (base, 115 and
 130 MHz) and S9 and S10 (flight revision), all made from commit `ac62883`.
+The release run R5, `make signoff` on a clean clone of commit `a1d32c5`
+(115 minutes), repeated all four sign-offs with SIGNOFF PASS and the same
+figures as the README's (record check 63 of 63, 63 of 63, 64 of 64 and 64 of
+64 against S7 to S10), and passed the own checks, the mask comparison and the
+acceptance of both revisions at both grades.
 Release 1.2 is commit `348dd18` (local tag `v1.2` on `4c71370`,
 which changes only its records); it still builds from there and was rebuilt
 to time its layouts at 130 MHz (runs P1 to P4). Release 1.1 is commit
