@@ -9,8 +9,10 @@ TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
 # Synthesis: tools/synth.tcl reads RTL_FILES and writes into SYNTH_DIR
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# Layout: a flow script per stage, in OpenROAD's Tcl
-LAYOUT = laypnr -threads 8 -no_splash -exit
+# Layout: a flow script per stage, in OpenROAD's Tcl, at the thread count
+# that the outline pins
+LAYOUT_THREADS ?= 8
+LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # Equivalence of a flow netlist with the RTL: netlist, stages, folder
 EQUIVALENCE = tclsh tools/eqcheck.tcl
