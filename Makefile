@@ -3,17 +3,44 @@
 # Synthesis and layout flow of the orr block
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The product outline (about 3:2 at 52%) builds in build/flow, the compact
+# derivative (about 3:2 at 65%) in build/compact/flow, both from the netlist
+# in build/flow/synth. Each pins its layout thread count, so that the two run
+# side by side on 15 cores; SIGNOFF_NAME is the stem of its sign-off
+# configurations.
+OUTLINE ?= product
+
+ifeq ($(OUTLINE),product)
+OUTLINE_BUILD   := build
+SIGNOFF_NAME    := orr
+LAYOUT_THREADS  := 8
+PLANNED_OUTLINE := 2073.60 1357.02
+else ifeq ($(OUTLINE),compact)
+OUTLINE_BUILD   := build/compact
+SIGNOFF_NAME    := orr_compact
+LAYOUT_THREADS  := 6
+PLANNED_OUTLINE := 1875.84 1224.72
+else
+$(error OUTLINE is product or compact, not $(OUTLINE))
+endif
+
 include tools/tools.mk
 
-BUILD     ?= build/flow
-RTL_FILES ?= rtl/files.f
+BUILD       ?= $(OUTLINE_BUILD)/flow
+SYNTH_BUILD := build/flow/synth
+RTL_FILES   ?= rtl/files.f
 
 RTL_SOURCES := $(shell sed -e 's://.*::' -e 's:#.*::' $(RTL_FILES) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/queries.tcl flow/read_design.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/queries.tcl flow/read_design.tcl $(CONSTRAINTS)
 
-export FLOW_BUILD = $(BUILD)
-export NETLIST    = $(BUILD)/synth/orr.v
+export FLOW_BUILD   = $(BUILD)
+export FLOW_OUTLINE = $(OUTLINE)
+export NETLIST      = $(SYNTH_BUILD)/orr.v
 
 .PHONY: tool-names acceptance-broken-outline all synth place gds handoff cell-count unit-cells ci-flow eqcheck eqcheck-broken rtl-equiv rtl-equiv-group rtl-equiv-broken rtl-release-copies check-floorplan check-floorplan-broken scan-sim scan-sim-broken xcheck xcheck-broken picture clean FORCE early-def signoff
 .DELETE_ON_ERROR:
@@ -30,25 +57,28 @@ tool-names:
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Its stamp holds one hash over the inputs and the command line, and is
-# rewritten only when that hash changes.
+# rewritten only when that hash changes. The hash is written to a file of the
+# shell's own, because two outlines may weigh the same stamp at once.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(1)'; cat $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(1)'; cat $(2); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synth: $(BUILD)/synth/orr.v
+# One netlist serves both outlines. Synthesis reads the settings of the
+# product outline, which differ from the compact one's only in the floorplan.
+synth: $(NETLIST)
 
-$(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(SYNTHESIZE),tools/synth.tcl flow/settings.tcl $(RTL_FILES) $(RTL_SOURCES) $(CONSTRAINTS))
+$(SYNTH_BUILD).stamp: FORCE
+	$(call stamp,$(SYNTHESIZE),tools/synth.tcl flow/settings.tcl flow/outline_product.tcl $(RTL_FILES) $(RTL_SOURCES) $(CONSTRAINTS))
 
-$(BUILD)/synth/orr.v: $(BUILD)/synth.stamp
-	@mkdir -p $(BUILD)/synth
-	RTL_FILES=$(RTL_FILES) SYNTH_DIR=$(BUILD)/synth $(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1
+$(NETLIST): $(SYNTH_BUILD).stamp
+	@mkdir -p $(SYNTH_BUILD)
+	FLOW_OUTLINE=product RTL_FILES=$(RTL_FILES) SYNTH_DIR=$(SYNTH_BUILD) $(SYNTHESIZE) > $(SYNTH_BUILD)/synth.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Layout stages, each from the database of the one before
@@ -66,7 +96,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	$$(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1
 endef
 
-$(eval $(call layout_stage,floorplan,$(BUILD)/synth/orr.v))
+$(eval $(call layout_stage,floorplan,$(NETLIST) flow/floorplan_$(OUTLINE).tcl))
 $(eval $(call layout_stage,scan,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan.odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/pdn.odb))
@@ -153,7 +183,7 @@ handoff: $(call handoff_files,,,$(HANDOFF))
 # Checks
 # ------------------------------------------------------------------------------
 
-CHECK_BUILD ?= build/checks
+CHECK_BUILD ?= $(OUTLINE_BUILD)/checks
 
 # A stitched design held to the floorplan and scan targets of the settings;
 # CHECK_DB may name a later database or the final DEF
@@ -191,7 +221,7 @@ ci-flow: check-floorplan
 EQUIVALENCE_NETLIST ?= $(BUILD)/stitch_scan.v
 
 eqcheck: $(BUILD)/stitch_scan.odb
-	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(BUILD)/synth/stages $(BUILD)/eqcheck $(RTL_FILES)
+	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(SYNTH_BUILD)/stages $(BUILD)/eqcheck $(RTL_FILES)
 
 # The same on a copy of the netlist whose first nand2 is a nor2, which fails
 eqcheck-broken: $(BUILD)/stitch_scan.odb
@@ -199,7 +229,7 @@ eqcheck-broken: $(BUILD)/stitch_scan.odb
 	awk '!done && /^ *sg13g2_nand2_1 / { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
 	  $(EQUIVALENCE_NETLIST) > $(BUILD)/eqcheck_broken_netlist/orr.v
 	! cmp -s $(EQUIVALENCE_NETLIST) $(BUILD)/eqcheck_broken_netlist/orr.v
-	$(EQUIVALENCE) $(BUILD)/eqcheck_broken_netlist/orr.v $(BUILD)/synth/stages $(BUILD)/eqcheck_broken $(RTL_FILES)
+	$(EQUIVALENCE) $(BUILD)/eqcheck_broken_netlist/orr.v $(SYNTH_BUILD)/stages $(BUILD)/eqcheck_broken $(RTL_FILES)
 
 # Release 1.1's clock gates against release 1.0's text, RTL against RTL. Each
 # group is proved from reset as one unit: the capture and window store with the
@@ -272,7 +302,7 @@ rtl-equiv-broken:
 
 SCAN_NETLIST  ?= $(BUILD)/stitch_scan.v
 SCAN_REPORT   ?= $(BUILD)/stitch_scan.rpt
-RESET_NETLIST ?= $(BUILD)/synth/orr.v
+RESET_NETLIST ?= $(NETLIST)
 
 # Files that scan stitching writes beside its database
 $(BUILD)/stitch_scan.v $(BUILD)/stitch_scan.rpt: $(BUILD)/stitch_scan.odb ;
@@ -376,7 +406,7 @@ signoff: gds handoff
 # The RTL and testbench changes are patches in eco/, applied to copies of rtl/
 # and tb/. The layout change is flow/eco.tcl on the base's routed database,
 # which it only reads.
-ECO_BUILD     := build/eco
+ECO_BUILD     := $(OUTLINE_BUILD)/eco
 ECO_RTL       := $(ECO_BUILD)/rtl
 ECO_TB        := $(ECO_BUILD)/tb
 ECO_RTL_PATCH := eco/centroid_step.patch
@@ -549,7 +579,7 @@ $(ECO_BUILD)/final/orr.gds: $(ECO_BUILD)/final/orr.def $(GDS_INPUTS)
 
 # Release 1.1's placed change (flow/eco.tcl) on this base, which adds cells:
 # the flight revision's fallback, built apart
-ECO_PLACED := build/eco_placed
+ECO_PLACED := $(OUTLINE_BUILD)/eco_placed
 
 .PHONY: eco-placed
 eco-placed: $(BUILD)/finish.odb $(BUILD)/final/orr.spef flow/eco.tcl $(ECO_FLOW) $(FLOW_COMMON)
@@ -571,7 +601,7 @@ eco-scan-sim: $(ECO_BUILD)/final/orr.v $(ECO_BUILD)/stitch_scan.rpt
 
 # Slack by path class of both revisions at both grades (flow/grade_timing.tcl),
 # on the router's extraction scaled to each corner
-GRADE_TIMING := build/grade_timing
+GRADE_TIMING := $(OUTLINE_BUILD)/grade_timing
 GRADE_SDC_115 := constraints/orr_func.sdc
 GRADE_SDC_130 := constraints/orr_func_130.sdc
 
@@ -605,7 +635,7 @@ eco-handoff: $(call handoff_files,,,$(ECO_HANDOFF))
 # keeps most of that margin flat. The views carry the router's own extraction
 # and delay calculation and the model's table interpolation, sign-off its own
 # extraction and timer.
-ACCEPTANCE      := build/acceptance
+ACCEPTANCE      := $(OUTLINE_BUILD)/acceptance
 SLACK_TOLERANCE := 0.025
 PYTHON_EXE      ?= python3
 
@@ -634,23 +664,23 @@ grade_mode_130   := func_130
 # Flat port slack of each revision at each grade, from sign-off's own timing
 SIGNOFF_CONFIGS := $(wildcard signoff/*.toml)
 
-build/signoff_slack/report.json: $(BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
-	signoff run signoff/orr.toml --only slack --out build/signoff_slack -j 4
+$(OUTLINE_BUILD)/signoff_slack/report.json: $(BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
+	signoff run signoff/$(SIGNOFF_NAME).toml --only slack --out $(OUTLINE_BUILD)/signoff_slack -j 4
 
-build/signoff_eco_slack/report.json: $(ECO_BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
-	signoff run signoff/orr_eco.toml --only slack --out build/signoff_eco_slack -j 4
+$(OUTLINE_BUILD)/signoff_eco_slack/report.json: $(ECO_BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
+	signoff run signoff/$(SIGNOFF_NAME)_eco.toml --only slack --out $(OUTLINE_BUILD)/signoff_eco_slack -j 4
 
-build/signoff_130_slack/report.json: $(BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
-	signoff run signoff/orr_130.toml --only slack --out build/signoff_130_slack -j 4
+$(OUTLINE_BUILD)/signoff_130_slack/report.json: $(BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
+	signoff run signoff/$(SIGNOFF_NAME)_130.toml --only slack --out $(OUTLINE_BUILD)/signoff_130_slack -j 4
 
-build/signoff_eco_130_slack/report.json: $(ECO_BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
-	signoff run signoff/orr_eco_130.toml --only slack --out build/signoff_eco_130_slack -j 4
+$(OUTLINE_BUILD)/signoff_eco_130_slack/report.json: $(ECO_BUILD)/final/orr.gds $(SIGNOFF_CONFIGS) $(CONSTRAINTS)
+	signoff run signoff/$(SIGNOFF_NAME)_eco_130.toml --only slack --out $(OUTLINE_BUILD)/signoff_eco_130_slack -j 4
 
 # Acceptance of one revision at one grade: name, views, flat timing, grade.
 # Pin check, floorplan of four copies and port timing against the flat
-# sign-off at each corner.
-# The outline frozen with the RTL (specification, section 7)
-PLANNED_OUTLINE := 2073.60 1357.02
+# sign-off at each corner, on the outline's planned die (PLANNED_OUTLINE above:
+# the product's frozen with the RTL, specification section 7, and the compact
+# one fixed after its first routed run, floorplan document section 11)
 
 define acceptance_run
 	REVISION=$(1) VIEWS=$(2) FLAT_TIMING=$(3) ACCEPTANCE_DIR=$(ACCEPTANCE)/$(1) PLANNED_OUTLINE='$(PLANNED_OUTLINE)' \
@@ -661,56 +691,56 @@ endef
 
 ACCEPTANCE_SCRIPTS := $(wildcard scripts/acceptance/*)
 
-acceptance-base: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
-	$(call acceptance_run,base,$(HANDOFF),build/signoff_slack,115)
+acceptance-base: $(call handoff_files,,,$(HANDOFF)) $(OUTLINE_BUILD)/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,base,$(HANDOFF),$(OUTLINE_BUILD)/signoff_slack,115)
 
-acceptance-eco: $(call handoff_files,,,$(ECO_HANDOFF)) build/signoff_eco_slack/report.json $(ACCEPTANCE_SCRIPTS)
-	$(call acceptance_run,eco,$(ECO_HANDOFF),build/signoff_eco_slack,115)
+acceptance-eco: $(call handoff_files,,,$(ECO_HANDOFF)) $(OUTLINE_BUILD)/signoff_eco_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,eco,$(ECO_HANDOFF),$(OUTLINE_BUILD)/signoff_eco_slack,115)
 
-acceptance-base-130: $(call handoff_files,,,$(HANDOFF)) build/signoff_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
-	$(call acceptance_run,base_130,$(HANDOFF),build/signoff_130_slack,130)
+acceptance-base-130: $(call handoff_files,,,$(HANDOFF)) $(OUTLINE_BUILD)/signoff_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,base_130,$(HANDOFF),$(OUTLINE_BUILD)/signoff_130_slack,130)
 
-acceptance-eco-130: $(call handoff_files,,,$(ECO_HANDOFF)) build/signoff_eco_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
-	$(call acceptance_run,eco_130,$(ECO_HANDOFF),build/signoff_eco_130_slack,130)
+acceptance-eco-130: $(call handoff_files,,,$(ECO_HANDOFF)) $(OUTLINE_BUILD)/signoff_eco_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,eco_130,$(ECO_HANDOFF),$(OUTLINE_BUILD)/signoff_eco_130_slack,130)
 
 acceptance: acceptance-base acceptance-eco acceptance-base-130 acceptance-eco-130 check-revisions
 
 # The base's views with downlink_ready renamed in the Liberty views, the
 # netlist and the GDS (a name of the same length there), which fails
-acceptance-broken: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
+acceptance-broken: $(call handoff_files,,,$(HANDOFF)) $(OUTLINE_BUILD)/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
 	rm -rf $(ACCEPTANCE)/renamed_pin
 	mkdir -p $(ACCEPTANCE)/renamed_pin/views
 	cp $(call handoff_files,,,$(HANDOFF)) $(ACCEPTANCE)/renamed_pin/views/
 	sed -i 's/"downlink_ready"/"downlink_rdy"/' $(ACCEPTANCE)/renamed_pin/views/orr_*.lib
 	sed -i 's/\<downlink_ready\>/downlink_rdy/g' $(ACCEPTANCE)/renamed_pin/views/orr.v
 	LC_ALL=C sed -i 's/downlink_ready/downlink_readY/g' $(ACCEPTANCE)/renamed_pin/views/orr.gds
-	$(call acceptance_run,renamed_pin,$(ACCEPTANCE)/renamed_pin/views,build/signoff_slack,115)
+	$(call acceptance_run,renamed_pin,$(ACCEPTANCE)/renamed_pin/views,$(OUTLINE_BUILD)/signoff_slack,115)
 
 # The base's views with an abstract 10.08 um wider than the planned outline,
 # which fails the floorplan step
-acceptance-broken-outline: $(call handoff_files,,,$(HANDOFF)) build/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
+acceptance-broken-outline: $(call handoff_files,,,$(HANDOFF)) $(OUTLINE_BUILD)/signoff_slack/report.json $(ACCEPTANCE_SCRIPTS)
 	rm -rf $(ACCEPTANCE)/wide_outline
 	mkdir -p $(ACCEPTANCE)/wide_outline/views
 	cp $(call handoff_files,,,$(HANDOFF)) $(ACCEPTANCE)/wide_outline/views/
 	awk '$$1 == "SIZE" { $$2 += 10.08 } { print }' $(HANDOFF)/orr.lef > $(ACCEPTANCE)/wide_outline/views/orr.lef
-	$(call acceptance_run,wide_outline,$(ACCEPTANCE)/wide_outline/views,build/signoff_slack,115)
+	$(call acceptance_run,wide_outline,$(ACCEPTANCE)/wide_outline/views,$(OUTLINE_BUILD)/signoff_slack,115)
 
 # The base's views at 130 MHz with the product's function-mode SDC in place of
 # the grade's, which fails the flat step by the 1.01 ns between the periods
-acceptance-broken-grade: $(call handoff_files,,,$(HANDOFF)) build/signoff_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
+acceptance-broken-grade: $(call handoff_files,,,$(HANDOFF)) $(OUTLINE_BUILD)/signoff_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
 	rm -rf $(ACCEPTANCE)/product_sdc
 	mkdir -p $(ACCEPTANCE)/product_sdc/views
 	cp $(call handoff_files,,,$(HANDOFF)) $(ACCEPTANCE)/product_sdc/views/
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF)/orr_func_$$corner.sdc $(ACCEPTANCE)/product_sdc/views/orr_func_130_$$corner.sdc || exit 1; \
 	done
-	$(call acceptance_run,product_sdc,$(ACCEPTANCE)/product_sdc/views,build/signoff_130_slack,130)
+	$(call acceptance_run,product_sdc,$(ACCEPTANCE)/product_sdc/views,$(OUTLINE_BUILD)/signoff_130_slack,130)
 
 # The base's views at 130 MHz timed in a top whose clk runs at the product's
 # 8.70 ns, which fails the model step against the grade's flat sign-off
 acceptance-broken-period: grade_period_130 := $(grade_period_115)
-acceptance-broken-period: $(call handoff_files,,,$(HANDOFF)) build/signoff_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
-	$(call acceptance_run,product_period,$(HANDOFF),build/signoff_130_slack,130)
+acceptance-broken-period: $(call handoff_files,,,$(HANDOFF)) $(OUTLINE_BUILD)/signoff_130_slack/report.json $(ACCEPTANCE_SCRIPTS)
+	$(call acceptance_run,product_period,$(HANDOFF),$(OUTLINE_BUILD)/signoff_130_slack,130)
 
 # Masks that differ between the base's GDS and the late change's, compared
 # layer by layer on the flattened top cell. The late change is metal-only, so

@@ -56,17 +56,20 @@ set site_width 0.48
 set row_height 3.78
 
 # ------------------------------------------------------------------------------
-# Floorplan: core size
+# Floorplan: outline
 # ------------------------------------------------------------------------------
 
-# Utilization is standard cells plus macros over the core. The cell area is
-# the final routed figure that the outline is sized for: 504,000 um2 at global
-# routing and about 8,000 um2 of hold cells and antenna diodes after it
-# (floorplan document, section 1).
-set cell_area_um2  512000.0
+# Each outline has a settings file of its own with its cell area, utilization,
+# aspect and macro arrangement: the product's, about 3:2 at 52%, and the
+# compact derivative's, about 3:2 at 65% (floorplan document, sections 1 and
+# 11). Both build from the same netlist.
+set outline product
+if {[info exists ::env(FLOW_OUTLINE)]} {
+  set outline $::env(FLOW_OUTLINE)
+}
+source flow/outline_$outline.tcl
+
 set macro_area_um2 912123.0
-set utilization    0.52
-set aspect         1.54
 
 set core_area_um2 [expr {($cell_area_um2 + $macro_area_um2) / $utilization}]
 set core_sites    [expr {round(sqrt($core_area_um2 * $aspect) / $site_width)}]
@@ -77,36 +80,6 @@ set core_height   [expr {$core_rows * $row_height}]
 # Die margin: room for the pins, in whole sites and rows
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-
-# ------------------------------------------------------------------------------
-# Floorplan: macros
-# ------------------------------------------------------------------------------
-
-# Gaps between macros, the west region kept free of macros, the keep-out
-# around each macro and the depth of the soft blockages in the spine's mouths
-# (floorplan document, section 3). The SRAMs draw Metal3 and NWell up to their
-# side edges, so two macros of a strip stand 1.92 um (4 sites) apart, past the
-# 1.8 um NWell space. The spine then starts at x = 600 um, which leaves
-# candidate 2 about 77 um on each side.
-set strip_channel 1.92
-set spine_channel 50.0
-set west_width    550.0
-set macro_halo    10.0
-set mouth_depth   30.0
-
-# Macro rows, as {instance pattern} lists in placement order from west to east
-set north_strip {*buffer0_bank0* *buffer1_bank0* *buffer2_bank0* *entry_low*}
-set south_strip {*buffer0_bank1* *buffer1_bank1* *buffer2_bank1* *entry_mid*}
-set spine_upper {*label0* *confidence_a*}
-set spine_lower {*label1* *confidence_b*}
-set east_macro  *entry_high*
-
-# Orientation of each row: pins face the logic that uses them
-set north_orient R0
-set south_orient MX
-set upper_orient MX
-set lower_orient R0
-set east_orient  MX
 
 # ------------------------------------------------------------------------------
 # Floorplan: pins

@@ -59,10 +59,12 @@ if {$from_def} {
 judge [expr {abs($width - $core_width) < 0.01 && abs($height - $core_height) < 0.01}] \
   [format "core %.2f x %.2f um, settings %.2f x %.2f um" $width $height $core_width $core_height]
 
-# The outline is the die, about 3:2
-set outline [expr {[$die dx] / double([$die dy])}]
-judge [expr {$outline >= 1.45 && $outline <= 1.55}] \
-  [format "outline %.2f x %.2f um, aspect %.3f, 1.45 to 1.55" [microns [$die dx]] [microns [$die dy]] $outline]
+# The outline is the die, about 3:2, within the outline's own range
+lassign $aspect_range aspect_low aspect_high
+set die_aspect [expr {[$die dx] / double([$die dy])}]
+judge [expr {$die_aspect >= $aspect_low && $die_aspect <= $aspect_high}] \
+  [format "%s outline %.2f x %.2f um, aspect %.3f, %.2f to %.2f" $outline \
+    [microns [$die dx]] [microns [$die dy]] $die_aspect $aspect_low $aspect_high]
 
 # Cells without fill and decap cells, which are spacers
 set cell_area  0.0
@@ -89,14 +91,18 @@ foreach net [$block getNets] {
   }
 }
 
-# Utilization is cells and macros over the core, 52% within a point once
-# routed. Before routing the repair and hold cells are still to come, so only
-# the upper bound holds.
-set used  [expr {($cell_area + $macro_area) / ($width * $height)}]
-set lower [expr {$routed ? 0.51 : 0.0}]
-judge [expr {$used >= $lower && $used <= 0.53 && $utilization == 0.52}] \
-  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), %s 53%%, settings %.0f%%" \
-    [expr {100 * $used}] $cell_area $macro_area [expr {$routed ? "51 to" : "at most"}] \
+# Utilization is cells and macros over the core, within a point of the
+# outline's own target once routed: 52% for the product, 65% for the compact
+# derivative. Before routing the repair and hold cells are still to come, so
+# only the upper bound holds.
+set target [dict get {product 0.52 compact 0.65} $outline]
+set used   [expr {($cell_area + $macro_area) / ($width * $height)}]
+set lower  [expr {$routed ? $target - 0.01 : 0.0}]
+set upper  [expr {$target + 0.01}]
+judge [expr {$used >= $lower && $used <= $upper && $utilization == $target}] \
+  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), %s %.0f%%, settings %.0f%%" \
+    [expr {100 * $used}] $cell_area $macro_area \
+    [expr {$routed ? [format "%.0f%% to" [expr {100 * $lower}]] : "at most"}] [expr {100 * $upper}] \
     [expr {100 * $utilization}]]
 judge [expr {abs($macro_area - $macro_area_um2) < 1}] \
   [format "macro area %.0f um2, settings %.0f um2" $macro_area $macro_area_um2]
@@ -115,13 +121,7 @@ proc pin_side {inst} {
   expr {([$pin yMin] + [$pin yMax]) / 2 > $middle ? "north" : "south"}
 }
 
-set rows [list \
-  $north_strip $north_orient south \
-  $south_strip $south_orient north \
-  $spine_upper $upper_orient north \
-  $spine_lower $lower_orient south \
-  [list $east_macro] $east_orient north]
-foreach {patterns orient facing} $rows {
+foreach {patterns orient facing} $macro_plan {
   foreach pattern $patterns {
     set inst [find_macro RM_IHPSG13_1P_* $pattern]
     judge [expr {[$inst getOrient] eq $orient && [pin_side $inst] eq $facing}] \
@@ -158,9 +158,11 @@ foreach patterns [list $north_strip $south_strip] {
     lappend gaps [list [[$west getBBox] xMax] [[$east getBBox] xMin] [[$west getBBox] yMin] [[$west getBBox] yMax]]
   }
 }
-set label  [find_macro RM_IHPSG13_1P_* [lindex $spine_upper 0]]
-set lower  [find_macro RM_IHPSG13_1P_* [lindex $spine_lower 1]]
-lappend gaps [list [[$label getBBox] xMax] [[$lower getBBox] xMin] [[$lower getBBox] yMin] [[$label getBBox] yMax]]
+if {$outline eq "product"} {
+  set label [find_macro RM_IHPSG13_1P_* [lindex $spine_upper 0]]
+  set lower [find_macro RM_IHPSG13_1P_* [lindex $spine_lower 1]]
+  lappend gaps [list [[$label getBBox] xMax] [[$lower getBBox] xMin] [[$lower getBBox] yMin] [[$label getBBox] yMax]]
+}
 set open 0
 foreach gap $gaps {
   lassign $gap x0 x1 y0 y1
