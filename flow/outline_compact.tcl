@@ -10,9 +10,10 @@
 # The compact derivative departs from the requirements' 52% by design: 65%
 # utilization over the floorplan core, about 3:2, die at most 2,330,000 um2
 # (floorplan document, section 11). The cell area is the final routed figure
-# that the outline is sized for. The aspect makes the core just wider than a
-# strip of three 512x32 banks and one 256x48 memory (1,852.16 um).
-set cell_area_um2 536705.0
+# of the derivative's first routed run (C1), after which the outline is fixed.
+# The aspect makes the core just wider than a strip of three 512x32 banks and
+# one 256x48 memory (1,852.16 um).
+set cell_area_um2 535482.0
 set utilization   0.65
 set aspect        1.545
 
