@@ -19,11 +19,13 @@ OUTLINE_BUILD   := build
 SIGNOFF_NAME    := orr
 LAYOUT_THREADS  := 8
 PLANNED_OUTLINE := 2073.60 1357.02
+LAYOUT_PICTURE  := doc/images/orr_layout.png
 else ifeq ($(OUTLINE),compact)
 OUTLINE_BUILD   := build/compact
 SIGNOFF_NAME    := orr_compact
 LAYOUT_THREADS  := 6
-PLANNED_OUTLINE := 1875.84 1224.72
+PLANNED_OUTLINE := 1874.88 1224.72
+LAYOUT_PICTURE  := doc/images/orr_compact_layout.png
 else
 $(error OUTLINE is product or compact, not $(OUTLINE))
 endif
@@ -343,7 +345,7 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # The routed block for the documents, cut to 48 colours to stay small
-doc/images/orr_layout.png: $(BUILD)/finish.odb flow/picture.tcl
+$(LAYOUT_PICTURE): $(BUILD)/finish.odb flow/picture.tcl
 	@mkdir -p $(dir $@)
 	PICTURE_DEF=$(BUILD)/final/orr.def PICTURE_PNG=$(BUILD)/final/orr_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
@@ -380,35 +382,48 @@ early-def: $(BUILD)/stitch_scan.odb
 	STAGE=stitch_scan $(LAYOUT) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
 # Every view to GDS, the sign-off command at both speed grades, and the
-# project's own checks on the final netlist and DEF, for both revisions, then
-# the chip top's acceptance of both. SIGNOFF_FLAGS=--record writes the figures
-# into runs/signoff.csv.
+# project's own checks on the final netlist and DEF, for both revisions of
+# one outline, then the chip top's acceptance of both. SIGNOFF_FLAGS=--record
+# writes the figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds handoff
-	signoff run signoff/orr.toml --out build/signoff/orr $(SIGNOFF_FLAGS)
-	signoff run signoff/orr_130.toml --out build/signoff/orr_130 $(SIGNOFF_FLAGS)
+signoff-outline: gds handoff
+	signoff run signoff/$(SIGNOFF_NAME).toml --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(SIGNOFF_NAME)_130.toml --out build/signoff/$(SIGNOFF_NAME)_130 $(SIGNOFF_FLAGS)
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) xcheck RESET_NETLIST=$(BUILD)/final/orr.v
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/final/orr.def
 	$(MAKE) eco eco-rtl eco-handoff
-	signoff run signoff/orr_eco.toml --out build/signoff/orr_eco $(SIGNOFF_FLAGS)
-	signoff run signoff/orr_eco_130.toml --out build/signoff/orr_eco_130 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(SIGNOFF_NAME)_eco.toml --out build/signoff/$(SIGNOFF_NAME)_eco $(SIGNOFF_FLAGS)
+	signoff run signoff/$(SIGNOFF_NAME)_eco_130.toml --out build/signoff/$(SIGNOFF_NAME)_eco_130 $(SIGNOFF_FLAGS)
 	$(MAKE) eco-eqcheck
 	$(MAKE) eco-scan-sim
 	$(MAKE) mask-diff
 	$(MAKE) acceptance
+
+# One outline alone, or both side by side: the product's four sign-offs and
+# the compact derivative's four. The netlist and the late change's RTL, which
+# both outlines read, are made first.
+.PHONY: signoff-outline signoff-product signoff-compact
+
+signoff-product signoff-compact: signoff-%:
+	$(MAKE) synth eco-rtl
+	$(MAKE) OUTLINE=$* signoff-outline
+
+signoff:
+	$(MAKE) synth eco-rtl
+	$(MAKE) -j2 signoff-product signoff-compact
 
 # ------------------------------------------------------------------------------
 # Centroid step ECO
 # ------------------------------------------------------------------------------
 
 # The RTL and testbench changes are patches in eco/, applied to copies of rtl/
-# and tb/. The layout change is flow/eco.tcl on the base's routed database,
-# which it only reads.
+# and tb/ that both outlines share. The layout change is made on each
+# outline's routed base, which it only reads.
 ECO_BUILD     := $(OUTLINE_BUILD)/eco
-ECO_RTL       := $(ECO_BUILD)/rtl
-ECO_TB        := $(ECO_BUILD)/tb
+ECO_RTL       := build/eco/rtl
+ECO_TB        := build/eco/tb
 ECO_RTL_PATCH := eco/centroid_step.patch
 ECO_TB_PATCH  := eco/centroid_step_tb.patch
 ECO_TESTS     ?= workload overlap silence late_preamble,data_patterns df_bit full_list registers,clear_timing resets \
@@ -475,9 +490,9 @@ eco-bench-broken: $(ECO_TB)/bench_base_rtl.f
 	$(call run_bench,$(ECO_TB)/bench_base_rtl.f,silence,base_rtl_)
 
 # Synthesis of the changed RTL, by the flow's own synthesis script
-$(ECO_BUILD)/synth/orr.v: $(ECO_RTL)/files.f tools/synth.tcl flow/settings.tcl $(CONSTRAINTS)
+$(ECO_BUILD)/synth/orr.v: $(ECO_RTL)/files.f tools/synth.tcl flow/settings.tcl flow/outline_product.tcl $(CONSTRAINTS)
 	@mkdir -p $(ECO_BUILD)/synth
-	RTL_FILES=$(ECO_RTL)/files.f SYNTH_DIR=$(ECO_BUILD)/synth $(SYNTHESIZE) > $(ECO_BUILD)/synth/synth.log 2>&1
+	FLOW_OUTLINE=product RTL_FILES=$(ECO_RTL)/files.f SYNTH_DIR=$(ECO_BUILD)/synth $(SYNTHESIZE) > $(ECO_BUILD)/synth/synth.log 2>&1
 
 # The change wired onto the base's spare cells: the edits and the touched nets
 # (flow/eco_spares.tcl), their routes with every other net held and the

@@ -3,7 +3,7 @@
 # Sign-off of the flight revision at 115 MHz
 # ------------------------------------------------------------------------------
 
-include = ["signoff/orr.limits.toml", "signoff/orr_block.toml", "signoff/orr_flight.toml"]
+include = ["signoff/orr.limits.toml", "signoff/orr_block.toml", "signoff/orr_product_supply.toml", "signoff/orr_flight.toml"]
 
 # ------------------------------------------------------------------------------
 # Modes

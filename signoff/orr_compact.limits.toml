@@ -1,0 +1,96 @@
+# ------------------------------------------------------------------------------
+# orr_compact.limits.toml
+# Sign-off limits of the ORR resolver, compact outline
+# ------------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 8.70
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = "ring_clk"
+modes          = ["func"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "sample_*"
+modes    = ["func"]
+input_ns = [0.0, 3.9]
+against  = "mean"
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["func"]
+input_ns = [0.0, 20.0]
+against  = "mean"
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["func"]
+output_ns = [0.0, 20.0]
+against   = "mean"
+
+[[timing.port]]
+name      = "downlink_*"
+modes     = ["func"]
+input_ns  = [0.0, 5.65]
+output_ns = [0.0, 5.65]
+against   = "mean"
+
+# Drivers and loads of the chip top, in every mode
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# ------------------------------------------------------------------------------
+# Throughput
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_resolve_cycles"
+max    = 3200
+
+# ------------------------------------------------------------------------------
+# Outline of the compact derivative: about 3:2 at 65% utilization
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 2330000
+
+# ------------------------------------------------------------------------------
+# Power on the workload run, release 1.1
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max    = 15.0
