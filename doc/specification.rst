@@ -423,7 +423,7 @@ after synthesis                             23,782
 removed or renamed by the layout            -1,895
 port buffers                                220
 clock trees                                 1,307
-hold repair                                 1,119
+hold repair, buffers and delay cells        1,119
 setup, slew and capacitance repair          4,220
 antenna diodes                              2
 tie cells, one for each tied pin            1,700
@@ -454,7 +454,9 @@ typical corner, on the final netlist with its parasitics. Release 1.0 drew
 changes once a sample (one cycle in 14.4) or once a word, and whose clock
 pins toggled in every cycle. The split below comes from the sign-off's
 per-instance table (``scripts/power_split.py``), for release 1.0 (S3) and
-release 1.1 (S4).
+release 1.1 (S4). Delay cells are classed by cell type, whatever step placed
+them, so their count is not the hold repair row of section 7, which counts
+every cell that hold repair inserted, buffers included.
 
 =========================  ==========  ============  ============
 Class                      Cells 1.1   1.0 (mW)      1.1 (mW)
@@ -463,7 +465,7 @@ flip-flops                 4,443       10.91         4.70
 clock tree buffers         1,182       5.12          2.95
 SRAMs                      13          3.16          3.16
 other logic                22,411      0.79          0.83
-hold delay cells           785         0.10          0.07
+delay cells (dlygate)      785         0.10          0.07
 clock gates                22          0.01          0.05
 total                                  20.09         11.75
 =========================  ==========  ============  ============

@@ -52,8 +52,9 @@ where sign-off's own timing was run (``--only``), it is named.
 - F27: hold repair keeps off ``downlink_ready``'s trunk (the port's net and
   its input buffer's output), so any hold delay lands on the branches of the
   registers clocked after the mean arrival. The figures equal F26's, since
-  neither needed hold delay on this port. In F29 the port's cone of 795
-  cells holds one hold cell, ``hold11211`` (``sg13g2_buf_1``), on the branch
+  neither needed hold delay on this port. In F29 the port's fan-out cone,
+  475 cells ahead of 163 register pins, holds one cell of hold repair,
+  ``hold11211`` (``sg13g2_buf_1``), on the branch
   to the one register ``u_downlink.event_sent``, and none on the trunk; F23's
   cone held ``hold8803`` at the port, ahead of all 163 register pins.
 - F28: sign-off's electrical check on F27 (``--only``) found one kept sign net
@@ -61,12 +62,14 @@ where sign-off's own timing was run (``--only``), it is named.
   may not split. ``flow/floorplan.tcl`` now puts the loads of the step bits
   that stay on the sign behind a held buffer. Sign-off ``--only
   electrical,slack`` at 7.69 ns: +0.370 ns setup, +0.111 ns hold. The
-  utilization check then read 53.0% against at most 53%: hold cells had grown
-  from 1,121 (14,107 um2, F23) to 1,442 (17,574 um2).
+  utilization check then read 53.0% against at most 53%: the cells of hold
+  repair had grown from 1,121 (14,107 um2, F23) to 1,442 (17,574 um2).
 - F29: hold is aimed 0.10 ns past zero on flip-flop paths, and the SRAM clock
   pins carry 0.20 ns of hold uncertainty during repair, so the SRAM inputs
-  keep their aim of release 1.2 (0.30 ns over zero). Hold cells 1,073
-  (14,098 um2), utilization 52.9%. Sign-off ``--only electrical,slack,clocks``
+  keep their aim of release 1.2 (0.30 ns over zero). The final layout holds
+  1,073 cells of hold repair (14,098 um2), counted by the names that repair
+  gives them (``holdN``): 710 delay cells (11,434 um2) and 363 buffers
+  (2,664 um2). Utilization 52.9%. Sign-off ``--only electrical,slack,clocks``
   on ``orr_130``: +0.393 ns setup (an SRAM output to the window store's bank
   register), +0.067 ns hold; ``--only frozen,electrical,slack`` on
   ``orr_eco_130`` (E12): frozen passes, +0.393 ns and +0.067 ns.

@@ -103,10 +103,18 @@ carries 9.05 Msps.
    SRAMs                      13      3.16      3.57
    Other logic                22,485  0.84      0.94
    Spares and their ties      726     0.18      0.21
-   Delay cells (hold)         795     0.10      0.11
+   Delay cells (dlygate)      795     0.10      0.11
    Clock gates                22      0.05      0.05
    Total                              12.19     13.75
    =========================  ======  ========  ========
+
+The delay cell class takes every ``sg13g2_dlygate`` cell outside the spares,
+whatever step placed it. Of its 795 cells, 710 were inserted by hold repair
+and 85 are port and repair buffers that later repairs resized to delay cells.
+The other 363 cells of hold repair are buffers and fall under other logic, and
+the four delay cells of the change set fall under the spares. These counts
+were taken on the product's final DEF rebuilt in release 1.4, which equals
+F29's byte for byte.
 
 5 Clock tree, cells and masks
 =============================
@@ -127,8 +135,8 @@ placed wires) compares as below.
 
 The base has 31,441 placed cells against F23's 31,209, and 536,705 um2 of
 standard cells against 534,321 um2; the utilization by the plan's measure is
-52.9% against 52.8%. Hold cells are 1,073 (14,098 um2) against 1,121
-(14,107 um2). The spares are release 1.2's in count, type, clock and chain
+52.9% against 52.8%. The cells of hold repair number 1,073 (14,098 um2,
+710 delay cells and 363 buffers) against 1,121 (14,107 um2). The spares are release 1.2's in count, type, clock and chain
 (581 spares, 145 tie cells, 10,255 um2, 45 flip-flops in the chains).
 
 ``make mask-diff`` compared 35 layers of the flattened base and flight GDS and

@@ -57,8 +57,8 @@ F24,2026-12-24,finish,0.259,0.000,0.094,0,0,,"release 1.3: synthesis and every s
 F25,2026-12-24,finish,0.049,0.000,0.093,0,0,,"spares fixed on sites after the first global placement and the design placed again (flow/replace.tcl); without a pull the selects drifted a median 21.4 um (worst 83.6 um), with weight 4 5.8/56.3 um, 8 5.3/38.1 um, 16 4.7/51.4 um; weight 8 taken; update +0.049 ns scaled, +0.133 ns nominal; E9 refused a sign net buffered across changed and unchanged step bits while its dont_touch was cleared"
 F26,2026-12-24,finish,0.192,0.000,0.102,0,0,,"setup repair aimed 0.15 ns past zero: update +0.192 ns, downlink_ready +0.230 ns; E10 passed over 21 shut-in spares in four rounds and failed in the last, so eight rounds are allowed; flight update +0.183 ns"
 F27,2026-12-24,finish,0.192,0.000,0.102,0,0,,"hold repair kept off downlink_ready's trunk; figures equal to F26"
-F28,2026-12-24,finish,0.370,0.000,0.111,0,0,540403,"kept sign net of 9 loads split at the floorplan (sign-off's fanout check failed on F27); sign-off --only electrical,slack at 7.69 ns +0.370/+0.111 ns; utilization 53.0% missed (1,442 hold cells, 17,574 um2); E11 released 18 held nets beside a shut-in base pin and routed"
-F29,2026-12-24,finish,0.393,0.000,0.067,0,0,536705,"hold aimed 0.10 ns past zero, 0.30 ns at the SRAM clock pins: 1,073 hold cells, 14,098 um2, utilization 52.9%; selects a median 5.8 um, at most 29.7 um from their adder bits; 31,441 cells; slack figures are S8's at 7.69 ns"
+F28,2026-12-24,finish,0.370,0.000,0.111,0,0,540403,"kept sign net of 9 loads split at the floorplan (sign-off's fanout check failed on F27); sign-off --only electrical,slack at 7.69 ns +0.370/+0.111 ns; utilization 53.0% missed (1,442 cells of hold repair, 17,574 um2); E11 released 18 held nets beside a shut-in base pin and routed"
+F29,2026-12-24,finish,0.393,0.000,0.067,0,0,536705,"hold aimed 0.10 ns past zero, 0.30 ns at the SRAM clock pins: 1,073 cells of hold repair (named holdN: 710 delay cells and 363 buffers), 14,098 um2, utilization 52.9%; selects a median 5.8 um, at most 29.7 um from their adder bits; 31,441 cells; slack figures are S8's at 7.69 ns"
 E12,2026-12-24,finish,0.393,0.000,0.067,0,0,536705,"flight revision on F29: 145 spares wired, 22 shut-in spares passed over in three rounds, 335 nets routed on Metal2 to Metal4 with every other net held; slack figures are S10's"
 S7,2026-12-24,sign-off,1.403,0.000,0.067,0,0,536705,"whole sign-off of F29 at 115 MHz (orr) with --record: SIGNOFF PASS, 29 checks; power 12.19 mW, drop 0.57%; runs/S7_S10_grade.rst"
 S8,2026-12-24,sign-off,0.393,0.000,0.067,0,0,536705,"whole sign-off of F29 at 130 MHz (orr_130) with --record: SIGNOFF PASS, 29 checks; power 13.75 mW (upper bound, 9.05 Msps), drop 0.65%"

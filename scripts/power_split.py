@@ -12,6 +12,9 @@ import re
 import sys
 from collections import defaultdict
 
+# Instances that hold repair inserts, buffers and delay cells alike
+HOLD_REPAIR = re.compile(r"^hold\d+$")
+
 
 def cell_class(instance, cell):
     if instance.replace("\\", "").startswith("spare_"):
@@ -24,8 +27,9 @@ def cell_class(instance, cell):
         return "clock gates"
     if instance.startswith("clkbuf_") or instance.startswith("clkload"):
         return "clock tree buffers"
+    # By master, whatever step made or resized the cell
     if cell.startswith("sg13g2_dlygate"):
-        return "delay cells (hold)"
+        return "delay cells (dlygate)"
     if cell.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna", "sg13g2_tie")):
         return "fill, tie and antenna"
     return "other logic"
@@ -41,7 +45,7 @@ def main():
     if len(sys.argv) < 2:
         sys.exit("usage: power_split.py INSTANCES.tsv")
     path = sys.argv[1]
-    by_class = defaultdict(lambda: [0, 0.0])
+    by_class = defaultdict(lambda: [0, 0.0, 0])
     flops = defaultdict(lambda: [0, 0.0])
     rows = 0
     with open(path, newline="") as handle:
@@ -58,6 +62,8 @@ def main():
             kind = cell_class(row["instance"], row["cell"])
             by_class[kind][0] += 1
             by_class[kind][1] += power
+            if HOLD_REPAIR.match(row["instance"].replace("\\", "")):
+                by_class[kind][2] += 1
             if kind == "flip-flops":
                 unit = unit_of(row["instance"])
                 flops[unit][0] += 1
@@ -65,12 +71,14 @@ def main():
     if rows == 0:
         sys.exit(f"power_split.py: {path} holds no instance")
 
-    total = sum(power for _, power in by_class.values())
+    total = sum(power for _, power, _ in by_class.values())
     print(f"source {path}, {rows} instances, total {total * 1e3:.2f} mW")
     print()
-    print(f"{'class':<24}{'cells':>8}{'mW':>9}")
-    for kind, (count, power) in sorted(by_class.items(), key=lambda item: -item[1][1]):
-        print(f"{kind:<24}{count:>8}{power * 1e3:>9.2f}")
+    print(f"{'class':<24}{'cells':>8}{'mW':>9}{'hold repair':>13}")
+    for kind, (count, power, held) in sorted(by_class.items(), key=lambda item: -item[1][1]):
+        print(f"{kind:<24}{count:>8}{power * 1e3:>9.2f}{held:>13}")
+    print()
+    print("hold repair: cells of the class that hold repair inserted (named hold<N>)")
     print()
     print(f"{'flip-flops of unit':<24}{'count':>8}{'mW':>9}{'uW each':>9}")
     for unit, (count, power) in sorted(flops.items(), key=lambda item: -item[1][1]):

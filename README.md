@@ -96,7 +96,7 @@ Closed in release 1.3 (`runs/F23_E7_130_first.rst`, `runs/F24_F29_grade.rst`,
   and at most 29.7 um from their bits; counts, types, clocks and chains of
   the spares are release 1.2's, utilization 52.9%, die unchanged.
 - `downlink_ready`: hold repair keeps off the port's trunk, so hold delay can
-  only go on branches. F29 has one hold cell in the port's cone, on the branch
+  only go on branches. F29 has one cell of hold repair in the port's cone, a buffer on the branch
   to one register, against F23's 0.35 ns cell at the port ahead of all 163
   register pins.
 - Repair aims setup 0.15 ns past zero, because it estimates on nominal wire
