@@ -782,6 +782,32 @@ mask-diff-broken: $(MASK_DIFF_INPUTS)
 	$(call compare_masks,$(BUILD)/final/orr.gds,$(ECO_BUILD)/final/orr.gds,$(MASK_DIFF)/orr_masks_activ.txt,ADDED_LAYER=Activ ADDED_GDS=$(MASK_DIFF)/orr_activ.gds)
 
 # ------------------------------------------------------------------------------
+# Regions of the macro arrangement at global routing
+# ------------------------------------------------------------------------------
+
+# Free area, cells, gcell edges over capacity and crossing paths in each
+# region of the outline's arrangement, from its global-routing database
+REGION_REPORT_FILE ?= $(BUILD)/region_report.txt
+
+.PHONY: region-report region-report-broken
+
+region-report: $(BUILD)/global_route.odb scripts/region_report.tcl $(FLOW_COMMON)
+	@mkdir -p $(dir $(REGION_REPORT_FILE))
+	REGION_REPORT=$(REGION_REPORT_FILE) $(LAYOUT) scripts/region_report.tcl \
+	  > $(basename $(REGION_REPORT_FILE)).log 2>&1 || { tail -5 $(basename $(REGION_REPORT_FILE)).log; exit 1; }
+	cat $(REGION_REPORT_FILE)
+
+# The same on a copy of the congestion report that ends in an entry whose box
+# line is cut short, which fails
+region-report-broken: $(BUILD)/global_route.odb scripts/region_report.tcl $(FLOW_COMMON)
+	@mkdir -p $(CHECK_BUILD)
+	{ cat $(wildcard $(BUILD)/global_route_congestion.rpt) /dev/null; \
+	  printf 'violation type: Vertical congestion\n\tsrcs: net:clk\n\tcomment: capacity:10 usage:11\n\tbbox = (100.0000, 100.0000) - (107.2\n'; } \
+	  > $(CHECK_BUILD)/region_broken_congestion.rpt
+	REGION_CONGESTION=$(CHECK_BUILD)/region_broken_congestion.rpt REGION_REPORT=$(CHECK_BUILD)/region_broken.txt \
+	  $(LAYOUT) scripts/region_report.tcl > $(CHECK_BUILD)/region_broken.log 2>&1 || { tail -1 $(CHECK_BUILD)/region_broken.log; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Delivery split of the bench runs, metal density
 # ------------------------------------------------------------------------------
 
