@@ -25,10 +25,13 @@ set aspect_range {1.4 1.6}
 
 # Strip gaps as in the product outline; the west region, the corrector's room
 # between the label spine and the candidate group, the pin channel inside the
-# group and the least east passage beside it (floorplan document, section 11)
+# group and the least east passage beside it (floorplan document, section 11).
+# The east passage held 5 of the 7 gcell edges over capacity and the worst
+# path at global routing with a 300 um corrector's room (run C2), so the room
+# gives it 30 um: 113 um of passage.
 set strip_channel   1.92
 set west_width      450.0
-set corrector_width 300.0
+set corrector_width 270.0
 set entry_channel   40.0
 set east_passage    77.0
 set macro_halo      10.0
