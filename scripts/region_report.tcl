@@ -114,10 +114,10 @@ if {[file isfile $congestion]} {
   }
   close $channel
   finish_entry
-  if {!$stage_edges && [llength $edges]} {
-    fail "$congestion lists [llength $edges] edges over capacity, the stage summary none"
-  }
-  set congestion_note "[llength $edges] edges over capacity in $congestion (stage summary: $stage_edges)"
+  # The report is the first global route's, before repair; the summary counts
+  # what the last incremental route left
+  set congestion_note "[llength $edges] edges over capacity in $congestion after the first route,\
+    $stage_edges after repair (stage summary)"
 } elseif {!$stage_edges} {
   # The router writes the report only where an edge overflows
   set congestion_note "no edge over capacity: stage summary 0, and no congestion report written"
