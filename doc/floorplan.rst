@@ -440,12 +440,237 @@ Register to ``downlink_*`` outputs     2.65 ns     1.69 ns     +0.824 ns
 Ring ports, on ``ring_clk``            28.25 ns    28.25 ns    not classed
 =====================================  ==========  ==========  ==============
 
-11 Runs
+11 Compact outline
+==================
+
+11.1 Outline
+------------
+
+The compact derivative is the same block in a smaller outline: the same
+netlist, pins by name and edge, memories, spare cells, revisions and speed
+grades, at 65% utilization by the measure of section 1 with a width to height
+of about 3:2. It departs by design from the requirements' outline, about 3:2
+at 52%, which the product outline of section 1 meets and keeps. Its die area
+goal is at most 2,330,000 um2, and the floorplan check holds it to 65% within
+one point and to a width to height of 1.4 to 1.6 (``make OUTLINE=compact
+check-floorplan``). Its settings are ``flow/outline_compact.tcl`` and its
+macro rows ``flow/floorplan_compact.tcl``.
+
+The width follows from the strips. A strip of three 512x32 banks and one
+256x48 confidence memory is 3 x 416.64 + 596.48 um and three gaps of 1.92 um,
+so 1,852.16 um, and an aspect of 1.545 makes the core just wider. The first
+run (C1) was sized for release 1.3's 536,705 um2 of final cells and ended
+with 535,482 um2. The outline was then fixed from that figure:
+(535,482 + 912,123) / 0.65 = 2,227,085 um2, which rounds to 3,864 sites and
+318 rows. The die adds the product's margins for the pins.
+
+=================================  ===================================
+Figure                             Value
+=================================  ===================================
+Core                               1,854.72 x 1,202.04 um
+Core area                          2,229,448 um2
+Die                                1,874.88 x 1,224.72 um
+Die aspect                         1.531
+Die area                           2,296,183 um2 (goal 2,330,000 um2)
+Final cells (run C3)               533,804 um2
+Final utilization (run C3)         64.9%
+Product die (section 1)            2,813,917 um2
+Saved per copy                     517,734 um2 (18.4%)
+Saved over the chip's four copies  2,070,935 um2
+=================================  ===================================
+
+11.2 Macros
+-----------
+
+The macros keep the rules of section 2: pins face the logic that uses them,
+the data flow runs west to east, and every macro is R0 or MX, so that its
+Metal4 supply bars cross the Metal5 stripes. Their places in run C3 are given
+below in core coordinates.
+
+============  ====================================  ======  ======================  ==================
+Row           Macros, west to east                  Orient  x (um)                  Lower edge y (um)
+============  ====================================  ======  ======================  ==================
+North strip   bank 0 of buffers 0, 1 and 2          R0      0.42 to 1,254.18        1,010.70 (flush)
+North strip   confidence_a                          R0      1,256.10 to 1,852.58    1,083.26 (flush)
+South strip   bank 1 of buffers 0, 1 and 2          MX      0.42 to 1,254.18        0 (flush)
+South strip   confidence_b                          MX      1,256.10 to 1,852.58    0 (flush)
+Label spine   label0                                MX      450.18 to 686.98        601.02
+Label spine   label1                                R0      450.18 to 686.98        482.24
+Group, top    entry_high                            MX      1,325.70 to 1,742.34    680.41
+Group         entry_low                             MX      957.54 to 1,742.02      521.63
+Group         entry_mid                             R0      957.54 to 1,742.02      402.85
+============  ====================================  ======  ======================  ==================
+
+The strips leave 819.36 um between the banks and 964.48 um between the
+confidence memories. The two label memories meet back to back at y =
+601.02 um, the row boundary nearest the core's mid-height, beside the
+clustering engine. The candidate group is centred on the same line:
+entry_low and entry_mid meet back to back, and entry_high stands on them at
+the group's east end, 40 um above entry_low, whose pins face that channel. The
+corrector's room between the spine and the group is 270.56 um, and the east
+passage between the group and the east core edge is 112.70 um, against at
+least 77 um in the plan.
+
+11.3 Regions and channels
+-------------------------
+
+``make OUTLINE=compact region-report`` finds the regions from the placed
+macros and gives their cells, overflow and crossing paths at global routing.
+The table is run C3's. Free area is the rows less hard blockages, and a cell
+counts in the region that holds its centre.
+
+==============  ==========  ==========  ========  ===========  ===================
+Region          Free (um2)  Cells       Density   Edges over   Worst path through
+                            (um2)                 capacity     (ns, 7.69 ns)
+==============  ==========  ==========  ========  ===========  ===================
+West            354,702     139,640     39.4%     0            +0.466
+Above spine     62,657      37,097      59.2%     0            +0.488
+Below spine     62,657      34,138      54.5%     0            +0.509
+Corrector       209,352     109,434     52.3%     1            +0.480
+Above group     236,702     103,726     43.8%     0            +0.479
+Below group     179,692     67,403      37.5%     1            +0.488
+Pin channel     6,300       5,443       86.4%     0            +0.846
+East passage    101,210     36,912      36.5%     1            +0.480
+==============  ==========  ==========  ========  ===========  ===================
+
+The west region stays under 60%, as planned. The edge counts are those of
+the first global route, before repair; the route after repair and antenna
+cells left 3 edges over capacity by one track each, and detailed routing
+ended with no violation. The pin channel is the fullest region: it holds the
+registers at entry_low's outputs, and its worst path keeps +0.846 ns.
+
+The arrangement was judged at global routing in the runs below. C2 has the
+plan's corrector room of 300 um, which left an east passage of 82.9 um. That
+passage then held 5 of the 7 edges over capacity, and the block's worst path
+at global routing ran through it (``downlink_ready`` to the downlink's data
+registers, +0.327 ns). C3 takes 30 um from the corrector's room, whose
+density rose from 51.7% to 52.3%, and gives the passage 112.7 um.
+
+=====  ===========================================  ===========  ===========  ===========  ==========
+Run    Arrangement                                  Edges over   Setup at     Router       Worst
+                                                    capacity     global       violations   select
+                                                    (after       route, ns                 (um)
+                                                    repair)
+=====  ===========================================  ===========  ===========  ===========  ==========
+C1     plan's arrangement, outline for 536,705 um2  13           +0.227       0            63.5
+C2     outline fixed from C1                        8            +0.327       0            57.1
+C3     corrector room 270 um, east passage 113 um   3            +0.469       0            57.1
+C4     as C3, group stacked in the pin groups'      0            +0.336       5            22.8
+       order (entry_low, entry_high, entry_mid)
+=====  ===========================================  ===========  ===========  ===========  ==========
+
+C4 was not taken. Its stack put entry_low and entry_high back to back, and
+their Metal4 supply bars, which lie at other offsets in macros of other
+widths, met at the common edge: the router's 5 violations are Metal4 shorts
+along it. Its slack at 7.69 ns after routing was also lower than C3's on
+``downlink_ready`` (+0.294 against +0.352 ns) and on the SRAM outputs
+(+0.352 against +0.439 ns).
+
+11.4 Pins
+---------
+
+Pins keep the product's names, edges, layer, groups, order and pitch (section
+4), centred on the core's mid-height. The west column runs from y = 806.4 to
+433.4 um and the east column from 1,043.3 to 191.5 um in die coordinates. The
+east column is 851.8 um long and the candidate group 396.3 um high, so the
+bus parts cannot all face their memories. Bits 127:64 (south) face entry_mid,
+bits 159:128 with the handshake (mid-height) face entry_low, and bits 63:0
+(north) face entry_high and the band above it. The data reach the pins through
+the candidate list's output registers at the macros and the downlink's
+registers beside the pins, and the downlink outputs keep +0.654 ns at 7.69 ns
+(C3). A stack in the pins' order was tried in C4 (section 11.3).
+
+11.5 Power grid
+---------------
+
+The grid keeps the structure and pitches of section 5: 24 VDD and 25 VSS
+TopMetal1 stripes at 75.6 um, VDD from x = 66.78 um and VSS from x =
+28.98 um, and Metal5 stripes at 30 um across every SRAM. The sign-off's
+drop is computed with the chip's TopMetal2 straps assumed at y = 162, 612 and
+1,062 um over the compact die, 450 um apart as over the product, so that each
+stripe is fed at three points (integration notes, section 11).
+
+11.6 Spare cells
+----------------
+
+The change set is release 1.3's (section 7), fixed on its sites among the
+update adders after the first global placement, and the design is placed
+again around it. The islands keep their mix and their 205 um grid over the
+compact core, which gives 27 islands against the product's 35. Run C3's
+spares are listed below.
+
+===========================  ======  ==========
+Spares                       Cells   Area (um2)
+===========================  ======  ==========
+Change set                   231     4,122
+Islands (27)                 270     3,919
+Tie cells                    128     929
+Total                        629     8,970
+===========================  ======  ==========
+
+The 37 spare flip-flops are the change set's 10 on the clustering engine's
+gated leaves and one in each island on the free clock, all on the core's scan
+chains.
+
+The step selects stand a median 7.4 um from their adder bits, 90% within
+14.9 um, and two beyond 30 um: 45.0 and 57.1 um. Both are sign-bit pairs,
+bits whose base operand is the sign net of an adder. That net's seven loads
+lie within 4 um of each other, and the nearest free select, which the late
+change takes, is the one left after the other bits of the adder have taken
+theirs. The late change's mapping is the product's and was not changed, so
+that the product's flight revision stays as released. The compact flight
+revision's update path through the selects is timed in its sign-off
+(section 11.8).
+
+11.7 Clock trees
+----------------
+
+The tree stage's table for run C3 gives the figures below, at the slow corner
+on placed wires.
+
+==========  =====  ==========  ==============  =========
+Clock       Sinks  Tree cells  Latency (ns)    Skew (ns)
+==========  =====  ==========  ==============  =========
+clk         4,083  1,148       1.395 to 1.661  0.266
+ring_clk    410    108         1.023 to 1.048  0.025
+==========  =====  ==========  ==============  =========
+
+``clk`` has 8 sinks fewer than the product's 4,091, the island flip-flops of
+the 8 islands that the smaller core does not take.
+
+11.8 Timing budgets at both grades
+----------------------------------
+
+The budgets are those of section 10, and the compact flow times ``clk`` at
+7.69 ns in every stage, as the product's does. Slack is run C3's by path class
+(``flow/grade_timing.tcl`` on the final database, nominal extraction scaled
+to each corner), beside the product's F29.
+
+=====================================  ==========  ==========  =========  =========  ==============
+Path                                   Budget      Budget      C3 at      C3 at      F29 at
+                                       8.70 ns     7.69 ns     8.70 ns    7.69 ns    7.69 ns
+=====================================  ==========  ==========  =========  =========  ==============
+Centroid loop, register to register    8.02 ns     7.06 ns     +1.427     +0.417     +0.442
+SRAM read to first register            1.3 ns      0.34 ns     +1.449     +0.439     +0.403
+``downlink_ready`` to registers        2.65 ns     1.69 ns     +1.362     +0.352     +0.365
+Register to ``downlink_*`` outputs     2.65 ns     1.69 ns     +1.664     +0.654     +0.824
+``sample_*`` to registers              4.31 ns     3.35 ns     +3.382     +2.372     +2.295
+Hold, every endpoint, fast corner      0 ns        0 ns        +0.087     +0.087     +0.066
+=====================================  ==========  ==========  =========  =========  ==============
+
+The ``downlink_ready`` fanout spans the east pin column, 851.8 um in both
+outlines, and gains nothing from the smaller die. The SRAM read path depends
+on the tree's latency at the macro clock pins against the window store's
+registers and is measured here, not carried over: +0.439 ns against F29's
++0.403 ns.
+
+12 Runs
 =======
 
 All runs used ``make`` in this repository with 4 demodulator lanes, at 8
-threads. Runs F1 to F4 used the RTL before its freeze, and runs F5 on the RTL
-as finished (23,202 cells after synthesis). Each run and its figures stand in
+layout threads for the product outline and 6 for the compact outline. Runs F1
+to F4 used the RTL before its freeze, and runs F5 on the RTL as finished
+(23,202 cells after synthesis). Each run and its figures stand in
 ``runs/runs.csv``, and runs that decided something have a record beside it.
 
 =====  ====================================================================
@@ -475,4 +700,8 @@ F26    setup aimed 0.15 ns past zero
 F27    hold repair off ``downlink_ready``'s trunk
 F28    sign nets over the fanout limit split at the floorplan
 F29    hold aimed 0.10 ns past zero, 0.30 ns at the SRAM clock pins
+C1     release 1.4: compact outline, the plan's arrangement, 6 threads
+C2     compact outline fixed from C1's final cells
+C3     compact corrector room 270 um, east passage 113 um
+C4     compact group stacked in the pin groups' order, not taken
 =====  ====================================================================
