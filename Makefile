@@ -858,7 +858,7 @@ delivery-split-broken-count: $(DELIVERY_LOGS)
 	python3 scripts/delivery_split.py $(DELIVERY)/workload_count.log $(DELIVERY)/overlap.log
 
 # The GDS is read as the flow left it (make gds), so no layout stage runs here
-DENSITY     := build/density
+DENSITY     := $(OUTLINE_BUILD)/density
 DENSITY_GDS ?= $(BUILD)/final/orr.gds
 
 metal-density:

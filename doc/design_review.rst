@@ -204,3 +204,48 @@ enclosures and the removed tie-offs' cuts change the Metal1 mask; the
 floorplan document, section 7, and the README now say so. The continuous
 integration's tool check named the team's tools in its own text; it now takes
 them from the make include in ``tools/`` (``make tool-names``).
+
+8 Compact derivative plan
+=========================
+
+The plan of release 1.4 (a second outline of the same block at 65%
+utilization) was read against the requirements, the compact limits, the
+floorplan document and the product's congestion and sign-off records. The
+cases below were found before any run of the release.
+
+===  ===========================================================  ========  ===================================================  ===========================
+No.  Failing case                                                 Severity  Fix                                                  Covered by
+===  ===========================================================  ========  ===================================================  ===========================
+C1   One mid-height row of the labels and the three candidate     serious   entry_high stands on entry_low and entry_mid with    F30 to F32 region report:
+     memories leaves 418 um for the west region, a channel and              a pin channel of its own, so the group is 784 um     west region 39.4% in F32
+     the east passages, and the west region's cells would                   long; the west region is 450 um wide, the
+     stand at about 90% density                                             corrector's room 270 um and the east passage
+                                                                            113 um (floorplan document, section 11)
+C2   The corrector has no place east of the confidence            serious   The corrector's room lies between the label spine    F30 to F32 at global
+     memories, and its reads and the entry writes would cross               and the candidate group; its width and the east      routing: 13, 8 and 3
+     the candidate group through one east gap                               passage's were judged at global routing              edges over capacity;
+                                                                                                                                 F32 signed off
+C3   The compact outline misses the requirements' 52%, and a      serious   The derivative departs from that one target by       ``make OUTLINE=compact
+     sign-off pass could be read as meeting it                              design, and every document that gives its outline    check-floorplan`` (65%),
+                                                                            says so; the product outline stays the one that      ``make check-floorplan``
+                                                                            meets it; the floorplan check holds each outline     (52%); README
+                                                                            to its own utilization
+C4   Facing entry_high's pins to the east edge would turn it      minor     Every macro stays R0 or MX                           floorplan check of both
+     R90, and its Metal4 supply bars would run beside the                                                                        outlines (orientation
+     Metal5 stripes                                                                                                              of each macro); sign-off
+                                                                                                                                 grid check
+C5   The gains on ``downlink_ready`` and the SRAM read path       minor     Both are measured on the compact layout              floorplan document,
+     were carried over from a shorter die                                                                                        section 11.8: F32 +0.352
+                                                                                                                                 and +0.439 ns at 7.69 ns
+===  ===========================================================  ========  ===================================================  ===========================
+
+Two cases were found while the outline was built. The plan's stack of the
+candidate group (entry_high on top) does not match the order of the downlink
+pin groups, which is the product's and fixed, so bits 63:0 and 159:128 do
+not face their memories. A stack in the pins' order (run F33) set entry_low
+and entry_high back to back, and their supply bars, at other offsets in
+macros of other widths, shorted on Metal4 where the macros meet; it was not
+taken (floorplan document, section 11.3). Two of the 96 step selects stand
+45.0 and 57.1 um from their adder bits, beyond the plan's 30 um, because the
+late change's nearest-free mapping leaves the sign-bit pairs the selects that
+the other bits did not take (floorplan document, section 11.6).

@@ -459,7 +459,7 @@ macro rows ``flow/floorplan_compact.tcl``.
 The width follows from the strips. A strip of three 512x32 banks and one
 256x48 confidence memory is 3 x 416.64 + 596.48 um and three gaps of 1.92 um,
 so 1,852.16 um, and an aspect of 1.545 makes the core just wider. The first
-run (C1) was sized for release 1.3's 536,705 um2 of final cells and ended
+run (F30) was sized for release 1.3's 536,705 um2 of final cells and ended
 with 535,482 um2. The outline was then fixed from that figure:
 (535,482 + 912,123) / 0.65 = 2,227,085 um2, which rounds to 3,864 sites and
 318 rows. The die adds the product's margins for the pins.
@@ -472,8 +472,8 @@ Core area                          2,229,448 um2
 Die                                1,874.88 x 1,224.72 um
 Die aspect                         1.531
 Die area                           2,296,183 um2 (goal 2,330,000 um2)
-Final cells (run C3)               533,804 um2
-Final utilization (run C3)         64.9%
+Final cells (run F32)               533,804 um2
+Final utilization (run F32)         64.9%
 Product die (section 1)            2,813,917 um2
 Saved per copy                     517,734 um2 (18.4%)
 Saved over the chip's four copies  2,070,935 um2
@@ -484,7 +484,7 @@ Saved over the chip's four copies  2,070,935 um2
 
 The macros keep the rules of section 2: pins face the logic that uses them,
 the data flow runs west to east, and every macro is R0 or MX, so that its
-Metal4 supply bars cross the Metal5 stripes. Their places in run C3 are given
+Metal4 supply bars cross the Metal5 stripes. Their places in run F32 are given
 below in core coordinates.
 
 ============  ====================================  ======  ======================  ==================
@@ -516,7 +516,7 @@ least 77 um in the plan.
 
 ``make OUTLINE=compact region-report`` finds the regions from the placed
 macros and gives their cells, overflow and crossing paths at global routing.
-The table is run C3's. Free area is the rows less hard blockages, and a cell
+The table is run F32's. Free area is the rows less hard blockages, and a cell
 counts in the region that holds its centre.
 
 ==============  ==========  ==========  ========  ===========  ===================
@@ -539,11 +539,11 @@ cells left 3 edges over capacity by one track each, and detailed routing
 ended with no violation. The pin channel is the fullest region: it holds the
 registers at entry_low's outputs, and its worst path keeps +0.846 ns.
 
-The arrangement was judged at global routing in the runs below. C2 has the
+The arrangement was judged at global routing in the runs below. F31 has the
 plan's corrector room of 300 um, which left an east passage of 82.9 um. That
 passage then held 5 of the 7 edges over capacity, and the block's worst path
 at global routing ran through it (``downlink_ready`` to the downlink's data
-registers, +0.327 ns). C3 takes 30 um from the corrector's room, whose
+registers, +0.327 ns). F32 takes 30 um from the corrector's room, whose
 density rose from 51.7% to 52.3%, and gives the passage 112.7 um.
 
 =====  ===========================================  ===========  ===========  ===========  ==========
@@ -552,17 +552,17 @@ Run    Arrangement                                  Edges over   Setup at     Ro
                                                     (after       route, ns                 (um)
                                                     repair)
 =====  ===========================================  ===========  ===========  ===========  ==========
-C1     plan's arrangement, outline for 536,705 um2  13           +0.227       0            63.5
-C2     outline fixed from C1                        8            +0.327       0            57.1
-C3     corrector room 270 um, east passage 113 um   3            +0.469       0            57.1
-C4     as C3, group stacked in the pin groups'      0            +0.336       5            22.8
+F30    plan's arrangement, outline for 536,705 um2  13           +0.227       0            63.5
+F31    outline fixed from F30                       8            +0.327       0            57.1
+F32    corrector room 270 um, east passage 113 um   3            +0.469       0            57.1
+F33    as F32, group stacked in the pin groups'     0            +0.336       5            22.8
        order (entry_low, entry_high, entry_mid)
 =====  ===========================================  ===========  ===========  ===========  ==========
 
-C4 was not taken. Its stack put entry_low and entry_high back to back, and
+F33 was not taken. Its stack put entry_low and entry_high back to back, and
 their Metal4 supply bars, which lie at other offsets in macros of other
 widths, met at the common edge: the router's 5 violations are Metal4 shorts
-along it. Its slack at 7.69 ns after routing was also lower than C3's on
+along it. Its slack at 7.69 ns after routing was also lower than F32's on
 ``downlink_ready`` (+0.294 against +0.352 ns) and on the SRAM outputs
 (+0.352 against +0.439 ns).
 
@@ -578,7 +578,7 @@ bits 159:128 with the handshake (mid-height) face entry_low, and bits 63:0
 (north) face entry_high and the band above it. The data reach the pins through
 the candidate list's output registers at the macros and the downlink's
 registers beside the pins, and the downlink outputs keep +0.654 ns at 7.69 ns
-(C3). A stack in the pins' order was tried in C4 (section 11.3).
+(F32). A stack in the pins' order was tried in F33 (section 11.3).
 
 11.5 Power grid
 ---------------
@@ -596,7 +596,7 @@ stripe is fed at three points (integration notes, section 11).
 The change set is release 1.3's (section 7), fixed on its sites among the
 update adders after the first global placement, and the design is placed
 again around it. The islands keep their mix and their 205 um grid over the
-compact core, which gives 27 islands against the product's 35. Run C3's
+compact core, which gives 27 islands against the product's 35. Run F32's
 spares are listed below.
 
 ===========================  ======  ==========
@@ -625,7 +625,7 @@ revision's update path through the selects is timed in its sign-off
 11.7 Clock trees
 ----------------
 
-The tree stage's table for run C3 gives the figures below, at the slow corner
+The tree stage's table for run F32 gives the figures below, at the slow corner
 on placed wires.
 
 ==========  =====  ==========  ==============  =========
@@ -642,12 +642,12 @@ the 8 islands that the smaller core does not take.
 ----------------------------------
 
 The budgets are those of section 10, and the compact flow times ``clk`` at
-7.69 ns in every stage, as the product's does. Slack is run C3's by path class
+7.69 ns in every stage, as the product's does. Slack is run F32's by path class
 (``flow/grade_timing.tcl`` on the final database, nominal extraction scaled
 to each corner), beside the product's F29.
 
 =====================================  ==========  ==========  =========  =========  ==============
-Path                                   Budget      Budget      C3 at      C3 at      F29 at
+Path                                   Budget      Budget      F32 at     F32 at     F29 at
                                        8.70 ns     7.69 ns     8.70 ns    7.69 ns    7.69 ns
 =====================================  ==========  ==========  =========  =========  ==============
 Centroid loop, register to register    8.02 ns     7.06 ns     +1.427     +0.417     +0.442
@@ -700,8 +700,8 @@ F26    setup aimed 0.15 ns past zero
 F27    hold repair off ``downlink_ready``'s trunk
 F28    sign nets over the fanout limit split at the floorplan
 F29    hold aimed 0.10 ns past zero, 0.30 ns at the SRAM clock pins
-C1     release 1.4: compact outline, the plan's arrangement, 6 threads
-C2     compact outline fixed from C1's final cells
-C3     compact corrector room 270 um, east passage 113 um
-C4     compact group stacked in the pin groups' order, not taken
+F30    release 1.4: compact outline, the plan's arrangement, 6 threads
+F31    compact outline fixed from F30's final cells
+F32    compact corrector room 270 um, east passage 113 um
+F33    compact group stacked in the pin groups' order, not taken
 =====  ====================================================================

@@ -10,7 +10,7 @@
 # The compact derivative departs from the requirements' 52% by design: 65%
 # utilization over the floorplan core, about 3:2, die at most 2,330,000 um2
 # (floorplan document, section 11). The cell area is the final routed figure
-# of the derivative's first routed run (C1), after which the outline is fixed.
+# of the derivative's first routed run (F30), after which the outline is fixed.
 # The aspect makes the core just wider than a strip of three 512x32 banks and
 # one 256x48 memory (1,852.16 um).
 set cell_area_um2 535482.0
@@ -27,7 +27,7 @@ set aspect_range {1.4 1.6}
 # between the label spine and the candidate group, the pin channel inside the
 # group and the least east passage beside it (floorplan document, section 11).
 # The east passage held 5 of the 7 gcell edges over capacity and the worst
-# path at global routing with a 300 um corrector's room (run C2), so the room
+# path at global routing with a 300 um corrector's room (run F31), so the room
 # gives it 30 um: 113 um of passage.
 set strip_channel   1.92
 set west_width      450.0
