@@ -66,3 +66,11 @@ S9,2026-12-24,sign-off,1.403,0.000,0.067,0,0,536705,"whole sign-off of E12 at 11
 S10,2026-12-24,sign-off,0.393,0.000,0.067,0,0,536705,"whole sign-off of E12 at 130 MHz (orr_eco_130) with --record: SIGNOFF PASS, 30 checks; power 13.77 mW (upper bound); make signoff of S7 to S10 with own checks and A4 took 133 minutes"
 A4,2026-12-24,acceptance,,,,,,,"make acceptance on F29 and E12 at 115 and 130 MHz: all four runs pass (views within 18.6 ps of flat); check-revisions passes; eco-eqcheck EQUIVALENT, scan-sim, eco-scan-sim, xcheck, check-floorplan and mask-diff (Metal1 to Metal4, Via1 to Via3) pass"
 R5,2026-12-24,release (clean clone),0.393,0.000,0.067,0,0,536705,"make signoff on a clean clone of a1d32c5 (114m52.649s): orr, orr_130, orr_eco and orr_eco_130 SIGNOFF PASS, record 63 of 63, 63 of 63, 64 of 64 and 64 of 64 against S7 to S10 (setup +1.403/+0.393 ns, hold +0.067 ns, power 12.19/13.75/12.21/13.77 mW as recorded); scan-sim, xcheck, check-floorplan, eco-eqcheck, eco-scan-sim, mask-diff, acceptance of both revisions at 115 and 130 MHz and check-revisions pass"
+P5,2026-12-24,comparison,,,,,,,"release 1.4: make gds eco on 70cda46 (outline as a flow setting) and on v1.3, each from empty: synthesized and final netlists, final DEF, SPEF equal byte for byte and GDS equal on all 35 layers (scripts/mask_diff.py), base and flight; the clean clone of R6 (bfea907) gave the same base files; runs/P5_product_unchanged.rst"
+F30,2026-12-24,finish,0.216,0.000,0.050,13,0,535482,"compact outline, the plan's arrangement, sized for release 1.3's 536,705 um2: 64.9%; 9 of 13 edges over capacity above the candidate group at entry_high's north-west corner; every class met at 7.69 ns (flow's class timing); runs/F30_F33_compact.rst"
+F31,2026-12-24,finish,0.342,0.000,0.068,8,0,532797,"compact outline fixed from F30's cells: die 1,874.88 x 1,224.72 um, 64.8%; 5 of 8 edges over capacity and the worst path at global routing (downlink_ready +0.327 ns) in the 82.9 um east passage"
+E13,2026-12-24,finish,0.336,0.000,0.068,0,0,532797,"compact flight revision on F31: 15 shut-in spares passed over in two rounds, 315 nets routed on Metal2 to Metal4 with every other net held; update path 0.336 ns against the base's 0.342 ns (flow's timing)"
+S11,2026-12-24,sign-off,0.322,0.000,0.077,0,0,532797,"whole sign-off of F31 at 130 MHz (orr_compact_130) with --record: SIGNOFF PASS, 29 checks; power 13.45 mW (upper bound, 9.05 Msps), drop 0.10%; rows later replaced by R6's"
+S12,2026-12-24,sign-off,0.321,0.000,0.077,0,0,532797,"whole sign-off of E13 at 130 MHz (orr_compact_eco_130) with --record: SIGNOFF PASS, 30 checks, frozen with 0 added, removed, moved or resized; power 13.47 mW; rows later replaced by R6's"
+F32,2026-12-24,finish,0.352,0.000,0.087,3,0,533804,"compact corrector room 270 um, east passage 112.7 um: 3 edges over capacity after repair (1 in the passage), +0.469 ns at global routing; 64.9%; the release 1.4 compact base"
+F33,2026-12-24,finish,0.294,0.000,0.083,0,5,536729,"trial: candidate group stacked in the pin groups' order; 5 Metal4 shorts where entry_low and entry_high meet, downlink_ready +0.294 and SRAM outputs +0.352 ns at 7.69 ns; not taken"
