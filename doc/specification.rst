@@ -430,6 +430,24 @@ tie cells, one for each tied pin            1,700
 final layout, without fill                  30,455
 ==========================================  ===========
 
+The same netlist is also built in a second outline, the compact derivative,
+for a chip that needs less area per copy. It departs by design from the
+requirements' outline of about 3:2 at 52%, which the product outline above
+meets. Its figures follow, from flow run F32 (floorplan document, section 11).
+
+======================================  ==========================
+Figure                                  Compact derivative
+======================================  ==========================
+core (floorplan)                        1,854.72 x 1,202.04 um
+die                                     1,874.88 x 1,224.72 um
+die area                                2,296,183 um2
+utilization of the floorplan core       64.9%
+placed cell area                        533,804 um2
+======================================  ==========================
+
+Function, netlist, pins by name and edge, memories, both revisions and both
+speed grades are the product's, and every other target holds for it.
+
 The requirement asks for about 31,000 standard cells. The final layout has
 30,455, with four lanes. Each lane costs about 1,050 cells after synthesis,
 so two lanes would give about 28,300. Four lanes come nearest the requirement
