@@ -13,7 +13,10 @@ ORR overlapping-reply resolver: integration
 ``orr`` is a hard block of the payload ASIC, placed four times, once for each
 receive beam. Each copy is the same GDS, LEF and netlist. It is signed off flat
 at its own level with the port budgets of the specification, so the chip top
-treats it as a macro with the timing views listed below.
+treats it as a macro with the timing views listed below. The block is
+delivered in two outlines, the product's and a compact derivative at 65%
+utilization (section 11), and a chip top takes all four copies from one of
+them. Sections 2 to 10 describe the product outline.
 
 2 Views
 =======
@@ -600,3 +603,77 @@ block's timing has not been measured. The block's worst slack without fill is
 * The block carries no fill, and the chip's fill must meet the kit's density
   rules over it and keep out of the SRAMs on Metal1 to Metal4 (section 9).
 
+11 Compact outline
+==================
+
+11.1 Outline and views
+----------------------
+
+The compact derivative is the same block in an outline of 1,874.88 x
+1,224.72 um (2,296,183 um2) at 64.9% utilization, against the product's
+2,073.60 x 1,357.02 um at 52.9%. It departs by design from the requirements'
+outline, about 3:2 at 52%, which the product outline meets, and it is
+delivered beside the product for a chip that needs the area: each copy is
+517,734 um2 smaller, 2,070,935 um2 over the four copies. Netlist, pins by name
+and edge, memories, both revisions, both speed grades and the port budgets are
+the product's (floorplan document, section 11).
+
+``make OUTLINE=compact handoff`` writes the compact base's views into
+``build/compact/flow/handoff/`` and ``make OUTLINE=compact eco-handoff`` the
+compact flight revision's into ``build/compact/eco/handoff/``, with the files
+of section 2.1 under the same names. The compact views are not interchangeable
+with the product's: the LEF outline, the pin positions, the supply stripes and
+the SPEF differ, and a chip top takes all four copies from one outline.
+
+11.2 Pins
+---------
+
+The pins keep the product's names, directions, layer, groups, order and
+pitch, with their positions on the compact edges. The west column runs from
+y = 806.4 to 433.4 um and the east column from 1,043.3 to 191.5 um, each
+centred on the core's mid-height at y = 612.36 um, in die coordinates. The
+pin order file gives each pin's position as in section 3.
+
+11.3 Power
+----------
+
+The supplies leave the block as 24 VDD and 25 VSS TopMetal1 stripes of 2.2 um
+at 75.6 um for each net, VDD from x = 66.78 um and VSS from x = 28.98 um, as
+over the product. Sign-off feeds each stripe where the chip's straps are
+assumed to cross it: one TopMetal2 strap of each supply at y = 162, 612 and
+1,062 um over the block, 450 um apart as over the product, which gives three
+feed points on each stripe. A chip top with fewer or narrower straps over the
+compact block must check its share of the drop again (section 5).
+
+11.4 Metal fill
+---------------
+
+The compact block carries no fill either, and its sign-off DRC leaves the
+density rules out as the product's does (section 9). ``make OUTLINE=compact
+metal-density`` measured the drawn density below on the GDS of run F32, over
+the compact outline, of which the SRAM footprints take 39.8%. The windows are
+12 of 800 x 800 um at a 400 um step.
+
+=========  =====  ===========  ===========  ===============
+Layer      Block  Over SRAMs   Elsewhere    Windows
+           (%)    (%)          (%)          (%)
+=========  =====  ===========  ===========  ===============
+Activ      32.65  36.09        30.37        32.33 to 33.93
+GatPoly    21.92  19.89        23.27        20.77 to 22.58
+Metal1     28.54  38.82        21.75        28.01 to 30.77
+Metal2     18.72  37.10        6.58         16.53 to 21.76
+Metal3     21.11  40.69        8.17         18.37 to 24.64
+Metal4     22.75  47.54        6.37         19.84 to 26.68
+Metal5     10.76  17.91        6.04         9.66 to 12.86
+TopMetal1  5.65   5.82         5.53         5.69 to 5.82
+TopMetal2  0.00   0.00         0.00         0.00
+=========  =====  ===========  ===========  ===============
+
+The denser cells raise every metal layer over the product's figures. Every
+layer but GatPoly still stays below its global minimum of section 9.3.
+Metal1 now meets the window minimum of 25% in every window, Metal4 in some,
+and Metal2, Metal3 and Metal5 in none. The chip's fill duty over a compact
+copy is therefore that of section 9: Metal1 to Metal5 for the global rules
+and Metal2 to Metal5 for the window rules, the global share of Activ,
+TopMetal1 and TopMetal2, and the SRAM keep-outs of section 9.4. No metal
+plate holds a square of 35 x 35 um, so the block needs no slits.
