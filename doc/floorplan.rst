@@ -471,12 +471,12 @@ Core                               1,854.72 x 1,202.04 um
 Core area                          2,229,448 um2
 Die                                1,874.88 x 1,224.72 um
 Die aspect                         1.531
-Die area                           2,296,183 um2 (goal 2,330,000 um2)
+Die area                           2,296,203 um2 (goal 2,330,000 um2)
 Final cells (run F32)               533,804 um2
 Final utilization (run F32)         64.9%
 Product die (section 1)            2,813,917 um2
-Saved per copy                     517,734 um2 (18.4%)
-Saved over the chip's four copies  2,070,935 um2
+Saved per copy                     517,714 um2 (18.4%)
+Saved over the chip's four copies  2,070,855 um2
 =================================  ===================================
 
 11.2 Macros

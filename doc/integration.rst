@@ -610,11 +610,11 @@ block's timing has not been measured. The block's worst slack without fill is
 ----------------------
 
 The compact derivative is the same block in an outline of 1,874.88 x
-1,224.72 um (2,296,183 um2) at 64.9% utilization, against the product's
+1,224.72 um (2,296,203 um2) at 64.9% utilization, against the product's
 2,073.60 x 1,357.02 um at 52.9%. It departs by design from the requirements'
 outline, about 3:2 at 52%, which the product outline meets, and it is
 delivered beside the product for a chip that needs the area: each copy is
-517,734 um2 smaller, 2,070,935 um2 over the four copies. Netlist, pins by name
+517,714 um2 smaller, 2,070,855 um2 over the four copies. Netlist, pins by name
 and edge, memories, both revisions, both speed grades and the port budgets are
 the product's (floorplan document, section 11).
 

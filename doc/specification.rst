@@ -440,7 +440,7 @@ Figure                                  Compact derivative
 ======================================  ==========================
 core (floorplan)                        1,854.72 x 1,202.04 um
 die                                     1,874.88 x 1,224.72 um
-die area                                2,296,183 um2
+die area                                2,296,203 um2
 utilization of the floorplan core       64.9%
 placed cell area                        533,804 um2
 ======================================  ==========================

@@ -56,7 +56,7 @@ Every class met the grade. The fixed outline then took F30's own cell area.
 =================================================
 
 From 535,482 um2 the core is 3,864 sites by 318 rows, 1,854.72 x 1,202.04 um,
-and the die 1,874.88 x 1,224.72 um (2,296,183 um2). F31 has 532,797 um2 of
+and the die 1,874.88 x 1,224.72 um (2,296,203 um2). F31 has 532,797 um2 of
 cells, 64.8%, 7 edges over capacity after the first route and 8 after repair,
 and no router violation. The east passage, then 82.9 um wide, held 5 of the
 edges (worst three tracks at x = 1,800, y = 410 um, beside entry_mid's east
