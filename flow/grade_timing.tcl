@@ -41,7 +41,15 @@ set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp
 set sram_cells [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
 set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
 set sram_outputs [get_pins -of_objects $sram_cells -filter "direction == output"]
-set step_selects [get_pins -quiet spare_change_mux2_1_*/X]
+# Step selects that drive a load: the flight revision's; in the base every
+# spare output is open and the class is left out
+set step_selects {}
+foreach pin [get_pins -quiet spare_change_mux2_1_*/X] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend step_selects $pin
+  }
+}
 
 set classes [list \
   update       [list -to [get_pins u_cluster.centroid_*/D]] \
