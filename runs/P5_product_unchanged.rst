@@ -49,6 +49,11 @@ The script's last lines on the base were::
     35 layers compared, 0 differ, 0 of them masks
     MASK DIFF PASS
 
+The release run R6, on a clean clone of commit ``bfea907``, built the product
+again: its synthesized and final netlists, final DEF and SPEF of both
+revisions equal release 1.3's byte for byte, and both GDS files equal them on
+all 35 layers.
+
 Because the layouts are release 1.3's, sign-offs S7 to S10 stand for the
-product outline of release 1.4. The release run R6 ran the four product
-sign-offs again from a clean clone.
+product outline of release 1.4. R6 ran the four product sign-offs again from
+the clean clone (S13 to S16, record ``R6_release.rst``).
