@@ -74,3 +74,11 @@ S11,2026-12-24,sign-off,0.322,0.000,0.077,0,0,532797,"whole sign-off of F31 at 1
 S12,2026-12-24,sign-off,0.321,0.000,0.077,0,0,532797,"whole sign-off of E13 at 130 MHz (orr_compact_eco_130) with --record: SIGNOFF PASS, 30 checks, frozen with 0 added, removed, moved or resized; power 13.47 mW; rows later replaced by R6's"
 F32,2026-12-24,finish,0.352,0.000,0.087,3,0,533804,"compact corrector room 270 um, east passage 112.7 um: 3 edges over capacity after repair (1 in the passage), +0.469 ns at global routing; 64.9%; the release 1.4 compact base"
 F33,2026-12-24,finish,0.294,0.000,0.083,0,5,536729,"trial: candidate group stacked in the pin groups' order; 5 Metal4 shorts where entry_low and entry_high meet, downlink_ready +0.294 and SRAM outputs +0.352 ns at 7.69 ns; not taken"
+E14,2026-12-24,finish,0.342,0.000,0.087,0,0,533804,"compact flight revision on F32 (release run R6, equal in the working tree): 145 spares used, 16 shut-in spares passed over in two rounds, 328 nets touched; update path +0.393 ns against the base's +0.417 ns at 7.69 ns (flow's class timing); masks Metal2 to Metal4, Via1 to Via3"
+S13,2026-12-24,sign-off,1.403,0.000,0.067,0,0,536705,"release run R6, orr on the product base (F29's layout, rebuilt): SIGNOFF PASS, 29 checks; all 61 recorded figures equal S7's"
+S14,2026-12-24,sign-off,0.393,0.000,0.067,0,0,536705,"release run R6, orr_130: SIGNOFF PASS, 29 checks; all 61 recorded figures equal S8's"
+S15,2026-12-24,sign-off,1.403,0.000,0.067,0,0,536705,"release run R6, orr_eco on the product flight revision (E12's layout, rebuilt): SIGNOFF PASS, 30 checks; all 62 recorded figures equal S9's"
+S17,2026-12-24,sign-off,1.339,0.000,0.087,0,0,533804,"release run R6, orr_compact on F32 with --record: SIGNOFF PASS, 29 checks; power 11.91 mW, drop 0.08%, die 2,296,203 um2; worst setup downlink_ready"
+S18,2026-12-24,sign-off,0.329,0.000,0.087,0,0,533804,"release run R6, orr_compact_130 on F32 with --record: SIGNOFF PASS, 29 checks; power 13.44 mW (upper bound, 9.05 Msps), drop 0.09%"
+S19,2026-12-24,sign-off,1.336,0.000,0.087,0,0,533804,"release run R6, orr_compact_eco on E14 with --record: SIGNOFF PASS, 30 checks, frozen with 0 added, removed, moved or resized; power 11.93 mW"
+S20,2026-12-24,sign-off,0.326,0.000,0.087,0,0,533804,"release run R6, orr_compact_eco_130 on E14 with --record: SIGNOFF PASS, 30 checks; power 13.46 mW (upper bound)"
