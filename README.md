@@ -12,128 +12,145 @@ downlink as a 160-bit word. It is built in IHP SG13G2 with 13 SRAMs and about
 a flight revision that carries a late functional change (centroid step 1/4 for
 the first 32 samples of each window's first pass) in metal and via masks only.
 
-Release 1.3 implements the layout at 130 MHz and signs off the same layout of
-each revision at both grades. Function, RTL, outline, pins, memories and spare
-cells are those of release 1.2. The figures of release 1.3 come from flow run
-F29 and the flight revision E12, signed off as S7 and S8 (base, 115 and
-130 MHz) and S9 and S10 (flight revision), all made from commit `ac62883`.
-The release run R5, `make signoff` on a clean clone of commit `a1d32c5`
-(115 minutes), repeated all four sign-offs with SIGNOFF PASS and the same
-figures as the README's (record check 63 of 63, 63 of 63, 64 of 64 and 64 of
-64 against S7 to S10), and passed the own checks, the mask comparison and the
-acceptance of both revisions at both grades.
-Release 1.2 is commit `348dd18` (local tag `v1.2` on `4c71370`,
-which changes only its records); it still builds from there and was rebuilt
-to time its layouts at 130 MHz (runs P1 to P4). Release 1.1 is commit
-`2b94c21` (tag `v1.1`), release 1.0 commit `3fc2db0` (tag `v1.0`).
+Release 1.4 adds a compact derivative: the same netlist, pins, memories,
+revisions and grades in a second outline of 1,874.88 x 1,224.72 um at 64.9%
+utilization, 18.4% less die per copy than the product's 2,073.60 x
+1,357.02 um at 52.9%. The compact outline departs by design from the
+requirements' outline of about 3:2 at 52%, which the product outline meets
+and keeps. The product's layouts are release 1.3's, rebuilt from this tree
+and equal to them file for file and layer for layer (run P5). The compact
+figures come from layout run F32 and its flight revision E14, signed off in
+the release run R6, `make signoff SIGNOFF_FLAGS=--record` on a clean clone
+of commit `bfea907` (both outlines side by side: the eight sign-offs
+ended after 230 minutes): S17 and S18 (compact base, 115 and
+130 MHz) and S19 and S20 (compact flight revision). R6 repeated the product's
+four sign-offs as S13 to S16, with the figures of release 1.3's S7 to S10.
+Release 1.3 is commit `a1d32c5` (local tag `v1.3` on `110da64`, which changes
+only its records) and still builds from there. Release 1.2 is commit
+`348dd18` (tag `v1.2` on `4c71370`), release 1.1 commit `2b94c21` (tag
+`v1.1`), release 1.0 commit `3fc2db0` (tag `v1.0`).
 
-![Routed base of release 1.3, run F29](doc/images/orr_layout.png)
+![Routed base of the product outline, run F29](doc/images/orr_layout.png)
+
+The compact layout is pictured in the floorplan document, section 11.2
+(`doc/images/orr_compact_layout.png`).
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-on each revision of releases 1.2 and 1.3 at each grade, with the run that
+on each revision of each outline at each grade, with the sign-off that
 measured it. A grade's setup target is slack of at least 0 at its period,
-8.70 ns or 7.69 ns; every other target is the same at both grades. At
-130 MHz the layouts of release 1.2 were only timed (P1, P2: sign-off's slack
-check alone). Runs
-are listed in `runs/runs.csv`; the whole sign-offs are recorded in
+8.70 ns or 7.69 ns; every other target is the same at both grades, except
+the outline, which the compact derivative leaves by design. Runs are listed
+in `runs/runs.csv` and the whole sign-offs are recorded in
 `runs/signoff.csv`.
 
-| Target | Required | 1.2 base 115 MHz (S6) | 1.2 base 130 MHz (P1) | 1.2 flight 115 MHz (E7) | 1.2 flight 130 MHz (P2) | 1.3 base 115 MHz (S7) | 1.3 base 130 MHz (S8) | 1.3 flight 115 MHz (S9) | 1.3 flight 130 MHz (S10) |
+| Target | Required | Product base 115 MHz (S7, S13) | Product base 130 MHz (S8, S14) | Product flight 115 MHz (S9, S15) | Product flight 130 MHz (S10, S16) | Compact base 115 MHz (S17) | Compact base 130 MHz (S18) | Compact flight 115 MHz (S19) | Compact flight 130 MHz (S20) |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | slack >= 0 at 8.70 ns (115 MHz) or 7.69 ns (130 MHz) | +0.822 ns | -0.188 ns, missed | +0.810 ns | -0.200 ns, missed | +1.403 ns | +0.393 ns | +1.403 ns | +0.393 ns |
-| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.100 ns | +0.100 ns | +0.099 ns | +0.099 ns | +0.067 ns | +0.067 ns | +0.067 ns | +0.067 ns |
-| Hold, slow corner | slack >= 0 | +0.381 ns | +0.381 ns | +0.375 ns | +0.375 ns | +0.283 ns | +0.283 ns | +0.283 ns | +0.283 ns |
+| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | slack >= 0 at 8.70 ns (115 MHz) or 7.69 ns (130 MHz) | +1.403 ns | +0.393 ns | +1.403 ns | +0.393 ns | +1.339 ns | +0.329 ns | +1.336 ns | +0.326 ns |
+| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.067 ns | +0.067 ns | +0.067 ns | +0.067 ns | +0.087 ns | +0.087 ns | +0.087 ns | +0.087 ns |
+| Hold, slow corner | slack >= 0 | +0.283 ns | +0.283 ns | +0.283 ns | +0.283 ns | +0.299 ns | +0.299 ns | +0.299 ns | +0.299 ns |
 | Ring clock `ring_clk` | 50 ns | met | met | met | met | met | met | met | met |
-| Scan shift, both clocks, setup | 40 ns | +18.65 ns | +18.65 ns | +18.65 ns | +18.65 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.80 ns |
-| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | pass, skew 0.100 ns | `downlink_ready` misses | pass, skew 0.101 ns | `downlink_ready` misses | pass, skew 0.151 ns | pass, skew 0.151 ns | pass, skew 0.152 ns | pass, skew 0.152 ns |
-| Power on the `workload` run at the grade's period | <= 15.0 mW | 12.11 mW | not run | 12.13 mW | not run | 12.19 mW | 13.75 mW, upper bound | 12.21 mW | 13.77 mW, upper bound |
-| Resolve time of a window | <= 3,200 cycles | 3,082 | not run | 3,082 | not run | 3,082 | 3,082 | 3,082 | 3,082 |
-| Outline | about 3:2 at 52% | die 2,073.60 x 1,357.02 um; 52.8% of the floorplan core | the same layout | the same | the same layout | the same die; 52.9% | the same layout | the same | the same layout |
-| Pins, pin order, layers | samples, ring west; downlink east; Metal1 to Metal5, TopMetal1 grid | identical to 1.1 | the same layout | identical | the same layout | identical to 1.2 | the same layout | identical | the same layout |
-| Static IR drop | <= 3% per rail (block share 1.5%) | 0.52% | not run | 0.52% | not run | 0.57% | 0.65% | 0.57% | 0.65% |
-| Size | about 31,000 cells | 31,209 | 31,209 | 31,209 | 31,209 | 31,441 | 31,441 | 31,441 | 31,441 |
-| Spare cells | change set 1.5 times the mapped change, about 10,000 um2 | 581 spares and 145 tie cells, 10,255 um2 | the same | 145 spares used | the same | the same spares, fixed before placement; selects at most 29.7 um from their bits | the same layout | 145 spares used | the same layout |
-| Late change | at most 150 cells added, 300 moved or resized; base frozen |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | the same layout |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | the same |
-| Masks that the flight revision changes | metal and via only |  |  | Metal1 to Metal4, Via1 to Via3 | the same layout |  |  | Metal1 to Metal4, Via1 to Via3 | the same layout |
-| Equivalence | netlist equal to its RTL | pass | not run | pass | not run | pass | pass | pass | pass |
-| DRC, LVS, antennas, router | clean | clean | not run | clean | not run | clean | clean | clean | clean |
-| Chip top accepts the views | four copies, pins and port timing agree | passes (A3) | not run | passes (A3) | not run | passes (A4) | passes (A4) | passes (A4) | passes (A4) |
+| Scan shift, both clocks, setup | 40 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.69 ns | +18.69 ns | +18.69 ns | +18.69 ns |
+| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | pass, skew 0.151 ns | pass, skew 0.151 ns | pass, skew 0.152 ns | pass, skew 0.152 ns | pass, skew 0.094 ns | pass, skew 0.094 ns | pass, skew 0.090 ns | pass, skew 0.090 ns |
+| Power on the `workload` run at the grade's period | <= 15.0 mW | 12.19 mW | 13.75 mW, upper bound | 12.21 mW | 13.77 mW, upper bound | 11.91 mW | 13.44 mW, upper bound | 11.93 mW | 13.46 mW, upper bound |
+| Resolve time of a window | <= 3,200 cycles | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 |
+| Outline | about 3:2 at 52% (compact: 65% by design, die <= 2,330,000 um2) | die 2,073.60 x 1,357.02 um, 2,813,917 um2; 52.9% | the same layout | the same | the same layout | die 1,874.88 x 1,224.72 um, 2,296,203 um2; 64.9%, departs from 52% by design | the same layout | the same | the same layout |
+| Pins, pin order, layers | samples, ring west; downlink east; Metal1 to Metal5, TopMetal1 grid | identical to 1.3 | the same layout | identical | the same layout | the product's names, order, pitch and layers on the compact edges | the same layout | identical | the same layout |
+| Static IR drop | <= 3% per rail (block share 1.5%) | 0.57% | 0.65% | 0.57% | 0.65% | 0.08% | 0.09% | 0.08% | 0.09% |
+| Size | about 31,000 cells | 31,441 | 31,441 | 31,441 | 31,441 | 31,228 | 31,228 | 31,228 | 31,228 |
+| Spare cells | change set 1.5 times the mapped change, about 10,000 um2 | 581 spares and 145 tie cells, 10,255 um2 | the same | 145 spares used | the same | 501 spares (27 islands) and 128 tie cells, 8,970 um2 | the same | 145 spares used | the same |
+| Late change | at most 150 cells added, 300 moved or resized; base frozen |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | 0 added, 0 removed, 0 moved, 0 resized; frozen passes |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | 0 added, 0 removed, 0 moved, 0 resized; frozen passes |
+| Masks that the flight revision changes | metal and via only |  |  | Metal1 to Metal4, Via1 to Via3 | the same layout |  |  | Metal2 to Metal4, Via1 to Via3 | the same layout |
+| Equivalence | netlist equal to its RTL | pass | pass | pass | pass | pass | pass | pass | pass |
+| DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | clean | clean |
+| Chip top accepts the views | four copies, pins and port timing agree | passes (A4, A5) | passes (A4, A5) | passes (A4, A5) | passes (A4, A5) | passes (A5) | passes (A5) | passes (A5) | passes (A5) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 At 130 MHz the workload runs at 7.69 ns, and the testbench still paces eight
 samples in 115 cycles, so it carries 9.05 Msps against the beamformer's
 8 Msps. The power figure of that grade is therefore an upper bound. The
-outline is checked by `make check-floorplan` and frozen in the flight
+outlines are checked by `make check-floorplan` and `make OUTLINE=compact
+check-floorplan`, each at its own utilization, and frozen in each flight
 revision; pins and pin order by `make check-revisions`. Sign-off's own
-`utilisation_pct` reads 58.5%, because it takes the core from the rows of the
-DEF, and no row runs under the SRAM strips at the north and south core edges;
-the plan's figure, cells and macros over the floorplan core, is the one in the
-table. The masks are listed by `make mask-diff`: the flight revision's wires
-run on Metal2 to Metal4 and reach the cells' Metal1 pins through Via1, whose
-Metal1 enclosures, with the cuts of the removed tie-offs, are why Metal1
-differs; no Metal1 wire is drawn (floorplan document, section 7).
+`utilisation_pct` reads 58.5% on the product and 83.2% on the compact
+outline, because it takes the core from the rows of the DEF and no row runs
+under the SRAM strips at the north and south core edges; the plan's figure,
+cells and macros over the floorplan core, is the one in the table.
+
+The compact die saves 517,714 um2 per copy (18.4%) and 2,070,855 um2 over
+the payload ASIC's four copies.
 
 ## Status
 
-Closed in release 1.3 (`runs/F23_E7_130_first.rst`, `runs/F24_F29_grade.rst`,
-`runs/S7_S10_grade.rst`):
+Closed in release 1.4 (`runs/F30_F33_compact.rst`,
+`runs/P5_product_unchanged.rst`, `runs/R6_release.rst`):
 
-- Two speed grades. The function mode's constraints are one text with the
-  period of `clk` set by the grade's file (`constraints/orr_func.sdc` at
-  8.70 ns, `constraints/orr_func_130.sdc` at 7.69 ns). Sign-off runs four
-  configurations, `orr`, `orr_130`, `orr_eco` and `orr_eco_130`, each with its
-  grade's locked limits, and the grade's workload runs the bench at its
-  period. Synthesis and every layout stage time `clk` at 7.69 ns.
-- First figures. The layouts of release 1.2 missed 130 MHz by 0.188 ns (base)
-  and 0.200 ns (flight) in sign-off's timing, on two classes only: the
-  centroid update path and `downlink_ready` to the downlink's load enables.
-  Clock gate enables, SRAM pins, sample inputs and downlink outputs kept more
-  than the 1.01 ns that the grade takes.
-- The change set is fixed on its sites after the first global placement and
-  the design is placed again around it, with each step select pulling its
-  adder bits (floorplan document, section 7). The selects sit a median 5.8 um
-  and at most 29.7 um from their bits; counts, types, clocks and chains of
-  the spares are release 1.2's, utilization 52.9%, die unchanged.
-- `downlink_ready`: hold repair keeps off the port's trunk, so hold delay can
-  only go on branches. F29 has one cell of hold repair in the port's cone, a buffer on the branch
-  to one register, against F23's 0.35 ns cell at the port ahead of all 163
-  register pins.
-- Repair aims setup 0.15 ns past zero, because it estimates on nominal wire
-  RC; hold is aimed 0.10 ns past zero on flip-flop paths and 0.30 ns at the
-  SRAM inputs, as before. A kept sign net over the fanout limit is split at
-  the floorplan. No RTL was changed.
-- All four sign-offs pass (S7 to S10, SIGNOFF PASS). The flight revision adds,
-  removes, moves and resizes no cell, is proved equal to the changed RTL and
-  shifts through all chains; the masks that differ are metal and via only.
-- Hand-off views of both revisions carry SDC of both grades and modes
-  (`func`, `func_130`, `shift`); the Liberty views are the same at both
-  grades. The chip top's acceptance passes for both revisions at 115 and
-  130 MHz (run A4), and `make check-revisions` passes.
-- The floorplan document gives the timing budgets at both grades (section 10),
-  the design review the speed-grade findings S1 to S4 (section 7).
-- The README's earlier statement that the late change is routed on Metal1 to
-  Metal4 is corrected above; the continuous integration takes the team's tool
-  commands from `tools/` (`make tool-names`).
+- The outline is a setting of the flow: `flow/outline_product.tcl` and
+  `flow/outline_compact.tcl` hold each outline's core size and macro
+  arrangement, `flow/floorplan_product.tcl` and `flow/floorplan_compact.tcl`
+  its macro rows and keep-outs. `make OUTLINE=compact` builds in
+  `build/compact` from the product's netlist. The product's netlists, DEF,
+  SPEF and GDS equal release 1.3's (P5, and again in R6).
+- Compact floorplan: the plan's arrangement (north and south strips of three
+  banks and one confidence memory, the label spine beside the clustering
+  engine, the candidate group at mid-height in the east), judged at global
+  routing with `make region-report`. The outline was fixed from the cell area
+  of the first run, F30. The east passage then held most of the overflow and
+  the worst path, and was widened from 83 to 113 um (F31 to F32: 8 to 3 gcell
+  edges over capacity, +0.327 to +0.469 ns at global routing). West region
+  39.4%, every macro R0 or MX, grid and pitches of the product, 27 spare
+  islands on the 205 um grid, the change set of release 1.3. The floorplan
+  document's section 11 derives the outline and gives macros, regions, pins,
+  grid, spares, clock trees and the timing budgets at both grades.
+- All four compact sign-offs pass (S17 to S20, SIGNOFF PASS). The compact
+  flight revision adds, removes, moves and resizes no cell, is proved equal to
+  the changed RTL, shifts through all chains, and differs from its base only
+  in metal and via masks. The chip top's acceptance of four compact copies
+  passes for both revisions at both grades, and `make check-revisions` passes
+  on the compact pair (A5).
+- `make signoff` runs both outlines side by side (`make signoff-product`,
+  `make signoff-compact` one alone); CI adds the compact flow through scan
+  stitching with its floorplan check and early sign-off.
+- The review findings C1 to C5 have their covering runs and checks
+  (review document, section 8).
+- Hold cells are named: the record's 1,073 cells (14,098 um2) on F29 are every
+  cell of hold repair, 710 delay cells and 363 buffers; the power split's 795
+  are every delay cell outside the spares, 710 of hold repair and 85 resized
+  repair buffers. The F29 record's cone of `downlink_ready` is 475 cells ahead
+  of 163 register pins.
 
-Known limits and open items, each with its reason:
+Known limits and open items of the compact derivative, each with its reason:
 
-- Hold margin is smaller than in release 1.2: +0.067 ns at the fast corner
-  against +0.100 ns, after the hold aim on flip-flop paths was lowered to keep
-  the utilization below 53% (run F28 read 53.0% with the former aim).
+- The outline is 64.9% and not the requirements' 52%, by design; the product
+  outline is the one that meets requirement 4.
+- The downlink pins keep the product's order, so only bits 127:64 face their
+  memory (entry_mid). A group stacked in the pins' order (F33) shorted the
+  Metal4 supply bars of entry_low and entry_high where they meet, and was
+  slower; a gap between them was not tried.
+- Two of the 96 step selects stand 45.0 and 57.1 um from their adder bits,
+  beyond the plan's 30 um: the late change's nearest-free pairing, which is
+  the product's and was left unchanged, gives the sign-bit pairs the selects
+  that the other bits left. The flight revision's update path keeps +0.393 ns
+  at 130 MHz against the base's +0.417 ns (flow's class timing, E14).
+- The compact outline's static drop (0.09% at 130 MHz) is lower than the
+  product's (0.65%) although its power density is higher. The product's worst
+  point, on VSS at the east core edge beside the downlink's output buffers,
+  lies 68 um past its last VSS stripe, while the compact outline's last
+  stripes stand 21 um (VSS) and 59 um (VDD) from its east core edge. Both rest
+  on the chip straps assumed in the integration notes (sections 5 and 11.3).
+- The placed fallback of the late change was not run on the compact base.
+
+Carried from release 1.3 and earlier:
+
+- Hold margin at the fast corner is +0.067 ns on the product (+0.087 ns
+  on the compact outline), after the hold aim on flip-flop paths was lowered
+  to keep the product's utilization below 53%.
 - The fanout of `downlink_ready` was not split by hand near its register
-  groups. With the trunk held off hold repair only one branch took a hold
-  cell, and the path keeps +0.36 ns at 130 MHz, so the split was left to
-  synthesis and repair.
-- The flight routing's release of held nets beside a shut-in base pin ran once
-  (E11, 18 nets) and was not needed on F29. Spares shut in by base wires are
-  passed over (22 in three rounds on F29); the islands' spares have not been
-  tried.
-- The placed fallback (`make eco-placed`) was not run on this base; it stands
-  only for a miss of the product's targets.
-
-Carried from release 1.1:
-
+  groups; with the trunk held off hold repair it keeps margin at 130 MHz on
+  both outlines.
+- Spares shut in by base wires are passed over by the flight routing, and the
+  islands' spares have not been tried.
 - The demodulator's pipeline stages (171 flip-flops), its control registers
   and the downlink's head stay on the free clock (specification, section 8.3).
   A gate on the pipeline stages passed the testbench, but its proof against
@@ -145,12 +162,12 @@ Carried from release 1.1:
   4.2). A reply B 55 or 56 samples after reply A at about its amplitude can
   fire the detector 28 samples after reply A, which the specification does not
   describe (delivery shares below).
-- Two mutants survive sign-off's mutant check in S5 to S10 (28 of 30 caught):
-  mutant 21 (window store) differs only for a demodulator read select of 3,
-  which needs two buffers clustering at once, and mutant 18 (corrector) loads
-  the same candidate entry one cycle apart. Both change an output only if
-  samples arrive closer than the interface allows, which the testbench checks
-  on every run; no formal proof of that was run.
+- Two mutants survive sign-off's mutant check (28 of 30 caught): mutant 21
+  (window store) differs only for a demodulator read select of 3, which needs
+  two buffers clustering at once, and mutant 18 (corrector) loads the same
+  candidate entry one cycle apart. Both change an output only if samples
+  arrive closer than the interface allows, which the testbench checks on every
+  run; no formal proof of that was run.
 - The testbench draws a reply's format and phase as two arguments of one call.
   The simulator of the team's own targets evaluates them in the other order
   than the simulator of sign-off's bench, so its `workload` run carries other
@@ -161,14 +178,16 @@ Carried from release 1.1:
 - The slow and fast SPEF of the hand-off are the nominal extraction with
   capacitance scaled by 1.12 and 0.88, the rule by which sign-off times its
   corners (integration notes, section 2.2).
-- Sign-off's DRC did not check density rules, and the block has no metal fill
-  of its own (integration notes, section 9).
-- Branch coverage is 99.7%: the test-mode bypass of the reset synchronizer
-  (`rtl/orr_reset_sync.sv`, line 23) is not reached by the function
-  testbench; the scan shift simulation runs through it.
-- Sign-off's rtl check rests 108 compare points of 15,774, all products
-  of the demodulator lanes, on 20,000 random cycles rather than on a proof
-  (S7 to S10; 109 in S5 and E6).
+- Sign-off's DRC did not check density rules, and neither outline has metal
+  fill of its own (integration notes, sections 9 and 11.4).
+- Branch coverage is 99.51% (406 of 408 in S17): the test-mode bypass of the
+  reset synchronizer (`rtl/orr_reset_sync.sv`, line 23), which the scan shift
+  simulation runs through, and the empty else of the confidence word's load
+  while a read holds it (`rtl/orr_demod.sv`, line 581) are not reached by the
+  function testbench. Release 1.3's README gave 99.7% with the first of them
+  alone; the figure above is this sign-off version's.
+- Sign-off's rtl check rests 108 compare points of 15,774, all products of
+  the demodulator lanes, on 20,000 random cycles rather than on a proof.
 
 ### Delivery shares of the bench runs
 
@@ -240,9 +259,9 @@ and was not examined further.
 | `eco/` | the late change's RTL and testbench patches |
 | `designs/` | the late change's design description for sign-off |
 | `constraints/` | SDC by mode (`func` at each grade, `shift`), one function-mode text for both grades |
-| `flow/` | layout flow, one script per stage, and the flight revision's edits, held routing and splice |
-| `scripts/` | own checks: floorplan and scan targets, scan shift simulation, reset simulation, cell counts, chip-top acceptance, mask comparison, pictures |
-| `signoff/` | sign-off configurations of both revisions at both grades, shared settings, locked limits |
+| `flow/` | layout flow, one script per stage, settings and macro rows of each outline, and the flight revision's edits, held routing and splice |
+| `scripts/` | own checks: floorplan and scan targets, scan shift simulation, reset simulation, cell counts, chip-top acceptance, mask comparison, region report, pictures |
+| `signoff/` | sign-off configurations of both revisions at both grades for each outline, shared settings, supply feed points by outline, locked limits |
 | `doc/` | specification, ports, floorplan, integration notes, review |
 | `runs/` | run table and run records |
 | `tools/` | tool layer: command lines, synthesis script, equivalence job, versions |
@@ -260,7 +279,7 @@ The test command is `.ci/run`. The table lists the main targets.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the continuous-integration test: bench, coverage and mutants, flow through scan stitching at 130 MHz with the floorplan check, equivalence, RTL against release 1.0, early sign-off at 130 MHz, the flight revision with its proof |
+| `.ci/run` | the continuous-integration test: bench, coverage and mutants, flow through scan stitching at 130 MHz with the floorplan check, equivalence, RTL against release 1.0, early sign-off at 130 MHz, the flight revision with its proof, and the compact outline through scan stitching with its floorplan check and early sign-off |
 | `make ci-flow` | synthesis and layout through scan stitching, with the floorplan and scan check |
 | `make eqcheck` | the stitched netlist proved equal to the RTL |
 | `make rtl-equiv` | the units gated in release 1.1 proved equal to their release 1.0 text |
@@ -273,7 +292,10 @@ The test command is `.ci/run`. The table lists the main targets.
 | `make eco-placed` | release 1.1's placed late change on this base, the fallback flight revision |
 | `make eco-bench`, `make eco-eqcheck`, `make eco-scan-sim` | the late change's testbench, proof and scan shift |
 | `make acceptance`, `make check-revisions` | the chip top's acceptance of both revisions at 115 and 130 MHz; the two revisions' abstracts and pin orders compared |
-| `make signoff` | all of the above for both revisions, the four sign-offs (`orr`, `orr_130`, `orr_eco`, `orr_eco_130`) and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | all of the above for both revisions of both outlines side by side, the eight sign-offs (`orr`, `orr_130`, `orr_eco`, `orr_eco_130` and the same with `orr_compact`) and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff-product`, `make signoff-compact` | the same for one outline alone |
+| `make OUTLINE=compact TARGET` | any target above on the compact outline, built in `build/compact` from the product's netlist |
+| `make region-report` | free area, cells, overflow and crossing paths of each floorplan region at global routing |
 | `make scan-sim`, `make xcheck` | scan shift through all nine chains; reset simulation with no unknown control output |
 | `make unit-cells`, `make cell-count` | synthesized cells by unit; cells from synthesis to the final layout by step |
 
