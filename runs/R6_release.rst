@@ -60,26 +60,26 @@ The compact base F32 against the product's F29, from the flow's class timing
 (``runs/F32_grade_timing.txt`` and ``runs/F29_grade_timing.txt``), the tree
 stage's table and the sign-offs above.
 
-=====================================  ==============  ==============
-Figure                                 Product F29     Compact F32
-=====================================  ==============  ==============
-Update path, 115 / 130 MHz (ns)        +1.452 / +0.442 +1.427 / +0.417
-``downlink_ready``, 115 / 130 (ns)     +1.375 / +0.365 +1.362 / +0.352
-SRAM outputs, 115 / 130 (ns)           +1.413 / +0.403 +1.449 / +0.439
-Downlink outputs, 115 / 130 (ns)       +1.834 / +0.824 +1.664 / +0.654
-Sample inputs, 115 / 130 (ns)          +3.305 / +2.295 +3.382 / +2.372
-Hold, fast corner, sign-off (ns)       +0.067          +0.087
-Power, 115 / 130 MHz (mW)              12.19 / 13.75   11.91 / 13.44
-Static drop, 115 / 130 MHz             0.57% / 0.65%   0.08% / 0.09%
-``clk`` tree: sinks, cells, skew       4,091, 1,142,   4,083, 1,148,
-                                       0.343 ns        0.266 ns
-Placed cells                           31,441          31,228
-Cell area (um2)                        536,705         533,804
-Utilization (floorplan core)           52.9%           64.9%
-Die area (um2)                         2,813,917       2,296,203
-Flight masks that differ               Metal1 to 4,    Metal2 to 4,
-                                       Via1 to 3       Via1 to 3
-=====================================  ==============  ==============
+=====================================  ================  ================
+Figure                                 Product F29       Compact F32
+=====================================  ================  ================
+Update path, 115 / 130 MHz (ns)        +1.452 / +0.442   +1.427 / +0.417
+``downlink_ready``, 115 / 130 (ns)     +1.375 / +0.365   +1.362 / +0.352
+SRAM outputs, 115 / 130 (ns)           +1.413 / +0.403   +1.449 / +0.439
+Downlink outputs, 115 / 130 (ns)       +1.834 / +0.824   +1.664 / +0.654
+Sample inputs, 115 / 130 (ns)          +3.305 / +2.295   +3.382 / +2.372
+Hold, fast corner, sign-off (ns)       +0.067            +0.087
+Power, 115 / 130 MHz (mW)              12.19 / 13.75     11.91 / 13.44
+Static drop, 115 / 130 MHz             0.57% / 0.65%     0.08% / 0.09%
+``clk`` tree: sinks, cells, skew       4,091, 1,142,     4,083, 1,148,
+                                       0.343 ns          0.266 ns
+Placed cells                           31,441            31,228
+Cell area (um2)                        536,705           533,804
+Utilization (floorplan core)           52.9%             64.9%
+Die area (um2)                         2,813,917         2,296,203
+Flight masks that differ               Metal1 to 4,      Metal2 to 4,
+                                       Via1 to 3         Via1 to 3
+=====================================  ================  ================
 
 The compact outline binds on ``downlink_ready`` at both grades, whose fanout
 spans the east pin column in both outlines, where the product binds on an
