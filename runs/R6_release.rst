@@ -19,10 +19,10 @@ for each, the base to GDS and its views, its sign-off at 115 and 130 MHz, scan
 shift, the reset simulation and the floorplan check on the final views, the
 flight revision on the base's routed database, its two sign-offs, its proof,
 scan shift and mask comparison, and the chip top's acceptance of both
-revisions at both grades with the revision check. The compact outline's half
-ended after 214 minutes with every step passed, and the product's last
-sign-off after 230 minutes. The product's mask comparison passed (Metal1 to Metal4 and Via1 to Via3
-differ), and its acceptance was still running when this record was written.
+revisions at both grades with the revision check. The run took 247 minutes
+(14,819 s) and every step passed: the compact outline's half ended after 214
+minutes, and the product's after 247, its mask comparison (Metal1 to Metal4
+and Via1 to Via3 differ) and acceptance taking the last 38.
 
 The run recorded its figures into the clone's ``runs/signoff.csv``, whose
 rows replaced this repository's; the sign-offs are named S13 to S20 below.
@@ -107,8 +107,8 @@ floorplan check. The compact pair leaves Metal1 as its base has it, where the
 product's pair differs on Metal1 too; the cause was not examined.
 
 The product's flight revision passed its proof (EQUIVALENT) and scan shift,
-and its base the scan shift, reset simulation and floorplan check. Its acceptance was still running when this record was written (see the
-run table).
+and its base the scan shift, reset simulation and floorplan check. Its acceptance passed for both revisions at both grades, with the figures of
+release 1.3's run A4, and so did the revision check.
 
 5 Not run
 =========

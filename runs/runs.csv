@@ -84,4 +84,4 @@ S19,2026-12-24,sign-off,1.336,0.000,0.087,0,0,533804,"release run R6, orr_compac
 S20,2026-12-24,sign-off,0.326,0.000,0.087,0,0,533804,"release run R6, orr_compact_eco_130 on E14 with --record: SIGNOFF PASS, 30 checks; power 13.46 mW (upper bound)"
 S16,2026-12-24,sign-off,0.393,0.000,0.067,0,0,536705,"release run R6, orr_eco_130 on the product flight revision: SIGNOFF PASS, 30 checks; all 62 recorded figures equal S10's"
 A5,2026-12-24,acceptance,,,,,,,"in R6: make OUTLINE=compact acceptance on F32 and E14 at 115 and 130 MHz, four compact copies on a 3,951.36 x 2,657.34 um die: all four runs pass (views within 20.1 ps of flat), check-revisions passes; compact eco-eqcheck EQUIVALENT, scan-sim, eco-scan-sim, xcheck, check-floorplan and mask-diff (Metal2 to Metal4, Via1 to Via3) pass"
-R6,2026-12-24,release (clean clone),0.326,0.000,0.067,0,0,,"make signoff SIGNOFF_FLAGS=--record on a clean clone of bfea907, both outlines side by side: S13 to S20 SIGNOFF PASS (product figures equal S7 to S10 row for row), compact half with A5 done after 214 minutes, last sign-off after 230 minutes; the product's proof, scan shift, own checks and mask comparison passed, its acceptance still running when recorded; runs/R6_release.rst"
+R6,2026-12-24,release (clean clone),0.326,0.000,0.067,0,0,,"make signoff SIGNOFF_FLAGS=--record on a clean clone of bfea907, both outlines side by side: S13 to S20 SIGNOFF PASS (product figures equal S7 to S10 row for row), 247 minutes (14,819 s), every step passed: the compact half with A5 after 214 minutes; the product's proof, scan shift, own checks, mask comparison, acceptance at both grades and check-revisions; runs/R6_release.rst"

@@ -21,8 +21,8 @@ and keeps. The product's layouts are release 1.3's, rebuilt from this tree
 and equal to them file for file and layer for layer (run P5). The compact
 figures come from layout run F32 and its flight revision E14, signed off in
 the release run R6, `make signoff SIGNOFF_FLAGS=--record` on a clean clone
-of commit `bfea907` (both outlines side by side: the eight sign-offs
-ended after 230 minutes): S17 and S18 (compact base, 115 and
+of commit `bfea907` (both outlines side by side, 247 minutes for the
+eight sign-offs, own checks and acceptance): S17 and S18 (compact base, 115 and
 130 MHz) and S19 and S20 (compact flight revision). R6 repeated the product's
 four sign-offs as S13 to S16, with the figures of release 1.3's S7 to S10.
 Release 1.3 is commit `a1d32c5` (local tag `v1.3` on `110da64`, which changes
