@@ -867,3 +867,9 @@ metal-density:
 	python3 scripts/metal_density.py $(DENSITY_GDS) orr > $(DENSITY)/density.txt \
 	  || { cat $(DENSITY)/density.txt; exit 1; }
 	cat $(DENSITY)/gds.sha256 $(DENSITY)/density.txt
+
+# ------------------------------------------------------------------------------
+# Crosstalk bound and electromigration
+# ------------------------------------------------------------------------------
+
+include flow/si.mk

@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------------------
+# si.mk
+# Setup and hold at the crosstalk bound
+# ------------------------------------------------------------------------------
+
+# Both revisions of the outline, each at both corners in the function mode at
+# both grades and in the shift mode. SI_SOURCE=signoff (the release figures)
+# times sign-off's own corner extractions, made by its parasitics check;
+# SI_SOURCE=flow times the flow's nominal extraction with its capacitance
+# scaled to each corner, for closure.
+SI_BUILD   := $(OUTLINE_BUILD)/si
+SI_SOURCE  ?= signoff
+SI_JOBS    := 6
+# Each session on two threads; the layout stages keep the outline's count
+SI_LAYOUT  = $(subst -threads $(LAYOUT_THREADS),-threads 2,$(LAYOUT))
+SI_MODES   := func_115:constraints/orr_func.sdc func_130:constraints/orr_func_130.sdc shift:constraints/orr_shift.sdc
+SI_CORNERS := slow:slow_1p08V_125C:1.12 fast:fast_1p32V_m40C:0.88
+SI_SCRIPTS := flow/si_timing.tcl flow/settings.tcl scripts/si_report.py
+
+si_db_base     = $(BUILD)/finish.odb
+si_db_flight   = $(ECO_BUILD)/eco.odb
+si_spef_base   = $(BUILD)/final/orr.spef
+si_spef_flight = $(ECO_BUILD)/final/orr.spef
+si_config_base   = $(SIGNOFF_NAME)
+si_config_flight = $(SIGNOFF_NAME)_eco
+
+.PHONY: si-timing si-extract si-sessions si-timing-broken si-timing-broken-report
+
+# Sign-off's corner extractions of each revision, made again when the final
+# DEF or the configuration changed in content
+si_def_base   = $(BUILD)/final/orr.def
+si_def_flight = $(ECO_BUILD)/final/orr.def
+
+si-extract: $(si_db_base) $(si_db_flight)
+ifeq ($(SI_SOURCE),signoff)
+	@mkdir -p $(SI_BUILD)
+	for revision in base flight; do \
+	  if [ $$revision = base ]; then config=$(si_config_base); def=$(si_def_base); else config=$(si_config_flight); def=$(si_def_flight); fi; \
+	  stamp=$(SI_BUILD)/$$revision.extract.sha256; \
+	  sha256sum $$def signoff/$$config.toml > $$stamp.new; \
+	  if cmp -s $$stamp.new $$stamp && [ -f $(SI_BUILD)/$$revision/signoff/parasitics/fast_1p32V_m40C.spef ]; then rm $$stamp.new; continue; fi; \
+	  rm -f $$stamp; \
+	  signoff run signoff/$$config.toml --only parasitics --out $(SI_BUILD)/$$revision/signoff \
+	    > $(SI_BUILD)/$$revision.extract.log 2>&1 || { tail -n 5 $(SI_BUILD)/$$revision.extract.log; exit 1; }; \
+	  mv $$stamp.new $$stamp; \
+	done
+endif
+
+si-sessions: si-extract $(SI_SCRIPTS)
+	@mkdir -p $(SI_BUILD)
+	rm -f $(SI_BUILD)/sessions.txt
+	for revision in base flight; do \
+	  for corner in $(SI_CORNERS); do \
+	    for mode in $(SI_MODES); do \
+	      echo $$revision $$corner $$mode | tr ':' ' ' >> $(SI_BUILD)/sessions.txt; \
+	    done; \
+	  done; \
+	done
+	xargs -P $(SI_JOBS) -L 1 sh -c '\
+	  revision=$$0 corner=$$1 name=$$2 scale=$$3 mode=$$4 sdc=$$5; \
+	  if [ $$revision = base ]; then db=$(si_db_base); spef=$(si_spef_base); else db=$(si_db_flight); spef=$(si_spef_flight); fi; \
+	  if [ $(SI_SOURCE) = signoff ]; then spef=$(SI_BUILD)/$$revision/signoff/parasitics/$$name.spef; scale=; fi; \
+	  out=$(SI_BUILD)/$$revision/$${corner}_$$mode; mkdir -p $(SI_BUILD)/$$revision; \
+	  SI_DB=$$db SI_SPEF=$$spef SI_CAP_SCALE=$$scale SI_CORNER=$$corner SI_SDC=$$sdc SI_OUT=$$out \
+	    $(SI_LAYOUT) flow/si_timing.tcl > $$out.log 2>&1 \
+	    || { echo "si-timing: session $$out failed"; tail -n 3 $$out.log; exit 255; }' \
+	  < $(SI_BUILD)/sessions.txt
+
+si-timing: si-sessions
+	python3 scripts/si_report.py $(SI_BUILD) $(SI_SOURCE) > $(SI_BUILD)/si_timing.txt || { cat $(SI_BUILD)/si_timing.txt; exit 1; }
+	cat $(SI_BUILD)/si_timing.txt
+
+# A copy of the base's slow extraction with its couplings removed, which the
+# session refuses
+si-timing-broken: $(si_db_base) $(SI_SCRIPTS)
+	@mkdir -p $(SI_BUILD)/broken
+	awk '/^\*CAP/ {cap = 1} /^\*(RES|END|CONN|D_NET)/ {cap = 0} !(cap && NF == 4 && $$1 ~ /^[0-9]/)' \
+	  $(si_spef_base) > $(SI_BUILD)/broken/uncoupled.spef
+	SI_DB=$(si_db_base) SI_SPEF=$(SI_BUILD)/broken/uncoupled.spef SI_CAP_SCALE=1.12 SI_CORNER=slow \
+	  SI_SDC=constraints/orr_func_130.sdc SI_OUT=$(SI_BUILD)/broken/slow_func_130 \
+	  $(SI_LAYOUT) flow/si_timing.tcl > $(SI_BUILD)/broken/slow_func_130.log 2>&1 \
+	  || { grep -m1 'no coupling' $(SI_BUILD)/broken/slow_func_130.log; exit 1; }
+
+# The summary on a copy of the results with one session's table cut short,
+# which it refuses
+si-timing-broken-report:
+	rm -rf $(SI_BUILD)/broken_report
+	for revision in base flight; do \
+	  mkdir -p $(SI_BUILD)/broken_report/$$revision; \
+	  cp $(SI_BUILD)/$$revision/*.tsv $(SI_BUILD)/$$revision/*.endpoints $(SI_BUILD)/broken_report/$$revision/; \
+	done
+	head -n 5 $(SI_BUILD)/base/fast_shift.tsv > $(SI_BUILD)/broken_report/base/fast_shift.tsv
+	python3 scripts/si_report.py $(SI_BUILD)/broken_report $(SI_SOURCE)
+
+# The worst paths of the base at the bound, their nets and each net's
+# largest couplings by net pair: setup at the slow corner at 130 MHz, hold at
+# the fast corner
+SI_VICTIM_PATHS ?= 10
+
+.PHONY: si-victims
+
+si-victims: si-extract flow/si_victims.tcl
+	@mkdir -p $(SI_BUILD)/victims
+	for case in slow:slow_1p08V_125C:1.12:setup fast:fast_1p32V_m40C:0.88:hold; do \
+	  corner=$${case%%:*}; rest=$${case#*:}; name=$${rest%%:*}; rest=$${rest#*:}; scale=$${rest%%:*}; check=$${rest#*:}; \
+	  spef=$(si_spef_base); \
+	  if [ $(SI_SOURCE) = signoff ]; then spef=$(SI_BUILD)/base/signoff/parasitics/$$name.spef; scale=; fi; \
+	  SI_DB=$(si_db_base) SI_SPEF=$$spef SI_CAP_SCALE=$$scale SI_CORNER=$$corner SI_CHECK=$$check \
+	    SI_PATHS=$(SI_VICTIM_PATHS) SI_SDC=constraints/orr_func_130.sdc SI_OUT=$(SI_BUILD)/victims/base_$${corner}_$$check.txt \
+	    $(SI_LAYOUT) flow/si_victims.tcl > $(SI_BUILD)/victims/base_$${corner}_$$check.log 2>&1 \
+	    || { tail -n 3 $(SI_BUILD)/victims/base_$${corner}_$$check.log; exit 1; }; \
+	done
+	grep -h '^endpoint' $(SI_BUILD)/victims/base_*.txt
