@@ -3,9 +3,9 @@
 # Base and changed timing at the sign-off RC corners
 # ------------------------------------------------------------------------------
 
-# Sign-off extracts each corner with its own spread of resistance and
-# capacitance, so each scene is timed on the nominal extraction scaled to its
-# corner.
+# Sign-off scales the capacitance of its extraction to each corner and leaves
+# the resistance as extracted, so each scene is timed on the nominal
+# extraction with its capacitance scaled to the corner.
 proc scale_spef {source target factor} {
   set input   [open $source]
   set output  [open $target w]
@@ -16,7 +16,7 @@ proc scale_spef {source target factor} {
         set words [split $line]
         set line  [join [lreplace $words end end [format %.6g [expr {[lindex $words end] * $factor}]]]]
       }
-    } elseif {$section in {CAP RES} && [regexp {^\d} $line]} {
+    } elseif {$section eq "CAP" && [regexp {^\d} $line]} {
       set words [split $line]
       set line  [join [lreplace $words end end [format %.6g [expr {[lindex $words end] * $factor}]]]]
     }
