@@ -109,7 +109,8 @@ $(eval $(call layout_stage,detailed_place,$(BUILD)/stitch_scan.odb))
 $(eval $(call layout_stage,cts,$(BUILD)/detailed_place.odb flow/clock_tree_table.tcl))
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb flow/eco_queries.tcl $(ROUTER_HOOKS)))
 $(eval $(call layout_stage,detailed_route,$(BUILD)/global_route.odb))
-$(eval $(call layout_stage,finish,$(BUILD)/detailed_route.odb))
+$(eval $(call layout_stage,si_repair,$(BUILD)/detailed_route.odb))
+$(eval $(call layout_stage,finish,$(BUILD)/si_repair.odb))
 
 place: detailed_place
 
