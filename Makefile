@@ -874,3 +874,4 @@ metal-density:
 # ------------------------------------------------------------------------------
 
 include flow/si.mk
+include scripts/em.mk
