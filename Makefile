@@ -384,8 +384,9 @@ early-def: $(BUILD)/stitch_scan.odb
 
 # Every view to GDS, the sign-off command at both speed grades, and the
 # project's own checks on the final netlist and DEF, for both revisions of
-# one outline, then the chip top's acceptance of both. SIGNOFF_FLAGS=--record
-# writes the figures into runs/signoff.csv.
+# one outline, then the chip top's acceptance of both, and both revisions at
+# the crosstalk bound and against the grid's current limits.
+# SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff-outline: gds handoff
@@ -401,6 +402,8 @@ signoff-outline: gds handoff
 	$(MAKE) eco-scan-sim
 	$(MAKE) mask-diff
 	$(MAKE) acceptance
+	$(MAKE) si-timing
+	$(MAKE) em-check
 
 # One outline alone, or both side by side: the product's four sign-offs and
 # the compact derivative's four. The netlist and the late change's RTL, which

@@ -55,14 +55,16 @@ em-check:
 
 # The base's currents with VSS scaled tenfold, which puts its worst Metal1 rail
 # and via stacks over their limits and fails. It reads the currents that
-# em-check left.
+# em-check left, or runs the base's power and drop analysis first.
 EM_BROKEN       := $(EM)/broken
 EM_BROKEN_SCALE := 10
 EM_BASE_IR      := $(EM)/$(SIGNOFF_NAME)_em/signoff/ir
 
 em-check-broken:
 	@mkdir -p $(EM_BROKEN)
-	test -s $(EM_BASE_IR)/VSS.current.csv || { echo "no currents in $(EM_BASE_IR): run make em-check first"; exit 1; }
+	test -s $(EM_BASE_IR)/VSS.current.csv || signoff run signoff/$(SIGNOFF_NAME)_em.toml --only power,ir \
+	  --out $(EM)/$(SIGNOFF_NAME)_em/signoff -j $(EM_THREADS) > $(EM_BROKEN)/signoff.log 2>&1 \
+	  || { tail -5 $(EM_BROKEN)/signoff.log; exit 1; }
 	cp $(EM_BASE_IR)/VDD.current.csv $(EM_BASE_IR)/VDD.voltage.csv $(EM_BASE_IR)/VSS.voltage.csv $(EM_BROKEN)/
 	awk -F, -v OFS=, 'NR > 1 { $$7 = sprintf("%.3e", $$7 * $(EM_BROKEN_SCALE)) } { print }' \
 	  $(EM_BASE_IR)/VSS.current.csv > $(EM_BROKEN)/VSS.current.csv
