@@ -403,6 +403,7 @@ signoff-outline: gds handoff
 	$(MAKE) mask-diff
 	$(MAKE) acceptance
 	$(MAKE) si-timing
+	$(MAKE) handoff-couplings
 	$(MAKE) em-check
 
 # One outline alone, or both side by side: the product's four sign-offs and

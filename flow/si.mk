@@ -111,3 +111,29 @@ si-victims: si-extract flow/si_victims.tcl
 	    || { tail -n 3 $(SI_BUILD)/victims/base_$${corner}_$$check.log; exit 1; }; \
 	done
 	grep -h '^endpoint' $(SI_BUILD)/victims/base_*.txt
+
+# ------------------------------------------------------------------------------
+# Couplings in the hand-off SPEF
+# ------------------------------------------------------------------------------
+
+# The chip top's own crosstalk analysis needs the couplings, so each corner's
+# hand-off SPEF of both revisions must hold some; a file without them, or
+# missing, fails
+count_couplings = awk '/^\*CAP/ {cap = 1; next} /^\*(RES|END|CONN|D_NET)/ {cap = 0} \
+  cap && NF == 4 && $$1 ~ /^[0-9]/ {coupled++} cap && NF == 3 && $$1 ~ /^[0-9]/ {grounded++} \
+  END {printf "%s: %d couplings, %d grounded\n", FILENAME, coupled, grounded; exit coupled == 0}' $(1)
+
+.PHONY: handoff-couplings handoff-couplings-broken
+
+handoff-couplings:
+	for file in $(foreach corner,slow typ fast,$(HANDOFF)/orr_$(corner).spef $(ECO_HANDOFF)/orr_$(corner).spef); do \
+	  test -s $$file || { echo "$$file: missing"; exit 1; }; \
+	  $(call count_couplings,$$file) || { echo "$$file: no couplings"; exit 1; }; \
+	done
+
+# The base's slow file with its couplings removed, which fails
+handoff-couplings-broken:
+	@mkdir -p $(SI_BUILD)/broken
+	awk '/^\*CAP/ {cap = 1} /^\*(RES|END|CONN|D_NET)/ {cap = 0} !(cap && NF == 4 && $$1 ~ /^[0-9]/)' \
+	  $(HANDOFF)/orr_slow.spef > $(SI_BUILD)/broken/handoff_uncoupled.spef
+	$(call count_couplings,$(SI_BUILD)/broken/handoff_uncoupled.spef)
