@@ -249,3 +249,46 @@ taken (floorplan document, section 11.3). Two of the 96 step selects stand
 45.0 and 57.1 um from their adder bits, beyond the plan's 30 um, because the
 late change's nearest-free mapping leaves the sign-bit pairs the selects that
 the other bits did not take (floorplan document, section 11.6).
+
+9 Crosstalk and electromigration plan
+=====================================
+
+The plan of release 1.5 (a crosstalk bound and a current-density check of the
+grid, with fixes at their cause) was read against the requirements, the
+flow's corner scaling and sign-off's drop analysis. The cases below were found
+before any run of the release; the last column names the run or check that
+now covers each.
+
+===  ===========================================================  ========  ===================================================  ===========================
+No.  Failing case                                                 Severity  Fix                                                  Covered by
+===  ===========================================================  ========  ===================================================  ===========================
+X1   Hold repaired at the fast corner alone leaves the slow       serious   The bound times hold at both corners on each         ``make si-timing`` (both
+     corner's losses unaimed, where the SRAM inputs' hold                   revision's own endpoints; on sign-off's              corners, all modes); runs
+     times are longest                                                      extraction every revision holds at both (lowest      B1 and B2
+                                                                            +0.065 ns fast, +0.264 ns slow), so no hold cell
+                                                                            was added
+X2   The flight revision's routing keeps no non-default          serious   No spacing rule was used: the compact fix sizes      ``make si-timing`` on both
+     spacing, so its wires can run beside double-spaced                     drivers in the base, which the flight revision       revisions; run B2 (compact
+     victims where no hold cell can be added                                inherits; every attempt was judged on the base and   flight +0.043 ns at
+                                                                            its flight revision together                         130 MHz at the bound)
+X3   Spacing and cells have no room: the product at 52.88%        serious   The product's layout is unchanged (no cell); the     ``make check-floorplan``
+     against its floorplan check's 53%, the compact outline                 compact fix resizes 69 cells in place, 421 um2,      and ``region-report`` of
+     with three gcell edges over capacity                                   with every other cell locked, and routes only        both outlines; run B2
+                                                                            their 107 nets again
+X4   The flow's corner scaling moved resistance with              serious   The flow scales capacitance alone; the bound's       runs B0 and B1
+     capacitance, unlike sign-off, so its fast-corner hold                  release figures come from sign-off's own corner
+     read better than sign-off's                                            extractions
+X5   Electromigration judged at the typical corner's currents     serious   Each revision's currents come from a power and       ``make em-check``;
+     against a 125 C rule                                                   drop run at the fast corner (1.32 V) at 130 MHz in   integration notes,
+                                                                            a configuration of its own (about 27% more power);   section 12.3
+                                                                            the kit gives its limits at 105 C and no 125 C
+                                                                            rule, which the notes say
+===  ===========================================================  ========  ===================================================  ===========================
+
+The first record found a larger case than the plan's. Sign-off's extraction
+and the flow's both come from the kit's rules and give nearly the same total
+capacitance, but the flow's keeps about twice as much of it as coupling, so
+the plan's figures (taken on the flow's extraction) overstated the bound on
+sign-off's: the product passes there, and the compact outline misses on one
+endpoint. The targets are judged on sign-off's extraction, and the flow's
+figures stay a listed weakness (run B1, section 3).

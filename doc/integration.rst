@@ -602,6 +602,10 @@ block's timing has not been measured. The block's worst slack without fill is
   9.05 Msps at that period (section 4).
 * The block carries no fill, and the chip's fill must meet the kit's density
   rules over it and keep out of the SRAMs on Metal1 to Metal4 (section 9).
+* The views time couplings as grounded capacitance. The block meets setup
+  and hold at a crosstalk bound on sign-off's extraction, not on the flow's
+  richer one, and the chip's own crosstalk analysis starts from the hand-off
+  SPEF (section 12).
 
 11 Compact outline
 ==================
@@ -707,3 +711,92 @@ The compact flight revision's figures lie within 4 ps of these at both
 grades, and its differences range from -20.1 to +17.6 ps, inside the 25 ps
 tolerance. ``downlink_ready`` carries the worst port setup slack of the
 compact block at both grades, as of the product.
+
+12 Crosstalk and current density
+================================
+
+12.1 Crosstalk bound
+--------------------
+
+There is no crosstalk timer in the block's flow, so every revision is timed at
+a bound (``make si-timing``). Each coupling capacitance of the corner's
+extraction is counted twice on late paths and not at all on early paths, on
+clock and data nets alike, which bounds an aggressor that switches against the
+victim, or with it, at the same moment. Clock reconvergence pessimism is
+removed, and the SDC's derates and uncertainty apply. Both corners are timed,
+in the function mode at 115 and 130 MHz and in the shift mode. The release
+figures come from sign-off's own corner extractions, which keep their
+couplings.
+
+Every revision of both outlines meets setup and hold at the bound at both
+corners, in every mode and at both grades. The port groups of the two bases
+read as below (nominal / bound, in ns, at the slow corner for setup and the
+fast corner for hold); the flight revisions' port figures differ from their
+base's by 3 ps or less.
+
+====================  ==========  ===============  ===============  ===============
+Group                 Outline     Setup 115 MHz    Setup 130 MHz    Hold, fast
+====================  ==========  ===============  ===============  ===============
+Samples (inputs)      product     +3.308 / +3.290  +2.298 / +2.280  +0.182 / +0.181
+Samples (inputs)      compact     +3.361 / +3.349  +2.350 / +2.339  +0.113 / +0.102
+``downlink_ready``    product     +1.392 / +1.350  +0.382 / +0.340  +0.188 / +0.179
+``downlink_ready``    compact     +1.353 / +1.288  +0.343 / +0.278  +0.236 / +0.227
+Downlink outputs      product     +1.821 / +1.714  +0.811 / +0.704  +0.099 / +0.095
+Downlink outputs      compact     +1.674 / +1.625  +0.664 / +0.615  +0.125 / +0.122
+====================  ==========  ===============  ===============  ===============
+
+The figures are the product's release 1.4 layout (run B1) and the compact
+layout of release 1.5 (run B2). The bound covers the couplings that sign-off's
+extraction keeps. The flow's own extractor keeps about twice as much
+capacitance as coupling, and on it the product's base reads -0.643 ns of
+setup at 130 MHz and -0.063 ns of hold at the fast corner at the bound
+(run B1, section 3), so a chip analysis that starts from a richer extraction
+can find misses that this bound does not show.
+
+12.2 What the views carry
+-------------------------
+
+The Liberty views of section 2.1 and the chip top's acceptance run of
+section 7 time every coupling as a capacitance to ground, as sign-off does,
+so neither carries the bound. The hand-off SPEF keeps its couplings for the
+chip's own crosstalk analysis: each corner's file holds them by net pair
+(``make handoff-couplings`` fails on a file without any; the compact base's
+files hold 871,054 coupling entries beside 201,634 grounded capacitances).
+These files come from the flow's extractor, which keeps more of the
+capacitance as coupling than sign-off's (section 12.1).
+
+12.3 Grid current density
+-------------------------
+
+``make em-check`` holds the DC current of every ``VDD`` and ``VSS`` wire
+segment and via of the final DEF to the technology LEF's average limits:
+1 mA per um of width on Metal1, 2 mA per um on Metal5, 15 mA per um on
+TopMetal1, 0.4 mA per cut on Via1 to Via4 and 1.4 mA per cut on TopVia1. The
+currents come from a power and drop run of each revision at the fast corner
+(1.32 V) on the 130 MHz workload, in a sign-off configuration of its own
+(``signoff/orr_em.toml`` and its three companions), which draws about 27% more
+than the typical corner. The kit's process specification gives these limits
+for 11 years at 105 C and no rule for 125 C, so they apply unchanged.
+
+No wire or via of the four revisions exceeds its limit. The worst use of each
+layer is listed below, for the base of each outline; each flight revision
+reads the same to 0.01 points.
+
+===========  =============================  ===================
+Layer        Product (power 17.42 mW)       Compact (17.03 mW)
+===========  =============================  ===================
+Metal1       52.5% (0.231 mA, ``VSS``)      11.1%
+Via1 to 4    11.0% (5 cuts)                 1.8%
+Metal5       0.6%                           0.5%
+TopVia1      7.8% (2 cuts)                  1.3%
+TopMetal1    0.8%                           1.0%
+===========  =============================  ===================
+
+The product's worst Metal1 segment lies on the ``VSS`` rail at y = 608.58 um,
+68 um inside the east core edge. The rails of the cells east of the memory
+``entry_high`` start 2.08 um short of the last full ``VSS`` stripe, so their
+ground current reaches the grid through the short ``VSS`` pin stripe at
+x = 2,026.28 um, one via stack and that one rail. The chip's strap at
+y = 680 um, where it crosses that short stripe, takes this current off the
+rail. The kit's documents give no AC, RMS or peak current limit for signal or
+clock wires, so the clock nets are not checked for current density.

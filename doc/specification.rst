@@ -596,3 +596,31 @@ covers the gates, not the depth of the macros. A macro's output register
 also loads at the first edge after reset, while its enable still holds its
 reset value, so it holds the macro's power-up output from then on, as in
 release 1.0.
+
+9 Crosstalk and current density
+===============================
+
+Sign-off times couplings as capacitance to ground and judges no current
+density, so the block carries two checks of its own for both revisions of
+both outlines. The targets are the following.
+
+=============================  ==================================================================
+Check                          Target
+=============================  ==================================================================
+Setup at the crosstalk bound   at least 0 at the slow and fast corners, in the function mode at
+                               115 and 130 MHz and in the shift mode (``make si-timing``)
+Hold at the crosstalk bound    at least 0 at the slow and fast corners, in both modes
+Grid current density           every ``VDD`` and ``VSS`` wire segment and via within the
+                               technology LEF's DC average limit, at the fast corner's currents
+                               at 130 MHz (``make em-check``)
+Hand-off couplings             every corner's hand-off SPEF keeps its coupling capacitances
+                               (``make handoff-couplings``)
+=============================  ==================================================================
+
+At the bound each coupling of sign-off's corner extraction is counted twice on
+late paths and not at all on early paths, on clock and data nets alike, with
+clock reconvergence pessimism removed and the SDC's derates and uncertainty.
+This bounds an aggressor that switches against the victim, or with it, at the
+same moment. A finer analysis by timing windows is not used. The integration
+notes (section 12) give the method's figures at the ports and the grid's
+densities.
