@@ -108,7 +108,14 @@ the bound adds 0.67 ns to the path. The next two endpoints have the same
 shape (``rebuffer10567``, ``rebuffer1645``). The fix is driver sizing on
 such stages (record ``B2_compact_repair.rst``).
 
-5 Not run
-=========
+5 Differences and what was not run
+==================================
 
-Timing windows were not used: every coupling is counted at the full factor.
+The bound's sessions time the flow's own database on sign-off's extraction in
+the layout tool's timer, and sign-off times its own database in its own
+session, so their nominal figures differ slightly: the product base's setup
+at 130 MHz reads +0.382 ns nominal against sign-off's +0.393 ns (S14), and
+the compact base after run B2 +0.343 ns against +0.328 ns (S21); hold at the
+fast corner +0.067 ns against +0.067 ns and +0.081 ns against +0.087 ns. The
+cause was not traced. Timing windows were not used: every coupling is counted
+at the full factor.
