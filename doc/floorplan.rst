@@ -509,10 +509,12 @@ entry_low and entry_mid meet back to back, and entry_high stands on them at
 the group's east end, 40 um above entry_low, whose pins face that channel. The
 corrector's room between the spine and the group is 270.56 um, and the east
 passage between the group and the east core edge is 112.70 um, against at
-least 77 um in the plan. The picture shows the routed compact base of run F32.
+least 77 um in the plan. The picture shows the routed compact base of
+release 1.5, run F32 with 69 drivers resized against the crosstalk bound
+(run B2).
 
 .. image:: images/orr_compact_layout.png
-   :alt: Routed compact base, run F32
+   :alt: Routed compact base, run B2
 
 11.3 Regions and channels
 -------------------------
