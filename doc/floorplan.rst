@@ -669,6 +669,19 @@ on the tree's latency at the macro clock pins against the window store's
 registers and is measured here, not carried over: +0.439 ns against F29's
 +0.403 ns.
 
+11.9 Crosstalk repair
+---------------------
+
+At the crosstalk bound (integration notes, section 12) the compact base of
+F32 missed 130 MHz setup on one candidate bit, whose read data crossed the
+group from entry_high through a drive-1 buffer on a 178 fF wire. Bits 159:128
+do not face their memory in this outline (section 11.4), so such wires are
+long and mostly coupling. A stage between detailed routing and finish
+(``flow/si_repair.tcl``) resizes the weak buffers and inverters of paths that
+miss at the bound to drive 4, in place, and routes their nets again: 69 cells
+and 421 um2 on the compact base (run B2), 64.9% as before. The product's
+routed block passes the bound and goes through the stage unchanged.
+
 12 Runs
 =======
 
@@ -709,4 +722,5 @@ F30    release 1.4: compact outline, the plan's arrangement, 6 threads
 F31    compact outline fixed from F30's final cells
 F32    compact corrector room 270 um, east passage 113 um
 F33    compact group stacked in the pin groups' order, not taken
+B2     release 1.5: compact drivers resized against the crosstalk bound
 =====  ====================================================================
