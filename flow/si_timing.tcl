@@ -97,6 +97,28 @@ define_scene nominal -mode mode -liberty $libs -spef nominal
 define_scene bound   -mode mode -liberty $libs -spef_min early -spef_max late
 set sta_crpr_enabled 1
 
+# Every driver of a loaded net must carry the file's parasitics; open spare
+# outputs and unread memory bits carry none
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set bare {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "si_timing: unread line of the annotation report: $line"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend bare $name
+  }
+}
+if {[llength $bare]} {
+  error "si_timing: [llength $bare] loaded nets without parasitics, first [lindex $bare 0]"
+}
+
 # ------------------------------------------------------------------------------
 # Classes
 # ------------------------------------------------------------------------------
