@@ -691,24 +691,25 @@ all R0, with the product's channels of 100.80 and 102.06 um, on a die of
 3,951.36 x 2,657.34 um (against the product's 4,348.80 x 2,921.94 um), and
 the revision check on the compact pair. Both compact revisions passed at both
 grades in the release run R6 (run A5), against sign-off's slack check on the
-same databases. The port timing of the compact base is compared below in the
-form of section 7.3.
+same databases, and again on the layouts of release 1.5 (run A6). The port
+timing of the compact base of release 1.5 is compared below in the form of
+section 7.3.
 
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
 Group           Pins  Setup flat   Setup view   Setup flat   Setup view   Hold flat  Hold view  Difference
                       115 MHz      115 MHz      130 MHz      130 MHz      fast (ns)  fast (ns)  (ps)
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
-Samples         21    3.345        3.347        2.335        2.337        0.119      0.117      -7.8 to +4.9
+Samples         21    3.345        3.347        2.336        2.337        0.119      0.117      -7.8 to +5.0
 Ring in         9     28.901       28.890       28.901       28.890       0.091      0.091      -10.8 to +7.4
 Ring out        9     28.692       28.689       28.692       28.689       0.177      0.178      -6.3 to +4.7
-Downlink ready  1     1.339        1.332        0.329        0.322        0.241      0.240      -6.7 to +1.7
-Downlink out    161   1.798        1.779        0.787        0.769        0.168      0.172      -19.9 to +17.3
-Scan in         9     5.288        5.289        4.278        4.279        0.087      0.089      -16.1 to +10.9
-Scan out        9     5.198        5.199        4.188        4.189        0.178      0.180      -14.7 to +12.8
+Downlink ready  1     1.338        1.331        0.328        0.321        0.242      0.240      -6.7 to +1.7
+Downlink out    161   1.799        1.781        0.789        0.771        0.167      0.172      -19.9 to +17.4
+Scan in         9     5.288        5.289        4.278        4.279        0.087      0.089      -16.0 to +10.8
+Scan out        9     5.198        5.199        4.188        4.189        0.178      0.180      -14.8 to +12.8
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
 
 The compact flight revision's figures lie within 4 ps of these at both
-grades, and its differences range from -20.1 to +17.6 ps, inside the 25 ps
+grades, and its differences range from -20.0 to +17.4 ps, inside the 25 ps
 tolerance. ``downlink_ready`` carries the worst port setup slack of the
 compact block at both grades, as of the product.
 

@@ -115,7 +115,7 @@ The bound's sessions time the flow's own database on sign-off's extraction in
 the layout tool's timer, and sign-off times its own database in its own
 session, so their nominal figures differ slightly: the product base's setup
 at 130 MHz reads +0.382 ns nominal against sign-off's +0.393 ns (S14), and
-the compact base after run B2 +0.343 ns against +0.328 ns (S21); hold at the
+the compact base after run B2 +0.343 ns against +0.328 ns (S22); hold at the
 fast corner +0.067 ns against +0.067 ns and +0.081 ns against +0.087 ns. The
 cause was not traced. Timing windows were not used: every coupling is counted
 at the full factor.

@@ -85,3 +85,11 @@ S20,2026-12-24,sign-off,0.326,0.000,0.087,0,0,533804,"release run R6, orr_compac
 S16,2026-12-24,sign-off,0.393,0.000,0.067,0,0,536705,"release run R6, orr_eco_130 on the product flight revision: SIGNOFF PASS, 30 checks; all 62 recorded figures equal S10's"
 A5,2026-12-24,acceptance,,,,,,,"in R6: make OUTLINE=compact acceptance on F32 and E14 at 115 and 130 MHz, four compact copies on a 3,951.36 x 2,657.34 um die: all four runs pass (views within 20.1 ps of flat), check-revisions passes; compact eco-eqcheck EQUIVALENT, scan-sim, eco-scan-sim, xcheck, check-floorplan and mask-diff (Metal2 to Metal4, Via1 to Via3) pass"
 R6,2026-12-24,release (clean clone),0.326,0.000,0.067,0,0,,"make signoff SIGNOFF_FLAGS=--record on a clean clone of bfea907, both outlines side by side: S13 to S20 SIGNOFF PASS (product figures equal S7 to S10 row for row), 247 minutes (14,819 s), every step passed: the compact half with A5 after 214 minutes; the product's proof, scan shift, own checks, mask comparison, acceptance at both grades and check-revisions; runs/R6_release.rst"
+B0,2026-12-25,grade timing,0.369,0.000,0.068,,,,"make grade-timing on the product after the flow's corner scaling moved to capacitance alone: 130 MHz setup +0.369 (was +0.365, sign-off +0.393), fast hold +0.068 (was +0.066); flight layout unchanged"
+B1,2026-12-25,crosstalk bound,-0.260,-0.260,0.065,,,,"make si-timing on release 1.4's four layouts (clone of tag v1.4), sign-off's extractions: product passes every check at the bound (130 MHz setup +0.073, fast hold +0.065, slow hold +0.264); compact 130 MHz setup -0.260 on entry_out[128] in both revisions; on the flow's extraction product -0.643 (201 endpoints), hold -0.063 (7)"
+B2,2026-12-25,finish,0.043,0.000,0.080,0,0,534225,"compact base re-spun with the si_repair stage on F32's route: 69 drivers resized (421 um2), 107 nets rerouted, 0 router and antenna violations, 64.9%; at the bound on sign-off's extraction base +0.275 and flight +0.043 at 130 MHz, hold +0.080 fast, +0.282 slow; flow's extraction base -0.263 (36 endpoints); product through the stage unchanged"
+E15,2026-12-25,finish,0.281,0.000,0.086,0,0,534225,"compact flight revision made again on B2: 145 spares used, 16 shut-in spares passed over in two rounds, 328 nets touched, ECO ROUTE PASS; masks Metal2 to Metal4, Via1 to Via3; eco-eqcheck EQUIVALENT, eco-scan-sim passes"
+B3,2026-12-25,current density,,,,,,,"make em-check and make OUTLINE=compact em-check at the fast corner (1.32 V) on the 130 MHz workload: 17.42 / 17.44 mW product, 17.03 / 17.06 mW compact; worst use 52.5% (product Metal1 VSS at the east edge), 11.1% compact, none over; em-check-broken fails"
+S21,2026-12-25,sign-off,1.338,0.000,0.087,0,0,534225,"orr_compact on B2 with --record: SIGNOFF PASS, 29 checks; power 11.91 mW, drop 0.08%"
+S22,2026-12-25,sign-off,0.328,0.000,0.087,0,0,534225,"orr_compact_130 on B2 with --record: SIGNOFF PASS, 29 checks; power 13.44 mW (upper bound, 9.05 Msps), drop 0.09%"
+A6,2026-12-25,acceptance,,,,,,,"make OUTLINE=compact acceptance on B2 and E15 at 115 and 130 MHz, four compact copies on a 3,951.36 x 2,657.34 um die: all four runs pass (views within 20.0 ps of flat), check-revisions passes"

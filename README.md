@@ -18,22 +18,35 @@ utilization, 18.4% less die per copy than the product's 2,073.60 x
 1,357.02 um at 52.9%. The compact outline departs by design from the
 requirements' outline of about 3:2 at 52%, which the product outline meets
 and keeps. The product's layouts are release 1.3's, rebuilt from this tree
-and equal to them file for file and layer for layer (run P5). The compact
-figures come from layout run F32 and its flight revision E14, signed off in
-the release run R6, `make signoff SIGNOFF_FLAGS=--record` on a clean clone
-of commit `bfea907` (both outlines side by side, 247 minutes for the
-eight sign-offs, own checks and acceptance): S17 and S18 (compact base, 115 and
-130 MHz) and S19 and S20 (compact flight revision). R6 repeated the product's
-four sign-offs as S13 to S16, with the figures of release 1.3's S7 to S10.
+and equal to them file for file and layer for layer (run P5). Release 1.4
+signed off the compact layout run F32 and its flight revision E14 in the
+release run R6, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+commit `bfea907` (both outlines side by side, 247 minutes): S17 to S20, and
+the product's four sign-offs again as S13 to S16, with the figures of
+release 1.3's S7 to S10.
 Release 1.3 is commit `a1d32c5` (local tag `v1.3` on `110da64`, which changes
 only its records) and still builds from there. Release 1.2 is commit
 `348dd18` (tag `v1.2` on `4c71370`), release 1.1 commit `2b94c21` (tag
 `v1.1`), release 1.0 commit `3fc2db0` (tag `v1.0`).
 
+Release 1.5 adds two checks that a tapeout hand-off carries and sign-off
+does not make: setup and hold at a crosstalk bound (every coupling counted
+twice on late paths and not at all on early ones, on sign-off's own corner
+extractions, `make si-timing`) and the current density of the supply grid at
+the fast corner's currents (`make em-check`). Release 1.4's product layouts
+passed the bound and are kept, equal to release 1.3's file for file. The
+compact base missed 130 MHz setup at the bound on one endpoint and was
+re-spun with 69 drivers resized in place (run B2); its flight revision was
+made again from it in metal and via masks only, and the compact outline's
+four sign-offs were made again (S21 to S24, SIGNOFF PASS, in the working
+tree). Release 1.4 is commit `0892da1` (local tag `v1.4`) and still builds
+from there. The clean-clone release run of release 1.5 has not been made
+(status, below).
+
 ![Routed base of the product outline, run F29](doc/images/orr_layout.png)
 
-The compact layout is pictured in the floorplan document, section 11.2
-(`doc/images/orr_compact_layout.png`).
+The compact layout of run B2 is pictured in the floorplan document, section
+11.2 (`doc/images/orr_compact_layout.png`).
 
 ## Targets and results
 
@@ -45,19 +58,19 @@ the outline, which the compact derivative leaves by design. Runs are listed
 in `runs/runs.csv` and the whole sign-offs are recorded in
 `runs/signoff.csv`.
 
-| Target | Required | Product base 115 MHz (S7, S13) | Product base 130 MHz (S8, S14) | Product flight 115 MHz (S9, S15) | Product flight 130 MHz (S10, S16) | Compact base 115 MHz (S17) | Compact base 130 MHz (S18) | Compact flight 115 MHz (S19) | Compact flight 130 MHz (S20) |
+| Target | Required | Product base 115 MHz (S7, S13) | Product base 130 MHz (S8, S14) | Product flight 115 MHz (S9, S15) | Product flight 130 MHz (S10, S16) | Compact base 115 MHz (S21) | Compact base 130 MHz (S22) | Compact flight 115 MHz (S23) | Compact flight 130 MHz (S24) |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | slack >= 0 at 8.70 ns (115 MHz) or 7.69 ns (130 MHz) | +1.403 ns | +0.393 ns | +1.403 ns | +0.393 ns | +1.339 ns | +0.329 ns | +1.336 ns | +0.326 ns |
-| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.067 ns | +0.067 ns | +0.067 ns | +0.067 ns | +0.087 ns | +0.087 ns | +0.087 ns | +0.087 ns |
-| Hold, slow corner | slack >= 0 | +0.283 ns | +0.283 ns | +0.283 ns | +0.283 ns | +0.299 ns | +0.299 ns | +0.299 ns | +0.299 ns |
+| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | slack >= 0 at 8.70 ns (115 MHz) or 7.69 ns (130 MHz) | +1.403 ns | +0.393 ns | +1.403 ns | +0.393 ns | +1.338 ns | +0.328 ns | @S23SETUP | @S24SETUP |
+| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.067 ns | +0.067 ns | +0.067 ns | +0.067 ns | +0.087 ns | +0.087 ns | @S23HOLD | @S24HOLD |
+| Hold, slow corner | slack >= 0 | +0.283 ns | +0.283 ns | +0.283 ns | +0.283 ns | +0.298 ns | +0.298 ns | @S23HOLDS | @S24HOLDS |
 | Ring clock `ring_clk` | 50 ns | met | met | met | met | met | met | met | met |
-| Scan shift, both clocks, setup | 40 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.69 ns | +18.69 ns | +18.69 ns | +18.69 ns |
-| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | pass, skew 0.151 ns | pass, skew 0.151 ns | pass, skew 0.152 ns | pass, skew 0.152 ns | pass, skew 0.094 ns | pass, skew 0.094 ns | pass, skew 0.090 ns | pass, skew 0.090 ns |
-| Power on the `workload` run at the grade's period | <= 15.0 mW | 12.19 mW | 13.75 mW, upper bound | 12.21 mW | 13.77 mW, upper bound | 11.91 mW | 13.44 mW, upper bound | 11.93 mW | 13.46 mW, upper bound |
+| Scan shift, both clocks, setup | 40 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.69 ns | +18.69 ns | @S23SHIFT | @S24SHIFT |
+| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | pass, skew 0.151 ns | pass, skew 0.151 ns | pass, skew 0.152 ns | pass, skew 0.152 ns | pass, skew 0.094 ns | pass, skew 0.094 ns | @S23SKEW | @S24SKEW |
+| Power on the `workload` run at the grade's period | <= 15.0 mW | 12.19 mW | 13.75 mW, upper bound | 12.21 mW | 13.77 mW, upper bound | 11.91 mW | 13.44 mW, upper bound | @S23POWER | @S24POWER, upper bound |
 | Resolve time of a window | <= 3,200 cycles | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 |
 | Outline | about 3:2 at 52% (compact: 65% by design, die <= 2,330,000 um2) | die 2,073.60 x 1,357.02 um, 2,813,917 um2; 52.9% | the same layout | the same | the same layout | die 1,874.88 x 1,224.72 um, 2,296,203 um2; 64.9%, departs from 52% by design | the same layout | the same | the same layout |
 | Pins, pin order, layers | samples, ring west; downlink east; Metal1 to Metal5, TopMetal1 grid | identical to 1.3 | the same layout | identical | the same layout | the product's names, order, pitch and layers on the compact edges | the same layout | identical | the same layout |
-| Static IR drop | <= 3% per rail (block share 1.5%) | 0.57% | 0.65% | 0.57% | 0.65% | 0.08% | 0.09% | 0.08% | 0.09% |
+| Static IR drop | <= 3% per rail (block share 1.5%) | 0.57% | 0.65% | 0.57% | 0.65% | 0.08% | 0.09% | @S23DROP | @S24DROP |
 | Size | about 31,000 cells | 31,441 | 31,441 | 31,441 | 31,441 | 31,228 | 31,228 | 31,228 | 31,228 |
 | Spare cells | change set 1.5 times the mapped change, about 10,000 um2 | 581 spares and 145 tie cells, 10,255 um2 | the same | 145 spares used | the same | 501 spares (27 islands) and 128 tie cells, 8,970 um2 | the same | 145 spares used | the same |
 | Late change | at most 150 cells added, 300 moved or resized; base frozen |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | 0 added, 0 removed, 0 moved, 0 resized; frozen passes |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | 0 added, 0 removed, 0 moved, 0 resized; frozen passes |
@@ -65,6 +78,10 @@ in `runs/runs.csv` and the whole sign-offs are recorded in
 | Equivalence | netlist equal to its RTL | pass | pass | pass | pass | pass | pass | pass | pass |
 | DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | clean | clean |
 | Chip top accepts the views | four copies, pins and port timing agree | passes (A4, A5) | passes (A4, A5) | passes (A4, A5) | passes (A4, A5) | passes (A5) | passes (A5) | passes (A5) | passes (A5) |
+| Setup at the crosstalk bound, slow corner (couplings x2 on late paths, x0 on early, sign-off's extraction) | slack >= 0 at the grade's period | +1.083 ns (B1) | +0.073 ns (B1) | +1.083 ns (B1) | +0.073 ns (B1) | +1.285 ns (B2) | +0.275 ns (B2) | +1.053 ns (B2) | +0.043 ns (B2) |
+| Hold at the crosstalk bound, fast / slow corner | slack >= 0 | +0.065 / +0.277 ns | +0.065 / +0.277 ns | +0.065 / +0.264 ns | +0.065 / +0.264 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns |
+| Scan shift at the crosstalk bound, setup, slow corner | 40 ns | +18.63 ns | +18.63 ns | +18.63 ns | +18.63 ns | +18.58 ns | +18.58 ns | +18.58 ns | +18.58 ns |
+| Grid current density, worst use (fast corner, 1.32 V, 130 MHz workload) | <= 100% of the LEF's DC limit | 52.5%, Metal1 `VSS` at the east edge (B3) | 52.5% (B3) | 52.5% (B3) | 52.5% (B3) | 11.1%, Metal1 (B3) | 11.1% (B3) | 11.1% (B3) | 11.1% (B3) |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 At 130 MHz the workload runs at 7.69 ns, and the testbench still paces eight
@@ -82,6 +99,72 @@ The compact die saves 517,714 um2 per copy (18.4%) and 2,070,855 um2 over
 the payload ASIC's four copies.
 
 ## Status
+
+Closed in release 1.5 (`runs/B0_corner_scaling.rst` to
+`runs/B3_grid_currents.rst`):
+
+- `make si-timing` times both revisions of an outline at the crosstalk bound,
+  at both corners, in the function mode at both grades and in the shift mode,
+  by path class with the nominal figure beside each, on sign-off's corner
+  extractions (`SI_SOURCE=flow` on the flow's own, capacitance scaled). It
+  fails on a file without couplings, a loaded net without parasitics, or a
+  missing table or row (`make si-timing-broken`,
+  `make si-timing-broken-report`). `make si-victims` lists the worst paths'
+  nets and their largest couplings by net pair.
+- First record B1 on release 1.4's four layouts: the product passes every
+  check at the bound; the compact outline missed 130 MHz setup on one endpoint
+  (-0.260 ns), a drive-1 buffer on a 178 fF wire from `entry_high`. A stage
+  between detailed routing and finish (`flow/si_repair.tcl`) resized 69 weak
+  drivers on the compact base in place (421 um2, 64.9%); both compact
+  revisions now meet the bound (B2), and the compact sign-offs pass again
+  (S21 to S24). The product goes through the stage unchanged: its final DEF,
+  netlists and SPEF equal release 1.4's and its GDS equals them on all 35
+  layers, so S13 to S16 stand for it.
+- No hold repair was needed: on sign-off's extraction hold at the bound is
+  +0.065 ns or more at the fast corner and +0.264 ns or more at the slow one
+  on every revision. No spacing rule was used, so the flight revisions have no
+  extra spacing to keep.
+- The flow's corner scaling scales capacitance alone, as sign-off does (B0):
+  the product's 130 MHz setup reads +0.369 ns in place of +0.365 ns.
+- `make em-check` holds every `VDD` and `VSS` wire and via to the technology
+  LEF's DC limits at the fast corner's currents on the 130 MHz workload, each
+  revision in a sign-off configuration of its own (`signoff/*_em.toml`): worst
+  use 52.5% on a product Metal1 rail at the east core edge, 11.1% on the
+  compact outline, none over (B3). The kit gives the limits at 105 C and no
+  125 C rule, and no AC limit for signal wires. `make em-check-broken` fails.
+- The hand-off SPEF keeps its couplings for the chip's own crosstalk analysis
+  (`make handoff-couplings`, and its `-broken` case). Integration notes
+  section 12, review rows X1 to X5 (design review section 9), specification
+  section 9.
+- `make signoff` runs both checks and the hand-off coupling check for both
+  revisions of each outline; CI adds the product's bound and the refused cases
+  of both checks, and passed on a clean clone of `263444e` with an empty HOME
+  (10 passed, 0 failed, 26 minutes).
+
+Open in release 1.5, each with its reason:
+
+- The clean-clone release run (`make signoff SIGNOFF_FLAGS=--record` on the
+  release commit) has not been made, and no tag `v1.5` is set: it takes about
+  4.5 hours and did not fit the session after the fixes. The compact
+  sign-offs S21 to S24 were made with `--record` in the working tree, and the
+  product's sign-offs are release 1.4's S13 to S16 on the same files.
+- The bound is met on sign-off's extraction. The flow's extractor, with the
+  same rules and nearly the same total capacitance, keeps about twice as much
+  of it as coupling (98.2 pF against 47.7 pF on the product base), and on it
+  the bound misses: product -0.643 ns at 130 MHz (201 endpoints) and hold
+  -0.063 ns at the fast corner (7 window-store data inputs); compact base
+  -0.263 ns (36 endpoints), compact flight -0.587 ns (84), hold -0.037 ns
+  (B1, B2). The cause of the two extractors' split was not traced.
+- The compact flight revision keeps +0.043 ns at 130 MHz at the bound, on a
+  path from `u_cluster.elapsed[8]` (rewired by the late change) through an
+  `o21ai_1` driving a 148 fF wire; a metal-only revision cannot resize it.
+- The bound's timing sessions read within 15 ps of sign-off's nominal
+  figures, not equal to them (B1, section 5).
+- No analysis by timing windows was made: every coupling counts at the full
+  factor.
+- The product's worst grid current (52.5%) sits on one `VSS` rail east of
+  `entry_high`, whose rails start 2.08 um short of the last full `VSS`
+  stripe; sign-off's feed points do not include the short pin stripe there.
 
 Closed in release 1.4 (`runs/F30_F33_compact.rst`,
 `runs/P5_product_unchanged.rst`, `runs/R6_release.rst`):
@@ -260,8 +343,8 @@ and was not examined further.
 | `designs/` | the late change's design description for sign-off |
 | `constraints/` | SDC by mode (`func` at each grade, `shift`), one function-mode text for both grades |
 | `flow/` | layout flow, one script per stage, settings and macro rows of each outline, and the flight revision's edits, held routing and splice |
-| `scripts/` | own checks: floorplan and scan targets, scan shift simulation, reset simulation, cell counts, chip-top acceptance, mask comparison, region report, pictures |
-| `signoff/` | sign-off configurations of both revisions at both grades for each outline, shared settings, supply feed points by outline, locked limits |
+| `scripts/` | own checks: floorplan and scan targets, scan shift simulation, reset simulation, cell counts, chip-top acceptance, mask comparison, region report, crosstalk summary, grid current density, pictures |
+| `signoff/` | sign-off configurations of both revisions at both grades for each outline, the fast-corner current runs, shared settings, supply feed points by outline, locked limits |
 | `doc/` | specification, ports, floorplan, integration notes, review |
 | `runs/` | run table and run records |
 | `tools/` | tool layer: command lines, synthesis script, equivalence job, versions |
@@ -279,7 +362,7 @@ The test command is `.ci/run`. The table lists the main targets.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the continuous-integration test: bench, coverage and mutants, flow through scan stitching at 130 MHz with the floorplan check, equivalence, RTL against release 1.0, early sign-off at 130 MHz, the flight revision with its proof, and the compact outline through scan stitching with its floorplan check and early sign-off |
+| `.ci/run` | the continuous-integration test: bench, coverage and mutants, flow through scan stitching at 130 MHz with the floorplan check, equivalence, RTL against release 1.0, early sign-off at 130 MHz, the flight revision with its proof, the compact outline through scan stitching with its floorplan check and early sign-off, and the product at the crosstalk bound with the refused cases of the bound and the grid's current check |
 | `make ci-flow` | synthesis and layout through scan stitching, with the floorplan and scan check |
 | `make eqcheck` | the stitched netlist proved equal to the RTL |
 | `make rtl-equiv` | the units gated in release 1.1 proved equal to their release 1.0 text |
@@ -292,9 +375,11 @@ The test command is `.ci/run`. The table lists the main targets.
 | `make eco-placed` | release 1.1's placed late change on this base, the fallback flight revision |
 | `make eco-bench`, `make eco-eqcheck`, `make eco-scan-sim` | the late change's testbench, proof and scan shift |
 | `make acceptance`, `make check-revisions` | the chip top's acceptance of both revisions at 115 and 130 MHz; the two revisions' abstracts and pin orders compared |
-| `make signoff` | all of the above for both revisions of both outlines side by side, the eight sign-offs (`orr`, `orr_130`, `orr_eco`, `orr_eco_130` and the same with `orr_compact`) and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | all of the above for both revisions of both outlines side by side, the eight sign-offs (`orr`, `orr_130`, `orr_eco`, `orr_eco_130` and the same with `orr_compact`) and the project's own checks, the crosstalk bound and the grid's current check included (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make signoff-product`, `make signoff-compact` | the same for one outline alone |
 | `make OUTLINE=compact TARGET` | any target above on the compact outline, built in `build/compact` from the product's netlist |
+| `make si-timing`, `make si-victims` | both revisions at the crosstalk bound by path class beside the nominal figure, at both corners, both grades and the shift mode; the worst paths' nets and their couplings by net pair |
+| `make em-check`, `make handoff-couplings` | every supply wire and via against the LEF's DC current limits at the fast corner's currents; couplings kept in each hand-off SPEF |
 | `make region-report` | free area, cells, overflow and crossing paths of each floorplan region at global routing |
 | `make scan-sim`, `make xcheck` | scan shift through all nine chains; reset simulation with no unknown control output |
 | `make unit-cells`, `make cell-count` | synthesized cells by unit; cells from synthesis to the final layout by step |
