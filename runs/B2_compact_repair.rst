@@ -55,7 +55,9 @@ was made again by the late change's flow from the new base.
 ========
 
 ``make OUTLINE=compact si-timing`` on sign-off's extractions of the new
-layouts gives the worst slack below (nominal / bound, ns).
+layouts gives the worst slack below (nominal / bound, ns; summary
+``B2_si_timing_compact.txt``, and on the flow's extraction
+``B2_si_timing_compact_flow.txt``).
 
 ================  ==================  ==================  ==================
 Check             B1 compact base     B2 compact base     B2 compact flight
