@@ -93,3 +93,5 @@ B3,2026-12-25,current density,,,,,,,"make em-check and make OUTLINE=compact em-c
 S21,2026-12-25,sign-off,1.338,0.000,0.087,0,0,534225,"orr_compact on B2 with --record: SIGNOFF PASS, 29 checks; power 11.91 mW, drop 0.08%"
 S22,2026-12-25,sign-off,0.328,0.000,0.087,0,0,534225,"orr_compact_130 on B2 with --record: SIGNOFF PASS, 29 checks; power 13.44 mW (upper bound, 9.05 Msps), drop 0.09%"
 A6,2026-12-25,acceptance,,,,,,,"make OUTLINE=compact acceptance on B2 and E15 at 115 and 130 MHz, four compact copies on a 3,951.36 x 2,657.34 um die: all four runs pass (views within 20.0 ps of flat), check-revisions passes"
+S23,2026-12-25,sign-off,1.336,0.000,0.087,0,0,534225,"orr_compact_eco on E15 with --record: SIGNOFF PASS, 30 checks, frozen with 0 added, removed, moved or resized; power 11.93 mW"
+S24,2026-12-25,sign-off,0.326,0.000,0.087,0,0,534225,"orr_compact_eco_130 on E15 with --record: SIGNOFF PASS, 30 checks; power 13.46 mW (upper bound)"

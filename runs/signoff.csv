@@ -169,19 +169,19 @@ orr_compact,bench_workload_b_sent,32
 orr_compact,bench_workload_data_windows,0
 orr_compact,bench_workload_no_buffer,0
 orr_compact,bench_workload_too_soon,0
-orr_compact,cell_area_um2,533804
+orr_compact,cell_area_um2,534225
 orr_compact,core_area_um2,1.73869e+06
 orr_compact,die_area_um2,2.2962e+06
 orr_compact,excepted_endpoints,1252
 orr_compact,exceptions,14
-orr_compact,hold_slack_ns,0.086595
+orr_compact,hold_slack_ns,0.086727
 orr_compact,max_delays_ns,98.7
 orr_compact,period_ns,8.7
-orr_compact,power_mw,11.9142
-orr_compact,setup_slack_ns,1.3386
+orr_compact,power_mw,11.9148
+orr_compact,setup_slack_ns,1.33796
 orr_compact,synth_cells,23583
 orr_compact,timed_endpoints,23530
-orr_compact,wire_length_um,1.78619e+06
+orr_compact,wire_length_um,1.78637e+06
 orr_compact_130,bench_data_patterns_a_delivered,14
 orr_compact_130,bench_data_patterns_a_detected,16
 orr_compact_130,bench_data_patterns_a_sent,16
@@ -230,19 +230,19 @@ orr_compact_130,bench_workload_b_sent,32
 orr_compact_130,bench_workload_data_windows,0
 orr_compact_130,bench_workload_no_buffer,0
 orr_compact_130,bench_workload_too_soon,0
-orr_compact_130,cell_area_um2,533804
+orr_compact_130,cell_area_um2,534225
 orr_compact_130,core_area_um2,1.73869e+06
 orr_compact_130,die_area_um2,2.2962e+06
 orr_compact_130,excepted_endpoints,1252
 orr_compact_130,exceptions,14
-orr_compact_130,hold_slack_ns,0.086595
+orr_compact_130,hold_slack_ns,0.086727
 orr_compact_130,max_delays_ns,97.69
 orr_compact_130,period_ns,7.69
-orr_compact_130,power_mw,13.4368
-orr_compact_130,setup_slack_ns,0.328596
+orr_compact_130,power_mw,13.4374
+orr_compact_130,setup_slack_ns,0.327955
 orr_compact_130,synth_cells,23583
 orr_compact_130,timed_endpoints,23530
-orr_compact_130,wire_length_um,1.78619e+06
+orr_compact_130,wire_length_um,1.78637e+06
 orr_compact_eco,bench_data_patterns_a_delivered,14
 orr_compact_eco,bench_data_patterns_a_detected,16
 orr_compact_eco,bench_data_patterns_a_sent,16
@@ -291,20 +291,20 @@ orr_compact_eco,bench_workload_b_sent,32
 orr_compact_eco,bench_workload_data_windows,0
 orr_compact_eco,bench_workload_no_buffer,0
 orr_compact_eco,bench_workload_too_soon,0
-orr_compact_eco,cell_area_um2,533804
+orr_compact_eco,cell_area_um2,534225
 orr_compact_eco,cells_moved_or_resized,0
 orr_compact_eco,core_area_um2,1.73869e+06
 orr_compact_eco,die_area_um2,2.2962e+06
 orr_compact_eco,excepted_endpoints,1252
 orr_compact_eco,exceptions,14
-orr_compact_eco,hold_slack_ns,0.086996
+orr_compact_eco,hold_slack_ns,0.08699
 orr_compact_eco,max_delays_ns,98.7
 orr_compact_eco,period_ns,8.7
-orr_compact_eco,power_mw,11.9333
-orr_compact_eco,setup_slack_ns,1.33571
+orr_compact_eco,power_mw,11.9336
+orr_compact_eco,setup_slack_ns,1.33634
 orr_compact_eco,synth_cells,23784
 orr_compact_eco,timed_endpoints,23542
-orr_compact_eco,wire_length_um,1.79989e+06
+orr_compact_eco,wire_length_um,1.80008e+06
 orr_compact_eco_130,bench_data_patterns_a_delivered,14
 orr_compact_eco_130,bench_data_patterns_a_detected,16
 orr_compact_eco_130,bench_data_patterns_a_sent,16
@@ -353,20 +353,20 @@ orr_compact_eco_130,bench_workload_b_sent,32
 orr_compact_eco_130,bench_workload_data_windows,0
 orr_compact_eco_130,bench_workload_no_buffer,0
 orr_compact_eco_130,bench_workload_too_soon,0
-orr_compact_eco_130,cell_area_um2,533804
+orr_compact_eco_130,cell_area_um2,534225
 orr_compact_eco_130,cells_moved_or_resized,0
 orr_compact_eco_130,core_area_um2,1.73869e+06
 orr_compact_eco_130,die_area_um2,2.2962e+06
 orr_compact_eco_130,excepted_endpoints,1252
 orr_compact_eco_130,exceptions,14
-orr_compact_eco_130,hold_slack_ns,0.086996
+orr_compact_eco_130,hold_slack_ns,0.08699
 orr_compact_eco_130,max_delays_ns,97.69
 orr_compact_eco_130,period_ns,7.69
-orr_compact_eco_130,power_mw,13.4583
-orr_compact_eco_130,setup_slack_ns,0.325711
+orr_compact_eco_130,power_mw,13.4587
+orr_compact_eco_130,setup_slack_ns,0.326335
 orr_compact_eco_130,synth_cells,23784
 orr_compact_eco_130,timed_endpoints,23542
-orr_compact_eco_130,wire_length_um,1.79989e+06
+orr_compact_eco_130,wire_length_um,1.80008e+06
 orr_eco,bench_data_patterns_a_delivered,14
 orr_eco,bench_data_patterns_a_detected,16
 orr_eco,bench_data_patterns_a_sent,16

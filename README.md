@@ -60,24 +60,24 @@ in `runs/runs.csv` and the whole sign-offs are recorded in
 
 | Target | Required | Product base 115 MHz (S7, S13) | Product base 130 MHz (S8, S14) | Product flight 115 MHz (S9, S15) | Product flight 130 MHz (S10, S16) | Compact base 115 MHz (S21) | Compact base 130 MHz (S22) | Compact flight 115 MHz (S23) | Compact flight 130 MHz (S24) |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | slack >= 0 at 8.70 ns (115 MHz) or 7.69 ns (130 MHz) | +1.403 ns | +0.393 ns | +1.403 ns | +0.393 ns | +1.338 ns | +0.328 ns | @S23SETUP | @S24SETUP |
-| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.067 ns | +0.067 ns | +0.067 ns | +0.067 ns | +0.087 ns | +0.087 ns | @S23HOLD | @S24HOLD |
-| Hold, slow corner | slack >= 0 | +0.283 ns | +0.283 ns | +0.283 ns | +0.283 ns | +0.298 ns | +0.298 ns | @S23HOLDS | @S24HOLDS |
+| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | slack >= 0 at 8.70 ns (115 MHz) or 7.69 ns (130 MHz) | +1.403 ns | +0.393 ns | +1.403 ns | +0.393 ns | +1.338 ns | +0.328 ns | +1.336 ns | +0.326 ns |
+| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.067 ns | +0.067 ns | +0.067 ns | +0.067 ns | +0.087 ns | +0.087 ns | +0.087 ns | +0.087 ns |
+| Hold, slow corner | slack >= 0 | +0.283 ns | +0.283 ns | +0.283 ns | +0.283 ns | +0.298 ns | +0.298 ns | +0.298 ns | +0.298 ns |
 | Ring clock `ring_clk` | 50 ns | met | met | met | met | met | met | met | met |
-| Scan shift, both clocks, setup | 40 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.69 ns | +18.69 ns | @S23SHIFT | @S24SHIFT |
-| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | pass, skew 0.151 ns | pass, skew 0.151 ns | pass, skew 0.152 ns | pass, skew 0.152 ns | pass, skew 0.094 ns | pass, skew 0.094 ns | @S23SKEW | @S24SKEW |
-| Power on the `workload` run at the grade's period | <= 15.0 mW | 12.19 mW | 13.75 mW, upper bound | 12.21 mW | 13.77 mW, upper bound | 11.91 mW | 13.44 mW, upper bound | @S23POWER | @S24POWER, upper bound |
+| Scan shift, both clocks, setup | 40 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.69 ns | +18.69 ns | +18.69 ns | +18.69 ns |
+| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | pass, skew 0.151 ns | pass, skew 0.151 ns | pass, skew 0.152 ns | pass, skew 0.152 ns | pass, skew 0.094 ns | pass, skew 0.094 ns | pass, skew 0.092 ns | pass, skew 0.092 ns |
+| Power on the `workload` run at the grade's period | <= 15.0 mW | 12.19 mW | 13.75 mW, upper bound | 12.21 mW | 13.77 mW, upper bound | 11.91 mW | 13.44 mW, upper bound | 11.93 mW | 13.46 mW, upper bound |
 | Resolve time of a window | <= 3,200 cycles | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 |
 | Outline | about 3:2 at 52% (compact: 65% by design, die <= 2,330,000 um2) | die 2,073.60 x 1,357.02 um, 2,813,917 um2; 52.9% | the same layout | the same | the same layout | die 1,874.88 x 1,224.72 um, 2,296,203 um2; 64.9%, departs from 52% by design | the same layout | the same | the same layout |
 | Pins, pin order, layers | samples, ring west; downlink east; Metal1 to Metal5, TopMetal1 grid | identical to 1.3 | the same layout | identical | the same layout | the product's names, order, pitch and layers on the compact edges | the same layout | identical | the same layout |
-| Static IR drop | <= 3% per rail (block share 1.5%) | 0.57% | 0.65% | 0.57% | 0.65% | 0.08% | 0.09% | @S23DROP | @S24DROP |
+| Static IR drop | <= 3% per rail (block share 1.5%) | 0.57% | 0.65% | 0.57% | 0.65% | 0.08% | 0.09% | 0.08% | 0.09% |
 | Size | about 31,000 cells | 31,441 | 31,441 | 31,441 | 31,441 | 31,228 | 31,228 | 31,228 | 31,228 |
 | Spare cells | change set 1.5 times the mapped change, about 10,000 um2 | 581 spares and 145 tie cells, 10,255 um2 | the same | 145 spares used | the same | 501 spares (27 islands) and 128 tie cells, 8,970 um2 | the same | 145 spares used | the same |
 | Late change | at most 150 cells added, 300 moved or resized; base frozen |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | 0 added, 0 removed, 0 moved, 0 resized; frozen passes |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | 0 added, 0 removed, 0 moved, 0 resized; frozen passes |
 | Masks that the flight revision changes | metal and via only |  |  | Metal1 to Metal4, Via1 to Via3 | the same layout |  |  | Metal2 to Metal4, Via1 to Via3 | the same layout |
 | Equivalence | netlist equal to its RTL | pass | pass | pass | pass | pass | pass | pass | pass |
 | DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | clean | clean |
-| Chip top accepts the views | four copies, pins and port timing agree | passes (A4, A5) | passes (A4, A5) | passes (A4, A5) | passes (A4, A5) | passes (A5) | passes (A5) | passes (A5) | passes (A5) |
+| Chip top accepts the views | four copies, pins and port timing agree | passes (A4, A5) | passes (A4, A5) | passes (A4, A5) | passes (A4, A5) | passes (A6) | passes (A6) | passes (A6) | passes (A6) |
 | Setup at the crosstalk bound, slow corner (couplings x2 on late paths, x0 on early, sign-off's extraction) | slack >= 0 at the grade's period | +1.083 ns (B1) | +0.073 ns (B1) | +1.083 ns (B1) | +0.073 ns (B1) | +1.285 ns (B2) | +0.275 ns (B2) | +1.053 ns (B2) | +0.043 ns (B2) |
 | Hold at the crosstalk bound, fast / slow corner | slack >= 0 | +0.065 / +0.277 ns | +0.065 / +0.277 ns | +0.065 / +0.264 ns | +0.065 / +0.264 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns |
 | Scan shift at the crosstalk bound, setup, slow corner | 40 ns | +18.63 ns | +18.63 ns | +18.63 ns | +18.63 ns | +18.58 ns | +18.58 ns | +18.58 ns | +18.58 ns |
