@@ -14,8 +14,9 @@ The product outline keeps release 1.4's layouts: after the new stage its
 final DEF, netlists and SPEF of both revisions equal release 1.4's (compared
 with ``cmp``) and its GDS files equal them on all 35 layers
 (``scripts/mask_diff.py``), so sign-offs S13 to S16 stand for it. The compact
-outline's base is run B2 and its flight revision E15, signed off in the
-working tree at commit ``f9d6d24`` with ``--record`` as S21 to S24. The
+outline's base is run B2 and its flight revision E15, made by the flow of
+commit ``39a7d63`` (later commits change no layout or sign-off file) and
+signed off in the working tree with ``--record`` as S21 to S24. The
 clean-clone release run of release 1.5 has not been made. Slack by path class,
 nominal and at the bound, is in ``B1_si_timing_product.txt`` (the product)
 and ``B2_si_timing_compact.txt`` (the compact outline).
