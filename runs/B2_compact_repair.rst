@@ -89,4 +89,7 @@ The base passed ``make OUTLINE=compact scan-sim``, ``xcheck`` and
 ``check-floorplan``; the flight revision's routing ended with
 ``ECO ROUTE PASS`` (0 router violations), ``eco-eqcheck`` EQUIVALENT and
 ``eco-scan-sim`` (9 chains shifted at 40 ns). The sign-offs of both revisions
-at both grades are runs S21 to S24.
+at both grades are runs S21 to S24, all SIGNOFF PASS. ``make OUTLINE=compact
+gds eco`` on a clean clone of commit ``ccb3bcd`` rebuilt the base's final
+DEF, netlist and SPEF and the flight revision's final DEF equal to these,
+byte for byte.
