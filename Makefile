@@ -878,4 +878,5 @@ metal-density:
 # ------------------------------------------------------------------------------
 
 include flow/si.mk
+include flow/si_windows.mk
 include scripts/em.mk

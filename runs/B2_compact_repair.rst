@@ -79,8 +79,8 @@ and a metal-only revision cannot resize the driver.
 On the flow's extraction, which keeps about twice the coupling, the new base
 reads -0.263 ns at 130 MHz at the bound (36 endpoints, was -0.514 ns and 101)
 and its flight revision -0.587 ns (84 endpoints, was -0.568 ns and 142), and
-hold at the fast corner -0.037 ns on 7 window-store data inputs in both, as
-before. These figures stay a listed weakness.
+hold at the fast corner -0.037 ns on 7 endpoints in both (candidate-list
+addresses, capture registers and window-store inputs), as before. These figures stay a listed weakness.
 
 4 Checks of the new layouts
 ===========================

@@ -95,3 +95,4 @@ S22,2026-12-25,sign-off,0.328,0.000,0.087,0,0,534225,"orr_compact_130 on B2 with
 A6,2026-12-25,acceptance,,,,,,,"make OUTLINE=compact acceptance on B2 and E15 at 115 and 130 MHz, four compact copies on a 3,951.36 x 2,657.34 um die: all four runs pass (views within 20.0 ps of flat), check-revisions passes"
 S23,2026-12-25,sign-off,1.336,0.000,0.087,0,0,534225,"orr_compact_eco on E15 with --record: SIGNOFF PASS, 30 checks, frozen with 0 added, removed, moved or resized; power 11.93 mW"
 S24,2026-12-25,sign-off,0.326,0.000,0.087,0,0,534225,"orr_compact_eco_130 on E15 with --record: SIGNOFF PASS, 30 checks; power 13.46 mW (upper bound)"
+B5,2026-12-25,crosstalk bound,-0.439,,-0.060,,,,"make si-windows on the product base, flow's extraction, 130 MHz: couplings whose aggressor cannot switch while the victim does counted once; 20 worst setup endpoints recover 0.15 to 0.21 ns (worst -0.643 to -0.439), hold 0 to 6 ps (worst -0.060); none passes; analysis only"

@@ -152,7 +152,8 @@ Open in release 1.5, each with its reason:
   same rules and nearly the same total capacitance, keeps about twice as much
   of it as coupling (98.2 pF against 47.7 pF on the product base), and on it
   the bound misses: product -0.643 ns at 130 MHz (201 endpoints) and hold
-  -0.063 ns at the fast corner (7 window-store data inputs); compact base
+  -0.063 ns at the fast corner (7 window-store SRAM inputs, 5 data and 2
+  address); compact base
   -0.263 ns (36 endpoints), compact flight -0.587 ns (84), hold -0.037 ns
   (B1, B2). The cause of the two extractors' split was not traced.
 - The compact flight revision keeps +0.043 ns at 130 MHz at the bound, on a
@@ -160,8 +161,12 @@ Open in release 1.5, each with its reason:
   `o21ai_1` driving a 148 fF wire; a metal-only revision cannot resize it.
 - The bound's timing sessions read within 15 ps of sign-off's nominal
   figures, not equal to them (B1, section 5).
-- No analysis by timing windows was made: every coupling counts at the full
-  factor.
+- The bound counts every coupling at the full factor. An analysis by
+  switching windows on the product's flow-extraction misses (run B5,
+  `make si-windows`) counts 742 of 4,398 fF once on the 20 worst setup paths
+  and recovers 0.15 to 0.21 ns each: the worst goes from -0.643 to
+  -0.439 ns, and none of the 20 setup or 7 hold endpoints passes, because
+  most aggressors are launched on the same edge as their victims.
 - The product's worst grid current (52.5%) sits on one `VSS` rail east of
   `entry_high`, whose rails start 2.08 um short of the last full `VSS`
   stripe; sign-off's feed points do not include the short pin stripe there.
