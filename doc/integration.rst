@@ -752,7 +752,10 @@ extraction keeps. The flow's own extractor keeps about twice as much
 capacitance as coupling, and on it the product's base reads -0.643 ns of
 setup at 130 MHz and -0.063 ns of hold at the fast corner at the bound
 (run B1, section 3), so a chip analysis that starts from a richer extraction
-can find misses that this bound does not show.
+can find misses that this bound does not show. Counting once the couplings
+whose aggressor cannot switch while the victim does recovers 0.15 to 0.21 ns
+on the 20 worst of those paths and closes none of them (run B5), because most
+aggressors are launched on the same clock edge as their victims.
 
 12.2 What the views carry
 -------------------------

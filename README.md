@@ -101,7 +101,7 @@ the payload ASIC's four copies.
 ## Status
 
 Closed in release 1.5 (`runs/B0_corner_scaling.rst` to
-`runs/B3_grid_currents.rst`):
+`runs/B5_windows.rst`):
 
 - `make si-timing` times both revisions of an outline at the crosstalk bound,
   at both corners, in the function mode at both grades and in the shift mode,
@@ -383,7 +383,7 @@ The test command is `.ci/run`. The table lists the main targets.
 | `make signoff` | all of the above for both revisions of both outlines side by side, the eight sign-offs (`orr`, `orr_130`, `orr_eco`, `orr_eco_130` and the same with `orr_compact`) and the project's own checks, the crosstalk bound and the grid's current check included (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make signoff-product`, `make signoff-compact` | the same for one outline alone |
 | `make OUTLINE=compact TARGET` | any target above on the compact outline, built in `build/compact` from the product's netlist |
-| `make si-timing`, `make si-victims` | both revisions at the crosstalk bound by path class beside the nominal figure, at both corners, both grades and the shift mode; the worst paths' nets and their couplings by net pair |
+| `make si-timing`, `make si-victims`, `make si-windows` | both revisions at the crosstalk bound by path class beside the nominal figure, at both corners, both grades and the shift mode; the worst paths' nets and their couplings by net pair; the product's flow-extraction misses refined by switching windows |
 | `make em-check`, `make handoff-couplings` | every supply wire and via against the LEF's DC current limits at the fast corner's currents; couplings kept in each hand-off SPEF |
 | `make region-report` | free area, cells, overflow and crossing paths of each floorplan region at global routing |
 | `make scan-sim`, `make xcheck` | scan shift through all nine chains; reset simulation with no unknown control output |
