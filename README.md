@@ -138,8 +138,8 @@ Closed in release 1.5 (`runs/B0_corner_scaling.rst` to
   section 9.
 - `make signoff` runs both checks and the hand-off coupling check for both
   revisions of each outline; CI adds the product's bound and the refused cases
-  of both checks, and passed on a clean clone of `263444e` with an empty HOME
-  (10 passed, 0 failed, 26 minutes).
+  of both checks, and passed on a clean clone of `0f4410b` with an empty HOME
+  (10 passed, 0 failed, 19 minutes).
 
 Open in release 1.5, each with its reason:
 
