@@ -13,7 +13,11 @@ Run record: B4, release 1.5 against sign-offs S13 to S20
 The product outline keeps release 1.4's layouts: after the new stage its
 final DEF, netlists and SPEF of both revisions equal release 1.4's (compared
 with ``cmp``) and its GDS files equal them on all 35 layers
-(``scripts/mask_diff.py``), so sign-offs S13 to S16 stand for it. The compact
+(``scripts/mask_diff.py``), so sign-offs S13 to S16 stand for it. A clean
+clone of tag ``v1.3`` built with ``make gds eco`` gave the same product base
+DEF, netlist and SPEF and the same flight revision DEF, byte for byte, and a
+clean clone of tag ``v1.4`` built both outlines for run B1, so both earlier
+releases still build from their commits. The compact
 outline's base is run B2 and its flight revision E15, made by the flow of
 commit ``39a7d63`` (later commits change no layout or sign-off file) and
 signed off in the working tree with ``--record`` as S21 to S24. The

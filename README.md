@@ -40,7 +40,8 @@ re-spun with 69 drivers resized in place (run B2); its flight revision was
 made again from it in metal and via masks only, and the compact outline's
 four sign-offs were made again (S21 to S24, SIGNOFF PASS, in the working
 tree). Release 1.4 is commit `0892da1` (local tag `v1.4`) and still builds
-from there. The clean-clone release run of release 1.5 has not been made
+from there, as does release 1.3 (both rebuilt from clean clones of their tags
+in run B4's checks). The clean-clone release run of release 1.5 has not been made
 (status, below).
 
 ![Routed base of the product outline, run F29](doc/images/orr_layout.png)
