@@ -603,9 +603,10 @@ block's timing has not been measured. The block's worst slack without fill is
 * The block carries no fill, and the chip's fill must meet the kit's density
   rules over it and keep out of the SRAMs on Metal1 to Metal4 (section 9).
 * The views time couplings as grounded capacitance. The block meets setup
-  and hold at a crosstalk bound on sign-off's extraction, not on the flow's
-  richer one, and the chip's own crosstalk analysis starts from the hand-off
-  SPEF (section 12).
+  and hold at a crosstalk bound on sign-off's extraction, whose rules couple
+  only wires on adjacent tracks, and not on the flow's extraction, which also
+  couples wires one and two free tracks apart. The chip's own crosstalk
+  analysis starts from the hand-off SPEF, which is the flow's (section 12).
 
 11 Compact outline
 ==================
@@ -748,11 +749,23 @@ Downlink outputs      compact     +1.674 / +1.625  +0.664 / +0.615  +0.125 / +0.
 
 The figures are the product's release 1.4 layout (run B1) and the compact
 layout of release 1.5 (run B2). The bound covers the couplings that sign-off's
-extraction keeps. The flow's own extractor keeps about twice as much
-capacitance as coupling, and on it the product's base reads -0.643 ns of
+extraction keeps, and that extraction keeps only some of them. Its rules
+(the kit's extraction rules for the open extractor) give a coupling term on
+Metal2 to Metal5 only at the smallest spacing of each table, and none on
+Metal1: a neighbour one or two free tracks away is counted as capacitance to
+ground. Run B6 (``make si-extraction-compare``) measured this on both bases.
+Wires on adjacent tracks couple at 0.078 fF/um (vertical layers, 0.48 um
+pitch) and 0.112 fF/um (horizontal layers, 0.42 um pitch) in sign-off's
+extraction, and at 0.093 to 0.116 fF/um in the flow's. With one free track
+between, sign-off's reads 0 and the flow's 0.034 to 0.052 fF/um. The flow's
+extraction therefore holds about twice the coupling (product base 49.1 pF
+against 23.9 pF, counted once per pair) for nearly the same total
+capacitance. On the flow's extraction the product base reads -0.643 ns of
 setup at 130 MHz and -0.063 ns of hold at the fast corner at the bound
-(run B1, section 3), so a chip analysis that starts from a richer extraction
-can find misses that this bound does not show. Counting once the couplings
+(run B1, section 3), so a chip analysis that starts from the hand-off SPEF,
+or from an extraction that couples wires beyond the adjacent track, can find
+misses that this bound does not show. Neither extraction was compared with a
+field solver, since none is installed here. Counting once the couplings
 whose aggressor cannot switch while the victim does recovers 0.15 to 0.21 ns
 on the 20 worst of those paths and closes none of them (run B5), because most
 aggressors are launched on the same clock edge as their victims.
@@ -766,8 +779,10 @@ so neither carries the bound. The hand-off SPEF keeps its couplings for the
 chip's own crosstalk analysis: each corner's file holds them by net pair
 (``make handoff-couplings`` fails on a file without any; the compact base's
 files hold 871,054 coupling entries beside 201,634 grounded capacitances).
-These files come from the flow's extractor, which keeps more of the
-capacitance as coupling than sign-off's (section 12.1).
+These files come from the flow's extractor, which also couples wires one and
+two free tracks apart and so holds about twice sign-off's coupling
+(section 12.1, run B6). A crosstalk analysis on them at the bound of this
+section finds the misses of run B1's flow-extraction figures.
 
 12.3 Grid current density
 -------------------------

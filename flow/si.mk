@@ -113,6 +113,31 @@ si-victims: si-extract flow/si_victims.tcl
 	grep -h '^endpoint' $(SI_BUILD)/victims/base_*.txt
 
 # ------------------------------------------------------------------------------
+# The two extractions' couplings side by side
+# ------------------------------------------------------------------------------
+
+# The base's nominal extraction by the flow against sign-off's typical one, the
+# extraction rules that sign-off reads, and the coupling per um of parallel run
+# by layer and track separation. An analysis, not a check; it fails on a file
+# it cannot read, and on a SPEF without couplings (the -broken case).
+SI_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+.PHONY: si-extraction-compare si-extraction-compare-broken
+
+si-extraction-compare: si-extract scripts/coupling_compare.py
+	python3 scripts/coupling_compare.py --def $(si_def_base) --flow-spef $(si_spef_base) \
+	  --signoff-spef $(SI_BUILD)/base/signoff/parasitics/typ_1p20V_25C.spef --rules $(SI_RULES) \
+	  --out $(SI_BUILD)/coupling_compare.txt
+
+si-extraction-compare-broken: scripts/coupling_compare.py
+	@mkdir -p $(SI_BUILD)/broken
+	awk '/^\*CAP/ {cap = 1} /^\*(RES|END|CONN|D_NET)/ {cap = 0} !(cap && NF == 4 && $$1 ~ /^[0-9]/)' \
+	  $(si_spef_base) > $(SI_BUILD)/broken/uncoupled.spef
+	python3 scripts/coupling_compare.py --def $(si_def_base) --flow-spef $(SI_BUILD)/broken/uncoupled.spef \
+	  --signoff-spef $(SI_BUILD)/base/signoff/parasitics/typ_1p20V_25C.spef --rules $(SI_RULES) \
+	  --out $(SI_BUILD)/broken/coupling_compare.txt
+
+# ------------------------------------------------------------------------------
 # Couplings in the hand-off SPEF
 # ------------------------------------------------------------------------------
 

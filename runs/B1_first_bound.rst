@@ -82,6 +82,10 @@ entries), so the flow's bound moves about twice as much capacitance. The
 bound on the flow's extraction is therefore the more pessimistic of the two.
 The targets are judged on sign-off's extraction; the flow's figures are a
 listed weakness of the bound (README, open items).
+Run B6 (``B6_extractions.rst``) later traced the split to the rules: they
+couple a wire only to its neighbour on the adjacent track, and sign-off's
+extractor grounds the rest, where the flow's extractor couples neighbours one
+and two free tracks away too.
 
 4 Cause of the compact miss
 ===========================

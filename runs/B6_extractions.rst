@@ -1,0 +1,106 @@
+.. -----------------------------------------------------------------------------
+.. B6_extractions.rst
+.. Why the flow's extraction holds about twice sign-off's coupling
+.. -----------------------------------------------------------------------------
+
+=================================================================
+Run record: B6, the coupling of the two extractions compared
+=================================================================
+
+1 Runs
+======
+
+Run B6 asks why the flow's extraction and sign-off's give the bases nearly the
+same total capacitance but split it so differently between ground and
+coupling (run B1, section 3). It is an analysis, not a check. It reads, for
+each base, the final DEF, the flow's nominal SPEF (``build/flow/final`` and
+``build/compact/flow/final``) and sign-off's typical-corner SPEF of the same
+layout (made by ``make si-timing`` through sign-off's parasitics check), and
+the extraction rules file that sign-off names in its extraction script. The
+layouts are those of release 1.5 (the product's equal release 1.4's; the
+compact base is run B2's), in the working tree at commit ``811bb02``.
+
+The run was ``make si-extraction-compare`` and
+``make OUTLINE=compact si-extraction-compare``
+(``scripts/coupling_compare.py``, about 40 s each, one thread). The reports
+are ``B6_coupling_product.txt`` and ``B6_coupling_compact.txt``.
+``make si-extraction-compare-broken`` gives the script the flow's SPEF with
+its couplings removed, and it fails (``no coupling capacitance``).
+
+2 Method
+========
+
+Each SPEF lists a coupling in the sections of both its nets, with the same
+value; the script checked that both files do so, and counts each pair once.
+For the parallel runs, the script collects every straight routed wire of the
+DEF by layer and track, and for each net pair the overlap of their wires on
+tracks one, two and three routing pitches apart. A pair counts in a row of
+section 3 of the reports only when all its parallel overlap lies on one layer
+at one separation and adds up to 20 um or more. Its coupling in each
+extraction, summed over the whole pair and so including its crossings and
+short runs, is divided by that overlap. The rules file is read table by
+table: a row carries a coupling term when its second column is not zero.
+
+3 Results
+=========
+
+Totals, in pF, coupling counted once for each pair:
+
+==========  ==============  ==============  ================  ================
+Base        Flow, ground    Flow, coupling  Sign-off, ground  Sign-off, coupl.
+==========  ==============  ==============  ================  ================
+Product     133.51          49.10           176.50            23.87
+Compact     134.51          61.65           185.53            32.62
+==========  ==============  ==============  ================  ================
+
+Coupling per um of parallel run, medians of the product base (the compact
+base reads within 0.005 fF/um of these, and the same zeros):
+
+=========  ===========  ===============  ===============  ===============
+Layer      Pitch (um)   Adjacent tracks  One free track   Two free tracks
+                        flow / sign-off  flow / sign-off  flow / sign-off
+=========  ===========  ===============  ===============  ===============
+Metal2     0.48         0.093 / 0.077    0.035 / 0        0.001 / 0
+Metal3     0.42         0.115 / 0.112    0.049 / 0        0.016 / 0
+Metal4     0.48         0.097 / 0.078    0.042 / 0        0.016 / 0
+Metal5     0.42         0.116 / 0.112    0.052 / 0        0.029 / 0
+=========  ===========  ===============  ===============  ===============
+
+The rules explain the zeros. In every same-layer table of Metal2 to Metal5
+the coupling term is set only in the row of the smallest spacing (0.21 um);
+every wider row has a coupling of 0 and a larger capacitance to ground
+instead. Metal1's tables have no coupling term at all, and only Metal6 and
+Metal7 (TopMetal1 and TopMetal2) carry coupling at wider spacings. Sign-off's
+extractor therefore couples a wire only to a neighbour on the adjacent track
+(at the 0.48 um pitch, interpolated between the rows of 0.21 and 0.42 um), and
+grounds the capacitance to every neighbour further away. The flow's extractor
+couples neighbours one and two free tracks away too. On adjacent tracks the
+two extractions agree within 4% on the horizontal layers; on the vertical
+ones the flow's reads 20% to 24% higher.
+
+In the product base, 45,876 net pairs that both files couple carry 0.1 fF or
+less in sign-off's extraction: 0.63 pF in all, against 20.11 pF in the
+flow's. They are most of the difference. One example is the pair
+``u_corrector.entry_data[35]`` and ``[39]``, which run side by side on
+Metal5 for 671 um with two free tracks between them: 22.6 fF of coupling in
+the flow's extraction, 0 in sign-off's, and a total capacitance of 78.6 and
+78.2 fF.
+
+4 What it means
+===============
+
+- The crosstalk bound of the release (``make si-timing``, sign-off's
+  extractions) counts only couplings between wires on adjacent tracks. It
+  leaves out the couplings across one or two free tracks, which exist
+  physically, though smaller. Its pass is the target as set, on those
+  extractions, and not a proof that no path fails with all couplings.
+- The flow's extraction is the one that keeps these couplings, and on it the
+  bound misses at 130 MHz (run B1, section 3: product base -0.643 ns on 201
+  endpoints, hold -0.063 ns at the fast corner; compact flight -0.587 ns).
+  The hand-off SPEF is the flow's extraction, so a chip analysis at this
+  bound on it finds those misses.
+- Neither extraction was compared with a field solver; none is installed on
+  this machine. Which coupling is nearer the silicon is not known here.
+- The bound was not made again on the flow's extraction with the couplings
+  beyond the adjacent track removed, so the share of run B1's flow-extraction
+  misses that these couplings cause is not measured.

@@ -102,7 +102,7 @@ the payload ASIC's four copies.
 ## Status
 
 Closed in release 1.5 (`runs/B0_corner_scaling.rst` to
-`runs/B5_windows.rst`):
+`runs/B6_extractions.rst`):
 
 - `make si-timing` times both revisions of an outline at the crosstalk bound,
   at both corners, in the function mode at both grades and in the shift mode,
@@ -149,14 +149,21 @@ Open in release 1.5, each with its reason:
   4.5 hours and did not fit the session after the fixes. The compact
   sign-offs S21 to S24 were made with `--record` in the working tree, and the
   product's sign-offs are release 1.4's S13 to S16 on the same files.
-- The bound is met on sign-off's extraction. The flow's extractor, with the
-  same rules and nearly the same total capacitance, keeps about twice as much
-  of it as coupling (98.2 pF against 47.7 pF on the product base), and on it
-  the bound misses: product -0.643 ns at 130 MHz (201 endpoints) and hold
-  -0.063 ns at the fast corner (7 window-store SRAM inputs, 5 data and 2
-  address); compact base
-  -0.263 ns (36 endpoints), compact flight -0.587 ns (84), hold -0.037 ns
-  (B1, B2). The cause of the two extractors' split was not traced.
+- The bound is met on sign-off's extraction, and that extraction couples
+  only wires on adjacent tracks: the kit's extraction rules that it reads
+  give Metal2 to Metal5 a coupling term at the smallest spacing alone, and
+  Metal1 none, so a neighbour one or two free tracks away is counted as
+  ground (run B6, `make si-extraction-compare`). The flow's extractor also
+  couples those neighbours (0.034 to 0.052 fF/um across one free track,
+  where sign-off's reads 0) and so holds about twice the coupling for nearly
+  the same total (49.1 pF against 23.9 pF on the product base, each pair
+  counted once). On it the bound misses: product -0.643 ns at 130 MHz (201
+  endpoints) and hold -0.063 ns at the fast corner (7 window-store SRAM
+  inputs, 5 data and 2 address); compact base -0.263 ns (36 endpoints),
+  compact flight -0.587 ns (84), hold -0.037 ns (B1, B2). The hand-off SPEF
+  is the flow's extraction, so a chip analysis at this bound on it finds
+  these misses. Neither extraction was compared with a field solver (none is
+  installed).
 - The compact flight revision keeps +0.043 ns at 130 MHz at the bound, on a
   path from `u_cluster.elapsed[8]` (rewired by the late change) through an
   `o21ai_1` driving a 148 fF wire; a metal-only revision cannot resize it.
@@ -385,6 +392,7 @@ The test command is `.ci/run`. The table lists the main targets.
 | `make signoff-product`, `make signoff-compact` | the same for one outline alone |
 | `make OUTLINE=compact TARGET` | any target above on the compact outline, built in `build/compact` from the product's netlist |
 | `make si-timing`, `make si-victims`, `make si-windows` | both revisions at the crosstalk bound by path class beside the nominal figure, at both corners, both grades and the shift mode; the worst paths' nets and their couplings by net pair; the product's flow-extraction misses refined by switching windows |
+| `make si-extraction-compare` | the base's coupling in the flow's extraction against sign-off's, the rules' coupling rows, and coupling per um of parallel run by layer and track separation (`-broken` fails on a SPEF without couplings) |
 | `make em-check`, `make handoff-couplings` | every supply wire and via against the LEF's DC current limits at the fast corner's currents; couplings kept in each hand-off SPEF |
 | `make region-report` | free area, cells, overflow and crossing paths of each floorplan region at global routing |
 | `make scan-sim`, `make xcheck` | scan shift through all nine chains; reset simulation with no unknown control output |
