@@ -267,7 +267,7 @@ X1   Hold repaired at the fast corner alone leaves the slow       serious   The 
      times are longest                                                      extraction every revision holds at both (lowest      B1 and B2
                                                                             +0.065 ns fast, +0.264 ns slow), so no hold cell
                                                                             was added
-X2   The flight revision's routing keeps no non-default          serious   No spacing rule was used: the compact fix sizes      ``make si-timing`` on both
+X2   The flight revision's routing keeps no non-default           serious   No spacing rule was used: the compact fix sizes      ``make si-timing`` on both
      spacing, so its wires can run beside double-spaced                     drivers in the base, which the flight revision       revisions; run B2 (compact
      victims where no hold cell can be added                                inherits; every attempt was judged on the base and   flight +0.043 ns at
                                                                             its flight revision together                         130 MHz at the bound)

@@ -762,7 +762,11 @@ extraction therefore holds about twice the coupling (product base 49.1 pF
 against 23.9 pF, counted once per pair) for nearly the same total
 capacitance. On the flow's extraction the product base reads -0.643 ns of
 setup at 130 MHz and -0.063 ns of hold at the fast corner at the bound
-(run B1, section 3), so a chip analysis that starts from the hand-off SPEF,
+(run B1, section 3). With the couplings across free tracks grounded, the
+flow's extraction gives -0.104 ns (5 endpoints of the corrector's candidate
+bits) and +0.060 ns, and with each pair's coupling cut to sign-off's value
++0.059 and +0.066 ns (run B6, section 5), so the couplings that sign-off's
+rules leave out cause most of the difference. A chip analysis that starts from the hand-off SPEF,
 or from an extraction that couples wires beyond the adjacent track, can find
 misses that this bound does not show. Neither extraction was compared with a
 field solver, since none is installed here. Counting once the couplings

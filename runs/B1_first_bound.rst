@@ -40,15 +40,15 @@ The table gives the worst slack of each check, nominal and at the bound, in
 ns. The function mode's hold is the same at both grades, and the shift mode's
 hold equals the function mode's on every layout.
 
-================  =================  =================  =================  =================
-Check             Product base       Product flight     Compact base       Compact flight
-================  =================  =================  =================  =================
-115 MHz setup     +1.392 / +1.083    +1.392 / +1.083    +1.354 / +0.750    +1.353 / +0.750
-130 MHz setup     +0.382 / +0.073    +0.382 / +0.073    +0.344 / -0.260    +0.344 / -0.260
-Hold, fast        +0.067 / +0.065    +0.067 / +0.065    +0.081 / +0.080    +0.084 / +0.079
-Hold, slow        +0.283 / +0.277    +0.283 / +0.264    +0.299 / +0.286    +0.299 / +0.285
-Shift setup, slow +18.797 / +18.634  +18.793 / +18.627  +18.649 / +18.584  +18.649 / +18.584
-================  =================  =================  =================  =================
+=================  =================  =================  =================  =================
+Check              Product base       Product flight     Compact base       Compact flight
+=================  =================  =================  =================  =================
+115 MHz setup      +1.392 / +1.083    +1.392 / +1.083    +1.354 / +0.750    +1.353 / +0.750
+130 MHz setup      +0.382 / +0.073    +0.382 / +0.073    +0.344 / -0.260    +0.344 / -0.260
+Hold, fast         +0.067 / +0.065    +0.067 / +0.065    +0.081 / +0.080    +0.084 / +0.079
+Hold, slow         +0.283 / +0.277    +0.283 / +0.264    +0.299 / +0.286    +0.299 / +0.285
+Shift setup, slow  +18.797 / +18.634  +18.793 / +18.627  +18.649 / +18.584  +18.649 / +18.584
+=================  =================  =================  =================  =================
 
 On sign-off's extraction every check of the product's two revisions is at or
 above 0 at the bound. The compact outline misses the 130 MHz grade's setup at

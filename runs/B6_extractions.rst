@@ -1,6 +1,6 @@
 .. -----------------------------------------------------------------------------
 .. B6_extractions.rst
-.. Why the flow's extraction holds about twice sign-off's coupling
+.. Why the flow's extraction holds about twice sign-off's coupling, and what it costs at the bound
 .. -----------------------------------------------------------------------------
 
 =================================================================
@@ -101,6 +101,42 @@ the flow's extraction, 0 in sign-off's, and a total capacitance of 78.6 and
   bound on it finds those misses.
 - Neither extraction was compared with a field solver; none is installed on
   this machine. Which coupling is nearer the silicon is not known here.
-- The bound was not made again on the flow's extraction with the couplings
-  beyond the adjacent track removed, so the share of run B1's flow-extraction
-  misses that these couplings cause is not measured.
+- Section 5 measures how much of run B1's flow-extraction misses these
+  couplings cause.
+
+5 The bound on variants of the flow's extraction
+================================================
+
+``make si-coupling-variants`` (``scripts/coupling_variant.py``, about 90 s on
+two threads) times each base at the bound at 130 MHz, setup at the slow corner
+and hold at the fast corner, on the flow's nominal extraction (capacitance
+scaled by 1.12 and 0.88) and on two variants of it. Each variant keeps every
+net's total capacitance and resistance and moves coupling to ground: *far*
+grounds the couplings of the net pairs that sign-off's extraction holds at
+0.1 fF or less, the pairs across free tracks of section 3 (20.28 pF of the
+product's 49.10 pF); *signoff* cuts each pair's coupling to sign-off's value
+for that pair (23.35 pF kept). The tables are ``B6_variants_product.txt`` and
+``B6_variants_compact.txt``; slack in ns, nominal / bound, with the failing
+endpoints at the bound.
+
+==============================  =======================  =======================
+Extraction and check            Product base             Compact base
+==============================  =======================  =======================
+Flow's, setup                   +0.372 / -0.643 (201)    +0.307 / -0.263 (36)
+Flow's, hold                    +0.068 / -0.063 (7)      +0.087 / -0.037 (7)
+Far grounded, setup             +0.372 / -0.104 (5)      +0.307 / +0.188
+Far grounded, hold              +0.068 / +0.060          +0.087 / +0.085
+Sign-off's pair values, setup   +0.372 / +0.059          +0.307 / +0.205
+Sign-off's pair values, hold    +0.068 / +0.066          +0.087 / +0.086
+==============================  =======================  =======================
+
+On the product base, the couplings across free tracks cost 0.54 of the
+0.70 ns between the flow's bound and the variant with sign-off's values, and
+all of the hold miss. The other 0.16 ns comes from pairs that both
+extractions couple, the flow's values being larger (the vertical layers'
+adjacent tracks, section 3). With sign-off's values the flow's timer reads
++0.059 ns setup and +0.066 ns hold, near sign-off's own bound on its
+extraction (+0.073 and +0.065 ns, run B1), so the coupling split accounts
+for nearly all of the difference between the two records. With the far
+couplings grounded, five endpoints of ``u_corrector.candidate_bit`` still
+fail, by up to 0.104 ns. The compact base passes both variants.

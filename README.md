@@ -160,7 +160,10 @@ Open in release 1.5, each with its reason:
   counted once). On it the bound misses: product -0.643 ns at 130 MHz (201
   endpoints) and hold -0.063 ns at the fast corner (7 window-store SRAM
   inputs, 5 data and 2 address); compact base -0.263 ns (36 endpoints),
-  compact flight -0.587 ns (84), hold -0.037 ns (B1, B2). The hand-off SPEF
+  compact flight -0.587 ns (84), hold -0.037 ns (B1, B2). With the
+  couplings across free tracks grounded, the product reads -0.104 ns
+  (5 endpoints) and hold +0.060 ns, and with each pair cut to sign-off's
+  value +0.059 and +0.066 ns (`make si-coupling-variants`, B6). The hand-off SPEF
   is the flow's extraction, so a chip analysis at this bound on it finds
   these misses. Neither extraction was compared with a field solver (none is
   installed).
@@ -393,6 +396,7 @@ The test command is `.ci/run`. The table lists the main targets.
 | `make OUTLINE=compact TARGET` | any target above on the compact outline, built in `build/compact` from the product's netlist |
 | `make si-timing`, `make si-victims`, `make si-windows` | both revisions at the crosstalk bound by path class beside the nominal figure, at both corners, both grades and the shift mode; the worst paths' nets and their couplings by net pair; the product's flow-extraction misses refined by switching windows |
 | `make si-extraction-compare` | the base's coupling in the flow's extraction against sign-off's, the rules' coupling rows, and coupling per um of parallel run by layer and track separation (`-broken` fails on a SPEF without couplings) |
+| `make si-coupling-variants` | the base at the bound at 130 MHz on the flow's extraction, with the couplings across free tracks grounded, and with each pair's coupling cut to sign-off's value |
 | `make em-check`, `make handoff-couplings` | every supply wire and via against the LEF's DC current limits at the fast corner's currents; couplings kept in each hand-off SPEF |
 | `make region-report` | free area, cells, overflow and crossing paths of each floorplan region at global routing |
 | `make scan-sim`, `make xcheck` | scan shift through all nine chains; reset simulation with no unknown control output |
