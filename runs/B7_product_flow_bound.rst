@@ -3,9 +3,9 @@
 .. Two trial repairs of the product base against the bound on the flow's extraction
 .. -----------------------------------------------------------------------------
 
-==================================================================
+=====================================================================
 Run record: B7, trial repairs of the product on the flow's extraction
-==================================================================
+=====================================================================
 
 1 Runs
 ======
