@@ -730,8 +730,9 @@ in the function mode at 115 and 130 MHz and in the shift mode. The release
 figures come from sign-off's own corner extractions, which keep their
 couplings.
 
-Every revision of both outlines meets setup and hold at the bound at both
-corners, in every mode and at both grades. The port groups of the two bases
+On sign-off's extractions every revision of both outlines meets setup and
+hold at the bound at both corners, in every mode and at both grades; on the
+flow's extraction it does not (below). The port groups of the two bases
 read as below (nominal / bound, in ns, at the slow corner for setup and the
 fast corner for hold); the flight revisions' port figures differ from their
 base's by 3 ps or less.
@@ -749,29 +750,44 @@ Downlink outputs      compact     +1.674 / +1.625  +0.664 / +0.615  +0.125 / +0.
 
 The figures are the product's release 1.4 layout (run B1) and the compact
 layout of release 1.5 (run B2). The bound covers the couplings that sign-off's
-extraction keeps, and that extraction keeps only some of them. Its rules
-(the kit's extraction rules for the open extractor) give a coupling term on
-Metal2 to Metal5 only at the smallest spacing of each table, and none on
-Metal1: a neighbour one or two free tracks away is counted as capacitance to
-ground. Run B6 (``make si-extraction-compare``) measured this on both bases.
-Wires on adjacent tracks couple at 0.078 fF/um (vertical layers, 0.48 um
-pitch) and 0.112 fF/um (horizontal layers, 0.42 um pitch) in sign-off's
-extraction, and at 0.093 to 0.116 fF/um in the flow's. With one free track
-between, sign-off's reads 0 and the flow's 0.034 to 0.052 fF/um. The flow's
+extraction keeps, and that extraction keeps only some of them. Its rules (the
+kit's extraction rules for the open extractor) give a coupling term on Metal2
+to Metal5 only at the smallest spacing of each table, and none on Metal1: a
+neighbour one or two free tracks away is counted as capacitance to ground.
+Run B6 (``make si-extraction-compare``) measured this on both bases. Wires on
+adjacent tracks couple at 0.078 fF/um (vertical layers, 0.48 um pitch) and
+0.112 fF/um (horizontal layers, 0.42 um pitch) in sign-off's extraction, and
+at 0.093 to 0.116 fF/um in the flow's. With one free track between,
+sign-off's reads 0 and the flow's 0.034 to 0.052 fF/um. The flow's
 extraction therefore holds about twice the coupling (product base 49.1 pF
 against 23.9 pF, counted once per pair) for nearly the same total
-capacitance. On the flow's extraction the product base reads -0.643 ns of
-setup at 130 MHz and -0.063 ns of hold at the fast corner at the bound
-(run B1, section 3). With the couplings across free tracks grounded, the
-flow's extraction gives -0.104 ns (5 endpoints of the corrector's candidate
-bits) and +0.060 ns, and with each pair's coupling cut to sign-off's value
-+0.059 and +0.066 ns (run B6, section 5), so the couplings that sign-off's
-rules leave out cause most of the difference. A chip analysis that starts from the hand-off SPEF,
-or from an extraction that couples wires beyond the adjacent track, can find
-misses that this bound does not show. Neither extraction was compared with a
-field solver, since none is installed here. Counting once the couplings
-whose aggressor cannot switch while the victim does recovers 0.15 to 0.21 ns
-on the 20 worst of those paths and closes none of them (run B5), because most
+capacitance.
+
+A two-dimensional field solution of two Metal3 wires on the kit's stack
+(run B6, section 6) gives 0.042 to 0.065 fF/um across one free track and
+0.022 to 0.047 fF/um across two, as the flow's extraction does, and equals
+the rules' adjacent-track coupling within 2%. The couplings that sign-off's
+rules leave out are therefore physical. The bound's release figures are
+optimistic for wires with free tracks between them, and the figures on the
+flow's extraction are the nearer ones (run B1, section 3; run B2):
+
+* Setup at 130 MHz misses at the bound on every revision: product -0.643 ns
+  (201 endpoints, both revisions), compact base -0.263 ns and flight
+  -0.587 ns.
+* Hold at the fast corner misses at both grades and in the shift mode:
+  product -0.063 ns on 7 window-store SRAM inputs (5 data, 2 address),
+  compact -0.037 ns on 7.
+* Setup at 115 MHz passes: product +0.367 ns, compact +0.423 ns or more.
+
+With the couplings across free tracks grounded, the flow's extraction gives
+the product -0.104 ns (5 endpoints of the corrector's candidate bits) and
++0.060 ns of hold, and with each pair's coupling cut to sign-off's value
++0.059 and +0.066 ns (run B6, section 5): those couplings cause most of the
+difference. A chip analysis at this bound that starts from the hand-off SPEF,
+or from any extraction that couples wires beyond the adjacent track, should
+expect the figures of the list above. Counting once the couplings whose
+aggressor cannot switch while the victim does recovers 0.15 to 0.21 ns on the
+20 worst setup paths and closes none of them (run B5), because most
 aggressors are launched on the same clock edge as their victims.
 
 12.2 What the views carry

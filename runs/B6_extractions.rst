@@ -99,8 +99,7 @@ the flow's extraction, 0 in sign-off's, and a total capacitance of 78.6 and
   endpoints, hold -0.063 ns at the fast corner; compact flight -0.587 ns).
   The hand-off SPEF is the flow's extraction, so a chip analysis at this
   bound on it finds those misses.
-- Neither extraction was compared with a field solver; none is installed on
-  this machine. Which coupling is nearer the silicon is not known here.
+- Section 6 compares both with a two-dimensional field solution.
 - Section 5 measures how much of run B1's flow-extraction misses these
   couplings cause.
 
@@ -140,3 +139,43 @@ extraction (+0.073 and +0.065 ns, run B1), so the coupling split accounts
 for nearly all of the difference between the two records. With the far
 couplings grounded, five endpoints of ``u_corrector.candidate_bit`` still
 fail, by up to 0.104 ns. The compact base passes both variants.
+
+6 A two-dimensional field solution
+==================================
+
+No field solver is installed here, so ``scripts/field_solve_2d.py`` solves
+Laplace's equation on a cross-section of two parallel minimum-width Metal3
+wires (finite differences on a 10 nm grid, conjugate gradients), with the
+stack of the kit's interconnect technology file (Metal3 0.49 um thick, 1.03 um
+of oxide to Metal2 and to Metal4, relative permittivity 4.1, taken as one
+uniform dielectric). It was run as
+``python3 scripts/field_solve_2d.py $PDK_ROOT/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf OUT 5``
+(about 3 minutes on 5 processes); the table is ``B6_field_solver.txt``. Three
+surroundings bracket a real one: ground planes at Metal2 and Metal4 (dense
+crossing wires on both sides), a plane at Metal2 alone, and the substrate
+alone. Given an interconnect file without ``ox3``, the script fails
+(``no layer ox3``).
+
+======================  ===============  ===============  ===============
+Coupling, fF/um         Adjacent tracks  One free track   Two free tracks
+                        (0.22 um)        (0.64 um)        (1.06 um)
+======================  ===============  ===============  ===============
+Planes at Metal2, 4     0.116            0.042            0.022
+Plane at Metal2 only    0.124            0.052            0.034
+Substrate only          0.135            0.065            0.047
+Flow's extraction       0.115            0.049            0.016
+Sign-off's extraction   0.112            0                0
+======================  ===============  ===============  ===============
+
+The last two rows are the Metal3 medians of section 3. On adjacent tracks the
+solution between planes (0.116 fF/um) equals the rules' own Metal3 row over
+Metal2 and under Metal4 at 0.21 um (0.114 fF/um) within 2%, which checks the
+solver. Across one free track the solution gives 0.042 to 0.065 fF/um and
+across two 0.022 to 0.047 fF/um: the couplings that sign-off's extraction
+grounds are physical, and the flow's extraction is near the solution there.
+The two-dimensional solution leaves out the ends of the wires and the wires
+on other tracks, which shield part of the field; the planes case bounds the
+second. The bound's release figures, on sign-off's extraction, are therefore
+optimistic for wires with free tracks between them, and the figures on the
+flow's extraction (run B1, section 3) are the nearer ones.
+

@@ -165,8 +165,14 @@ Open in release 1.5, each with its reason:
   (5 endpoints) and hold +0.060 ns, and with each pair cut to sign-off's
   value +0.059 and +0.066 ns (`make si-coupling-variants`, B6). The hand-off SPEF
   is the flow's extraction, so a chip analysis at this bound on it finds
-  these misses. Neither extraction was compared with a field solver (none is
-  installed).
+  these misses. A two-dimensional field solution on the kit's stack
+  (`scripts/field_solve_2d.py`, B6 section 6) gives 0.042 to 0.065 fF/um
+  across one free track and matches the rules' adjacent-track coupling
+  within 2%: the left-out couplings are physical, so the flow-extraction
+  figures are the nearer ones, and they stand as listed misses of the
+  130 MHz grade's setup (every revision) and of fast-corner hold (both
+  grades, both outlines). A trial outside the release (B7) took the
+  product's 130 MHz figure from -0.643 to -0.086 ns by driver sizing alone.
 - The compact flight revision keeps +0.043 ns at 130 MHz at the bound, on a
   path from `u_cluster.elapsed[8]` (rewired by the late change) through an
   `o21ai_1` driving a 148 fF wire; a metal-only revision cannot resize it.
