@@ -82,6 +82,8 @@ in `runs/runs.csv` and the whole sign-offs are recorded in
 | Setup at the crosstalk bound, slow corner (couplings x2 on late paths, x0 on early, sign-off's extraction) | slack >= 0 at the grade's period | +1.083 ns (B1) | +0.073 ns (B1) | +1.083 ns (B1) | +0.073 ns (B1) | +1.285 ns (B2) | +0.275 ns (B2) | +1.053 ns (B2) | +0.043 ns (B2) |
 | Hold at the crosstalk bound, fast / slow corner | slack >= 0 | +0.065 / +0.277 ns | +0.065 / +0.277 ns | +0.065 / +0.264 ns | +0.065 / +0.264 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns |
 | Scan shift at the crosstalk bound, setup, slow corner | 40 ns | +18.63 ns | +18.63 ns | +18.63 ns | +18.63 ns | +18.58 ns | +18.58 ns | +18.58 ns | +18.58 ns |
+| Setup at the crosstalk bound on the flow's extraction, slow corner (couples wires across free tracks, B6) | slack >= 0 (not the measure the release was set; listed miss) | +0.367 ns (B1) | -0.643 ns, 201 endpoints (B1), miss | +0.367 ns (B1) | -0.643 ns, 235 endpoints (B1), miss | +0.747 ns (B2) | -0.263 ns, 36 endpoints (B2), miss | +0.423 ns (B2) | -0.587 ns, 84 endpoints (B2), miss |
+| Hold at the crosstalk bound on the flow's extraction, fast / slow corner | slack >= 0 (listed miss) | -0.063 / +0.019 ns (B1), miss | -0.063 / +0.019 ns (B1), miss | -0.063 / +0.019 ns (B1), miss | -0.063 / +0.019 ns (B1), miss | -0.037 / +0.001 ns (B2), miss | -0.037 / +0.001 ns (B2), miss | -0.037 / +0.001 ns (B2), miss | -0.037 / +0.001 ns (B2), miss |
 | Grid current density, worst use (fast corner, 1.32 V, 130 MHz workload) | <= 100% of the LEF's DC limit | 52.5%, Metal1 `VSS` at the east edge (B3) | 52.5% (B3) | 52.5% (B3) | 52.5% (B3) | 11.1%, Metal1 (B3) | 11.1% (B3) | 11.1% (B3) | 11.1% (B3) |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
