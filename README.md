@@ -175,12 +175,12 @@ Open in release 1.5, each with its reason:
   130 MHz grade's setup (every revision) and of fast-corner hold (both
   grades, both outlines). Trials outside the release, not signed off (B7,
   B8, patch `runs/B8_trial.diff`): sizing of buffers, inverters and simple
-  gates, a few buffers, a second pass and delay cells at the fast corner's
-  bound close hold on all four revisions (+0.018 and +0.004 ns or more) and
-  the product base's setup (+0.022 ns); the compact base keeps -0.078 ns on
-  `downlink_ready`'s kept trunk and both flights -0.48 to -0.50 ns behind the
-  drive-1 `elapsed` registers that the late change extends, which only the
-  base can resize.
+  gates, a few buffers, a second pass, drive 2 on the `elapsed` registers
+  that the late change extends, and delay cells at the fast corner's bound
+  close hold on all four revisions (+0.004 ns or more) and the product
+  base's setup (+0.021 ns); the product flight keeps -0.080 ns, the compact
+  base -0.078 ns on `downlink_ready`'s kept trunk and the compact flight
+  -0.361 ns behind a drive-1 gate on a net that the step selects read.
 - The compact flight revision keeps +0.043 ns at 130 MHz at the bound, on a
   path from `u_cluster.elapsed[8]` (rewired by the late change) through an
   `o21ai_1` driving a 148 fF wire; a metal-only revision cannot resize it.
