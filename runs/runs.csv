@@ -99,3 +99,12 @@ B5,2026-12-25,crosstalk bound,-0.439,,-0.060,,,,"make si-windows on the product 
 B6,2026-12-25,extraction comparison,-0.104,,0.060,,,,"make si-extraction-compare on both bases (release 1.5 layouts): coupling counted once per pair 49.10 pF flow / 23.87 pF sign-off (product), 61.65 / 32.62 (compact); sign-off's rules couple Metal2-5 only at the smallest spacing and Metal1 not at all, so one free track reads 0 against 0.034 to 0.052 fF/um in the flow's; adjacent tracks agree within 4% (horizontal) and 20-24% (vertical); analysis only; -broken fails; make si-coupling-variants: product 130 MHz bound on the flow extraction -0.643 ns, far couplings grounded -0.104 ns (5 endpoints; hold +0.060), pairs cut to sign-off values +0.059 ns (hold +0.066); compact base passes both variants (+0.188, +0.205); runs/B6_extractions.rst"
 B7,2026-12-25,crosstalk bound trial,-0.086,,-0.063,,0,,"trial repairs of the product base against the bound on the flow's extraction at 130 MHz, in a scratch clone, not signed off and not in the repository: the compact outline's driver sizing on the product (101 drivers) -0.643 to -0.086 ns (17 u_corrector.syndrome endpoints behind nand3_1 and o21ai_1, no larger size), hold unchanged -0.063; buffers after weak gates (100) made nominal -0.218 and the bound -0.648, dropped; runs/B7_product_flow_bound.rst"
 B8,2026-12-25,crosstalk bound trial,0.021,,0.018,,0,,"trial repair of both outlines against the bound on the flow's extraction at 130 MHz, in a scratch clone, not signed off (patch runs/B8_trial.diff): sizing of buffers, inverters and simple gates at a 0.05 ns aim, buffers after gates slower than 0.6 ns, a second pass, drive 2 on the elapsed registers the late change extends, delay cells at the fast corner's bound; product base +0.021 setup / +0.018 hold, product flight -0.080 (3), compact base -0.078 (downlink_ready trunk) / +0.005, compact flight -0.361 (36) / +0.004; runs/B8_flow_bound_trial.rst"
+S25,2026-12-25,sign-off,1.403,0.000,0.067,0,0,536705,"release run R7, orr on the product base: SIGNOFF PASS, 29 checks; all 61 recorded figures equal S13's"
+S26,2026-12-25,sign-off,0.393,0.000,0.067,0,0,536705,"release run R7, orr_130: SIGNOFF PASS, 29 checks; all 61 recorded figures equal S14's"
+S27,2026-12-25,sign-off,1.403,0.000,0.067,0,0,536705,"release run R7, orr_eco on the product flight revision: SIGNOFF PASS, 30 checks; all 62 recorded figures equal S15's"
+S28,2026-12-25,sign-off,0.393,0.000,0.067,0,0,536705,"release run R7, orr_eco_130: SIGNOFF PASS, 30 checks; all 62 recorded figures equal S16's"
+S29,2026-12-25,sign-off,1.338,0.000,0.087,0,0,534225,"release run R7, orr_compact on the compact base: SIGNOFF PASS, 29 checks; all 61 recorded figures equal S21's"
+S30,2026-12-25,sign-off,0.328,0.000,0.087,0,0,534225,"release run R7, orr_compact_130: SIGNOFF PASS, 29 checks; all 61 recorded figures equal S22's"
+S31,2026-12-25,sign-off,1.336,0.000,0.087,0,0,534225,"release run R7, orr_compact_eco on the compact flight revision: SIGNOFF PASS, 30 checks; all 62 recorded figures equal S23's"
+S32,2026-12-25,sign-off,0.326,0.000,0.087,0,0,534225,"release run R7, orr_compact_eco_130: SIGNOFF PASS, 30 checks; all 62 recorded figures equal S24's"
+R7,2026-12-25,release (clean clone),0.326,0.000,0.067,0,0,,"make signoff SIGNOFF_FLAGS=--record on a clean clone of 811bb02, both outlines side by side: S25 to S32 SIGNOFF PASS, runs/signoff.csv equal byte for byte (492 figures); si-timing passes on both outlines with summaries equal to B1 and B2, handoff-couplings and em-check pass with reports equal to B3; scan shift, reset simulation, floorplan checks, proofs, mask comparisons, acceptance at both grades and check-revisions pass; 286 minutes (17,188 s), 16 over 4.5 hours, beside trial runs and a CI run; runs/R7_release.rst"

@@ -41,8 +41,16 @@ made again from it in metal and via masks only, and the compact outline's
 four sign-offs were made again (S21 to S24, SIGNOFF PASS, in the working
 tree). Release 1.4 is commit `0892da1` (local tag `v1.4`) and still builds
 from there, as does release 1.3 (both rebuilt from clean clones of their tags
-in run B4's checks). The clean-clone release run of release 1.5 has not been made
-(status, below).
+in run B4's checks). Release 1.5 was signed off in the release run R7,
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit `811bb02`
+(both outlines side by side, 286 minutes): S25 to S32, all eight SIGNOFF
+PASS, with every recorded figure equal to S13 to S16 and S21 to S24, and the
+bound, the hand-off couplings and the grid's current density passing on all
+four revisions with the figures of runs B1 to B3. Release 1.5 is commit
+`811bb02`; the local annotated tag `v1.5` stands on the commit that records
+R7, whose later changes add records, documents and analyses outside
+`make signoff`. The figures of this README come from R7 and from the runs
+that each cell names.
 
 ![Routed base of the product outline, run F29](doc/images/orr_layout.png)
 
@@ -59,7 +67,7 @@ the outline, which the compact derivative leaves by design. Runs are listed
 in `runs/runs.csv` and the whole sign-offs are recorded in
 `runs/signoff.csv`.
 
-| Target | Required | Product base 115 MHz (S7, S13) | Product base 130 MHz (S8, S14) | Product flight 115 MHz (S9, S15) | Product flight 130 MHz (S10, S16) | Compact base 115 MHz (S21) | Compact base 130 MHz (S22) | Compact flight 115 MHz (S23) | Compact flight 130 MHz (S24) |
+| Target | Required | Product base 115 MHz (S7, S13, S25) | Product base 130 MHz (S8, S14, S26) | Product flight 115 MHz (S9, S15, S27) | Product flight 130 MHz (S10, S16, S28) | Compact base 115 MHz (S21, S29) | Compact base 130 MHz (S22, S30) | Compact flight 115 MHz (S23, S31) | Compact flight 130 MHz (S24, S32) |
 |---|---|---|---|---|---|---|---|---|---|
 | Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | slack >= 0 at 8.70 ns (115 MHz) or 7.69 ns (130 MHz) | +1.403 ns | +0.393 ns | +1.403 ns | +0.393 ns | +1.338 ns | +0.328 ns | +1.336 ns | +0.326 ns |
 | Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.067 ns | +0.067 ns | +0.067 ns | +0.067 ns | +0.087 ns | +0.087 ns | +0.087 ns | +0.087 ns |
@@ -104,7 +112,7 @@ the payload ASIC's four copies.
 ## Status
 
 Closed in release 1.5 (`runs/B0_corner_scaling.rst` to
-`runs/B6_extractions.rst`):
+`runs/B8_flow_bound_trial.rst` and `runs/R7_release.rst`):
 
 - `make si-timing` times both revisions of an outline at the crosstalk bound,
   at both corners, in the function mode at both grades and in the shift mode,
@@ -139,18 +147,25 @@ Closed in release 1.5 (`runs/B0_corner_scaling.rst` to
   (`make handoff-couplings`, and its `-broken` case). Integration notes
   section 12, review rows X1 to X5 (design review section 9), specification
   section 9.
+- Release run R7 (`runs/R7_release.rst`): `make signoff
+  SIGNOFF_FLAGS=--record` on a clean clone of `811bb02` signed off all eight
+  configurations (S25 to S32, SIGNOFF PASS), recorded `runs/signoff.csv`
+  equal to this repository's byte for byte (492 figures), and passed the
+  bound, the hand-off couplings and the current density on all four
+  revisions with the figures of B1 to B3, the proofs, scan shifts, reset
+  simulations, floorplan checks, mask comparisons, acceptance at both grades
+  and the revision checks. Local annotated tag `v1.5`.
 - `make signoff` runs both checks and the hand-off coupling check for both
   revisions of each outline; CI adds the product's bound and the refused cases
-  of both checks, and passed on a clean clone of `0f4410b` with an empty HOME
-  (10 passed, 0 failed, 19 minutes).
+  of both checks, and passed on clean clones of `0f4410b` (10 passed, 0
+  failed, 19 minutes) and `5be77ec` (10 passed, 0 failed, 34 minutes beside
+  the release run) with an empty HOME.
 
 Open in release 1.5, each with its reason:
 
-- The clean-clone release run (`make signoff SIGNOFF_FLAGS=--record` on the
-  release commit) has not been made, and no tag `v1.5` is set: it takes about
-  4.5 hours and did not fit the session after the fixes. The compact
-  sign-offs S21 to S24 were made with `--record` in the working tree, and the
-  product's sign-offs are release 1.4's S13 to S16 on the same files.
+- The release run took 286 minutes, 16 more than the 4.5 hours allowed for
+  it (R7). The machine also carried trial layouts and a CI run during it, so
+  the figure is an upper bound; the run alone was not timed again.
 - The bound is met on sign-off's extraction, and that extraction couples
   only wires on adjacent tracks: the kit's extraction rules that it reads
   give Metal2 to Metal5 a coupling term at the smallest spacing alone, and
