@@ -21,7 +21,8 @@ releases still build from their commits. The compact
 outline's base is run B2 and its flight revision E15, made by the flow of
 commit ``39a7d63`` (later commits change no layout or sign-off file) and
 signed off in the working tree with ``--record`` as S21 to S24. The
-clean-clone release run of release 1.5 has not been made. Slack by path class,
+clean-clone release run of release 1.5 was made later (run R7,
+``R7_release.rst``) and gave the same figures. Slack by path class,
 nominal and at the bound, is in ``B1_si_timing_product.txt`` (the product)
 and ``B2_si_timing_compact.txt`` (the compact outline).
 
