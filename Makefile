@@ -256,12 +256,22 @@ front_pair_models  := orr_sram_512x32:equivalence/sram_512x32_model.sv
 RTL_EQUIV_MODULES := $(sort $(foreach group,$(RTL_EQUIV_GROUPS),$($(group)_modules)))
 
 # The release texts are committed, so that the proof needs no history. This
-# target writes them again from the release commit.
+# target writes them again from the release commit. The demodulator's copy
+# takes the CONF_SHIFT hold of release 1.6 (equivalence/conf_shift_hold.patch),
+# a change of function that both sides then share, so that the proof stays one
+# of the clock gates alone.
+RTL_RELEASE_PATCHES := orr_demod:equivalence/conf_shift_hold.patch
+
 rtl-release-copies:
 	@mkdir -p $(RTL_RELEASE_COPIES)
 	for module in $(RTL_EQUIV_MODULES); do \
 	  { echo "// Copy of rtl/$$module.sv at release 1.0 (commit $(RTL_RELEASE)), written by make rtl-release-copies"; \
 	    git show $(RTL_RELEASE):rtl/$$module.sv; } > $(RTL_RELEASE_COPIES)/$$module.sv || exit 1; \
+	done
+	for entry in $(RTL_RELEASE_PATCHES); do \
+	  module=$${entry%%:*}; patch_file=$${entry#*:}; \
+	  patch --quiet --no-backup-if-mismatch $(RTL_RELEASE_COPIES)/$$module.sv < $$patch_file || exit 1; \
+	  sed -i "1s:\$$:, with $$patch_file applied:" $(RTL_RELEASE_COPIES)/$$module.sv; \
 	done
 
 # Folder, group, and the folder that holds the candidate's own texts

@@ -118,6 +118,7 @@ module orr_demod #(
     logic [1:0]          magnitude_bit;
     logic [1:0]          magnitude_valid;
     logic [22:0]         shifted [2];
+    logic [4:0]          window_conf_shift;
     logic [5:0]          confidence [2];
     logic [1:0]          confidence_bit;
     logic [1:0]          confidence_valid;
@@ -432,9 +433,19 @@ module orr_demod #(
     // Bits and confidences
     // -------------------------------------------------------------------------
 
+    // CONF_SHIFT is read at demod_start (specification, section 4.8) and held
+    // for the whole window, whatever the core loads while it is demodulated.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_conf_shift <= '0;
+        end else if (demod_start) begin
+            window_conf_shift <= conf_shift;
+        end
+    end
+
     always_comb begin
         for (int reply = 0; reply < 2; reply++) begin
-            shifted[reply] = magnitude[reply] >> conf_shift;
+            shifted[reply] = magnitude[reply] >> window_conf_shift;
         end
     end
 
