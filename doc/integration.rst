@@ -186,7 +186,8 @@ at a pitch of 75.6 um for each net. The chip top joins them from TopMetal2
 straps that cross the stripes, and the block draws nothing on TopMetal2.
 
 The 3% limit on static drop is shared between the block and the chip top,
-because their drops add, and the block takes at most 1.5% of it. Sign-off feeds
+because their drops add, and the block takes at most 1.5% of it. Sign-off holds
+the block to that 1.5% on each supply net. It feeds
 each stripe where the chip's straps are assumed to cross it: one TopMetal2
 strap of each supply at y = 230, 680 and 1,130 um over the block, 450 um apart,
 which gives three feed points on each of the 27 stripes of a supply. The

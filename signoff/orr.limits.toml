@@ -8,7 +8,8 @@ kit   = "ihp-sg13g2"
 cells = 62000
 
 [limits]
-ir_drop_pct = 3
+# Block share of the chip's 3% per rail
+ir_drop_pct = 1.5
 
 [routing]
 top_layer        = "Metal5"
