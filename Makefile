@@ -890,3 +890,9 @@ metal-density:
 include flow/si.mk
 include flow/si_windows.mk
 include scripts/em.mk
+
+# ------------------------------------------------------------------------------
+# CONF_SHIFT through demodulation
+# ------------------------------------------------------------------------------
+
+include tests/conf_shift/conf_shift.mk
