@@ -102,7 +102,8 @@ leaves with the done bit set and the hop count at 0, and the node executes it.
   its value, status bits 0 and 1 are set and STATUS.refused counts it.
 
 Status bits that arrive set stay set. A frame that is cut short (``ring_in_valid``
-falling before byte 6) is passed on as it arrived and is not executed.
+falling before byte 6) is not executed and counts nothing. The bytes that
+arrived leave as they would in a whole frame.
 
 4.2 Registers
 -------------
@@ -144,8 +145,8 @@ Configuration registers live in the ring domain and are copied to the core by a
 handshake, described below. A read returns the ring's copy at once. The
 counters, RESOLVE_MAX and the signature are copied from the core to the ring
 domain continuously, as one consistent image, and a read returns a copy that is
-at most 12 ``ring_clk`` cycles old. While the core is in reset the ring reads
-them as 0.
+at most 12 ``ring_clk`` cycles older than the edge that samples the frame's
+header. While the core is in reset the ring reads them as 0.
 
 Writing CONTROL with bit 1 set clears the counters and RESOLVE_MAX in the core
 at the edge at which the core loads the new value of bit 0. Clearing leaves the
@@ -208,8 +209,11 @@ the core                                           not see the earlier one
 A word moves at every rising edge of ``clk`` at which ``downlink_valid`` and
 ``downlink_ready`` are both 1. While ``downlink_valid`` is 1 and the word has
 not moved, ``downlink_valid`` and ``downlink_data`` stay as they are. Words
-leave in the order in which the corrector accepted them. ``downlink_valid`` is 0
-while the core is in reset and in the cycle after reset ends.
+leave in the order in which the corrector accepted them. With words waiting and
+``downlink_ready`` held at 1, a word moves at least every third cycle, except
+that an entry written to the candidate list can delay the next word by one
+cycle. ``downlink_valid`` is 0 while the core is in reset and in the cycle after
+reset ends.
 
 The 160-bit word is laid out as follows. Message bit 0 is the first bit sent on
 air, the most significant bit of the DF field.
@@ -282,7 +286,9 @@ A core reset (``rst_n``) alone does the following.
   so the core ends with the values that the ring shows.
 * The ring keeps running. Frames pass with their normal latency, reads return
   0 for the core's counters and signature, and writes to configuration
-  registers are refused (section 4.1).
+  registers are refused (section 4.1). The ring sees the core in reset (STATUS
+  bit 0) from two or three ``ring_clk`` edges after the core enters reset until
+  two or three edges after it leaves it.
 
 A ring reset (``ring_rst_n``) alone does the following.
 
@@ -296,8 +302,9 @@ A ring reset (``ring_rst_n``) alone does the following.
 
 The first sample after a core reset can be offered at the third ``clk`` edge
 after ``rst_n`` rises, and the first ring byte at the third ``ring_clk`` edge
-after ``ring_rst_n`` rises. No window opens on a sample accepted before the
-last core reset.
+after ``ring_rst_n`` rises. After a ring reset, a read of 0x10 to 0x25 can be
+offered from the eighth ``ring_clk`` edge after ``ring_rst_n`` rises. An earlier
+one may read 0. No window opens on a sample accepted before the last core reset.
 
 In ``test_mode`` both synchronisers are bypassed, so that a scan shift can never
 reset the block through them.

@@ -199,9 +199,12 @@ directly by the first of the next. For each sample
 * ``ci[w] = ci[w] + (((16 xi) - ci[w]) >>> 4)``, and the same for ``cq[w]``.
 
 Each decision uses the centroids as the previous sample left them. The step is
-1/16 throughout. In the third pass each sample's label is written: the winner
-as cluster, and as margin 0, 1, 2 or 3 where the difference between the second
-least and the least distance is below 4, below 16, below 64, or larger.
+1/16 throughout in the base revision. The flight revision takes
+``((16 xi) - ci[w]) >>> 2``, and the same for ``cq[w]``, for the first 32
+samples of each window's first pass. In the third pass each sample's label is
+written: the winner as cluster, and as margin 0, 1, 2 or 3 where the difference
+between the second least and the least distance is below 4, below 16, below 64,
+or larger.
 
 When the third pass ends the window's signature is kept for the ring: its
 index, the four final centroids and a CRC over its 1,024 labels in sample order
@@ -219,10 +222,10 @@ The label SRAMs alternate by window index, label 0 for even and label 1 for odd.
 ----------------
 
 Each reply ``R`` starts at ``sR`` (``sB = sA + d``). Its reference ``r`` is the
-integer part (``>>> 4``) of ``c[1]`` for reply A and of ``c[2]`` for reply B, and
-the other reply's reference ``o`` is that of ``c[2]`` and ``c[1]``. For each
-sample ``t`` of the window the other reply is present when the label's cluster is
-2 or 3 (for reply A) or 1 or 3 (for reply B). Then
+integer part (``>>> 4``) of the final ``c[1]`` for reply A and of the final
+``c[2]`` for reply B, and the other reply's reference ``o`` is that of ``c[2]``
+and ``c[1]``. For each sample ``t`` of the window the other reply is present
+when the label's cluster is 2 or 3 (for reply A) or 1 or 3 (for reply B). Then
 
 * ``y = x(t) - o`` where the other reply is present, else ``y = x(t)``,
 * ``p(t) = yi ri + yq rq``.
@@ -279,9 +282,11 @@ A counter counts its event within 8 cycles of the edge that the schedule gives
 for it, so a clear that lands within 8 cycles of an event may or may not take
 that event with it. A configuration value is read by each stage when the stage
 starts: the detector at every sample, the demodulator at ``demod_start``. A value
-that lands while a window is between those points gives that window either the
-old or the new value, and the testbench changes configuration only while no
-window is in flight.
+that the core loads at edge ``L`` (interface document, section 4.2) is used for
+every sample accepted after ``L``. A sample accepted in the 14 cycles up to ``L``
+may be decided with either value. The demodulator uses the CONF_SHIFT that it
+reads at ``demod_start`` for the whole window, whatever the core loads during
+demodulation.
 
 5 Schedule
 ==========
@@ -291,17 +296,18 @@ edge ``C``, because the window spacing keeps each engine free when its work
 arrives. The edges are listed below for ``LANES = 4``, with the values for
 ``LANES = 2`` in parentheses.
 
-==============================================  ===========================
-Event                                           Edge
-==============================================  ===========================
-window completes                                ``C``
-last label written and signature kept           ``C + 3,082``
-demodulation ends, corrector starts (``S``)     ``C + 3,582`` (``C + 4,062``)
-reply A entry written to the candidate list     ``S + 300``
-reply B entry written to the candidate list     ``S + 600``
-buffer free (``buffer_release`` taken)          ``S + 600``
-word moves with ready held at 1                 entry edge + 5
-==============================================  ===========================
+=======================================================================  =============================
+Event                                                                    Edge
+=======================================================================  =============================
+window completes                                                         ``C``
+last label written and signature kept                                    ``C + 3,082``
+demodulator starts (``demod_start`` taken) and takes CONF_SHIFT          ``C + 3,083``
+demodulation ends, corrector starts (``S``)                              ``C + 3,582`` (``C + 4,062``)
+reply A counted (CLEAN, CORRECTED or FAILED), entry written if accepted  ``S + 300``
+reply B counted, entry written if accepted                               ``S + 600``
+buffer free (``buffer_release`` taken)                                   ``S + 600``
+word moves with ready held at 1                                          entry edge + 5
+=======================================================================  =============================
 
 6 Units
 =======
