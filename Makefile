@@ -364,7 +364,7 @@ $(LAYOUT_PICTURE): $(BUILD)/finish.odb flow/picture.tcl
 
 # The change set among the update adders in the flight layout, for the
 # floorplan document
-doc/images/orr_change_set.png: $(ECO_BUILD)/final/orr.def scripts/spare_picture.py
+doc/images/orr_change_set.png: $(OUTLINE_BUILD)/eco/final/orr.def scripts/spare_picture.py
 	@mkdir -p $(dir $@) build/pictures
 	python3 scripts/spare_picture.py $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $< build/pictures/change_set.svg
 	convert build/pictures/change_set.svg -colors 16 PNG8:$@

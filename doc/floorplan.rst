@@ -357,9 +357,9 @@ E12), each with its Metal1 enclosure. Those enclosures, and the Via1 cuts of
 the tie-offs that the change removes, are why the Metal1 mask differs between
 the revisions, although no Metal1 wire is drawn.
 
-The picture shows the change set in the flight layout. Spares that the change
-uses are red, spares left free orange, the adder cells that the step selects
-drive blue and all other cells grey. It is written by
+The picture shows the change set in the flight layout of run E16. Spares that
+the change uses are red, spares left free orange, the adder cells that the
+step selects drive blue and all other cells grey. It is written by
 ``scripts/spare_picture.py`` (``make doc/images/orr_change_set.png``).
 
 .. image:: images/orr_change_set.png
@@ -510,11 +510,10 @@ the group's east end, 40 um above entry_low, whose pins face that channel. The
 corrector's room between the spine and the group is 270.56 um, and the east
 passage between the group and the east core edge is 112.70 um, against at
 least 77 um in the plan. The picture shows the routed compact base of
-release 1.5, run F32 with 69 drivers resized against the crosstalk bound
-(run B2).
+release 1.6, run F35, whose crosstalk stage resized 61 drivers.
 
 .. image:: images/orr_compact_layout.png
-   :alt: Routed compact base, run B2
+   :alt: Routed compact base, run F35
 
 11.3 Regions and channels
 -------------------------

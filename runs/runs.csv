@@ -108,3 +108,8 @@ S30,2026-12-25,sign-off,0.328,0.000,0.087,0,0,534225,"release run R7, orr_compac
 S31,2026-12-25,sign-off,1.336,0.000,0.087,0,0,534225,"release run R7, orr_compact_eco on the compact flight revision: SIGNOFF PASS, 30 checks; all 62 recorded figures equal S23's"
 S32,2026-12-25,sign-off,0.326,0.000,0.087,0,0,534225,"release run R7, orr_compact_eco_130: SIGNOFF PASS, 30 checks; all 62 recorded figures equal S24's"
 R7,2026-12-25,release (clean clone),0.326,0.000,0.067,0,0,,"make signoff SIGNOFF_FLAGS=--record on a clean clone of 811bb02, both outlines side by side: S25 to S32 SIGNOFF PASS, runs/signoff.csv equal byte for byte (492 figures); si-timing passes on both outlines with summaries equal to B1 and B2, handoff-couplings and em-check pass with reports equal to B3; scan shift, reset simulation, floorplan checks, proofs, mask comparisons, acceptance at both grades and check-revisions pass; 286 minutes (17,188 s), 16 over 4.5 hours, beside trial runs and a CI run; runs/R7_release.rst"
+T3,2026-12-25,simulation,,,,,,,"make conf-shift-bench: test demod_shift (CONF_SHIFT loaded between demod_start and S in five windows, after S in one) passes on the base RTL with four and two lanes and on the flight RTL; make conf-shift-bench-broken: all three fail without the hold, 13 errors each; runs/F34_F35_conf_shift.rst"
+F34,2026-12-25,finish,0.278,0.000,0.074,1,0,539084,"product base laid out again from synthesis after the CONF_SHIFT hold (five flip-flops); unchanged flow; 0 router and antenna violations; at the bound on sign-off's extraction +0.196 ns at 130 MHz, on the flow's -0.705 ns (listed miss); runs/F34_F35_conf_shift.rst"
+E16,2026-12-25,finish,0.281,0.000,0.067,0,0,539084,"product flight revision made again on F34: 145 spares used, 6 shut-in spares passed over, 328 nets touched, 0 cells added, removed, moved or resized"
+F35,2026-12-25,finish,0.256,0.000,0.083,6,0,535849,"compact base laid out again from the same netlist; crosstalk stage resized 61 drivers, 104 nets routed again; 0 router and antenna violations; at the bound on sign-off's extraction +0.186 ns at 130 MHz, on the flow's -0.845 ns (listed miss)"
+E17,2026-12-25,finish,0.280,0.000,0.081,0,0,535849,"compact flight revision made again on F35: 145 spares used, 4 shut-in spares passed over, 331 nets touched, 0 cells added, removed, moved or resized"
