@@ -45,8 +45,8 @@ No.  Failing case                                                 Severity  Fix 
                                                                             each first pass
 9    The macro rows left the logic about 100% local density       serious   Candidate SRAMs in the strips, spine from 720 um     flow run F17, sign-off S2
 10   SRAM input hold is longest at the slow corner                serious   Hold repaired at both corners                        sign-off S2 slack
-11   The block could use the whole 3% IR-drop limit               moderate  Grid sized for about half of it, strap pitch in      sign-off S2 ir
-                                                                            the integration notes
+11   The block could use the whole 3% IR-drop limit               moderate  Grid sized for about half of it, strap pitch in      sign-off S2 ir, limit 1.5%
+                                                                            the integration notes, sign-off limit 1.5%           in S33 to S40
 ===  ===========================================================  ========  ===================================================  ===========================
 
 The same reading corrected three figures. The late change touches eight update
