@@ -113,3 +113,12 @@ F34,2026-12-25,finish,0.278,0.000,0.074,1,0,539084,"product base laid out again 
 E16,2026-12-25,finish,0.281,0.000,0.067,0,0,539084,"product flight revision made again on F34: 145 spares used, 6 shut-in spares passed over, 328 nets touched, 0 cells added, removed, moved or resized"
 F35,2026-12-25,finish,0.256,0.000,0.083,6,0,535849,"compact base laid out again from the same netlist; crosstalk stage resized 61 drivers, 104 nets routed again; 0 router and antenna violations; at the bound on sign-off's extraction +0.186 ns at 130 MHz, on the flow's -0.845 ns (listed miss)"
 E17,2026-12-25,finish,0.280,0.000,0.081,0,0,535849,"compact flight revision made again on F35: 145 spares used, 4 shut-in spares passed over, 331 nets touched, 0 cells added, removed, moved or resized"
+S33,2026-12-25,sign-off,1.277,0.000,0.068,0,0,539084,"release run R8, orr on the product base (F34): SIGNOFF PASS, 29 checks; static drop VDD 0.091%, VSS 0.679% against 1.5%; power 12.25 mW"
+S34,2026-12-25,sign-off,0.267,0.000,0.068,0,0,539084,"release run R8, orr_130: SIGNOFF PASS, 29 checks; static drop VDD 0.103%, VSS 0.768% against 1.5%; power 13.82 mW"
+S35,2026-12-25,sign-off,1.277,0.000,0.068,0,0,539084,"release run R8, orr_eco on the product flight revision (E16): SIGNOFF PASS, 30 checks; static drop VDD 0.091%, VSS 0.679% against 1.5%; power 12.27 mW"
+S36,2026-12-25,sign-off,0.267,0.000,0.068,0,0,539084,"release run R8, orr_eco_130: SIGNOFF PASS, 30 checks; static drop VDD 0.103%, VSS 0.768% against 1.5%; power 13.84 mW"
+S37,2026-12-25,sign-off,1.305,0.000,0.077,0,0,535849,"release run R8, orr_compact on the compact base (F35): SIGNOFF PASS, 29 checks; static drop VDD 0.090%, VSS 0.047% against 1.5%; power 12.25 mW"
+S38,2026-12-25,sign-off,0.295,0.000,0.077,0,0,535849,"release run R8, orr_compact_130: SIGNOFF PASS, 29 checks; static drop VDD 0.102%, VSS 0.053% against 1.5%; power 13.82 mW"
+S39,2026-12-25,sign-off,1.304,0.000,0.076,0,0,535849,"release run R8, orr_compact_eco on the compact flight revision (E17): SIGNOFF PASS, 30 checks; static drop VDD 0.090%, VSS 0.047% against 1.5%; power 12.27 mW"
+S40,2026-12-25,sign-off,0.294,0.000,0.076,0,0,535849,"release run R8, orr_compact_eco_130: SIGNOFF PASS, 30 checks; static drop VDD 0.102%, VSS 0.053% against 1.5%; power 13.84 mW"
+R8,2026-12-25,release (clean clone),0.267,0.000,0.068,0,0,,"make signoff SIGNOFF_FLAGS=--record on a clean clone of e2a31d3, both outlines side by side, limits with ir_drop_pct 1.5: S33 to S40 SIGNOFF PASS; runs/signoff.csv written (56 of 492 figures changed by the new layouts); si-timing passes on both outlines (lowest 130 MHz setup +0.186 ns, fast hold +0.066 ns), handoff-couplings and em-check pass (worst 70.3%, product Metal1 VSS); scan shift, reset simulation, floorplan checks, proofs, mask comparisons (7 of 35 layers, metal and via), acceptance at both grades and check-revisions pass; 258 minutes (15,490 s) beside a CI run; runs/R8_release.rst"
