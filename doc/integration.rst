@@ -89,19 +89,19 @@ a number: an input delay is the budget plus the clock arrival at the register
 nearest the mean, and an output delay is the budget less that arrival. A
 ``-max`` delay takes the late arrival and a ``-min`` delay the early one, as
 sign-off's timer applies them. The arrivals of the base in function mode are
-listed below (``make handoff`` on the database of run F22). Those of the late
-change (run E6) differ by 2 ps at most, and those of ``shift`` mode are the
-same.
+listed below (``make handoff`` on the database of run F34, in release run
+R8). Those of the late change (run E16) differ by 2 ps at most, and those of
+``shift`` mode and of the 130 MHz grade are the same.
 
 ======  ============  ===========  ==========
 Corner  Clock         Early (ns)   Late (ns)
 ======  ============  ===========  ==========
-slow    ``clk``       1.517        1.676
-slow    ``ring_clk``  0.913        1.010
-typ     ``clk``       0.981        1.084
-typ     ``ring_clk``  0.581        0.643
-fast    ``clk``       0.672        0.743
-fast    ``ring_clk``  0.393        0.434
+slow    ``clk``       1.631        1.803
+slow    ``ring_clk``  0.937        1.036
+typ     ``clk``       1.069        1.182
+typ     ``ring_clk``  0.597        0.660
+fast    ``clk``       0.743        0.821
+fast    ``ring_clk``  0.404        0.447
 ======  ============  ===========  ==========
 
 The written constraints keep the block's exceptions but not the comments that
@@ -161,8 +161,8 @@ workload paces eight samples in 115 cycles at any period, which is 9.05 Msps
 at 7.69 ns against the beamformer's 8 Msps.
 Port budgets count from the mean arrival of each clock at the block's
 registers, so the chip top balances its own flip-flops on the same interface to
-that arrival. Sign-off measured a mean latency of 1.505 ns and a skew of
-0.225 ns at the slow corner on the base (run S7, release 1.3). Section 2.3
+that arrival. Sign-off measured a mean latency of 1.700 ns and a skew of
+0.273 ns at the slow corner on the product base (run S33). Section 2.3
 gives the early and late arrival of the register nearest the mean at each
 corner, which the hand-off constraints use. Release 1.1 clocks 1,543
 flip-flops more through clock gates than release 1.0 (floorplan document,
@@ -228,9 +228,10 @@ port timing                     section 7.3              within 4 ps of the
 
 ``make mask-diff`` compares the two revisions' GDS layer by layer on the
 flattened top cell and writes the list to ``build/eco/handoff/orr_masks.txt``.
-It fails if any layer other than the metals and vias differs. On the base of
-run F23 and the late change of run E7 it compared 35 layers and found these
-seven masks changed:
+It fails if any layer other than the metals and vias differs. On the product
+base of run F34 and its flight revision E16 (release run R8) it compared 35
+layers and found these seven masks changed, and on the compact pair of runs
+F35 and E17 the same seven:
 
 ==========  ==========  ================
 Layer       GDS         Changed
@@ -260,7 +261,8 @@ GDS with a 2 um square on Activ, and fails as it should::
 
 ``make check-revisions`` compares the two revisions' abstracts and pin orders:
 the outline of 2,073.60 x 1,357.02 um, all 227 pins with their direction, use
-and shapes, the six obstructed layers and the pin order. It passed on the base
+and shapes, the six obstructed layers and the pin order. It passed on F34 and
+E16 and on the compact pair F35 and E17 (release run R8), on the base
 of run F23 and the flight revision of run E7, and between the base views of
 releases 1.1 (F22) and 1.2, so release 1.2's views replace release 1.1's
 without a change at the chip top. The base of release 1.2 draws 12.11 mW on
@@ -342,9 +344,9 @@ between table points, the flat sign-off its own extraction and timer.
 7.3 Results
 -----------
 
-Both revisions of release 1.3 passed at both grades (run A4): ``make
-acceptance`` on the base of run F29 and the flight revision of run E12,
-against sign-off's slack check on the same databases at each grade. The table
+Both revisions of release 1.6 passed at both grades in the release run R8:
+``make acceptance`` on the base of run F34 and the flight revision of run
+E16, against sign-off's slack check on the same databases at each grade. The table
 is printed by ``scripts/acceptance_table.py`` from the run's slack files. The
 port timing of the base is compared below, by port group: the worst setup
 slack at the slow corner at each grade and the worst hold slack at the fast
@@ -355,18 +357,18 @@ difference (view less flat) of each check over the three corners.
 Group           Pins  Setup flat   Setup view   Setup flat   Setup view   Hold flat  Hold view  Difference
                       115 MHz      115 MHz      130 MHz      130 MHz      fast (ns)  fast (ns)  (ps)
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
-Samples         21    3.324        3.327        2.314        2.317        0.154      0.153      -9.8 to +5.2
-Ring in         9     28.799       28.797       28.799       28.797       0.115      0.118      -12.9 to +9.6
-Ring out        9     29.039       29.036       29.039       29.036       0.149      0.150      -7.2 to +5.7
-Downlink ready  1     1.407        1.406        0.397        0.396        0.159      0.157      -6.1 to +0.7
-Downlink out    161   1.913        1.913        0.903        0.903        0.177      0.179      -18.6 to +16.1
-Scan in         9     5.201        5.203        4.191        4.193        0.088      0.087      -6.5 to +3.9
-Scan out        9     5.489        5.482        4.479        4.472        0.221      0.222      -15.1 to +13.1
+Samples         21    3.280        3.275        2.270        2.265        0.162      0.162      -7.0 to +3.4
+Ring in         9     28.749       28.745       28.749       28.745       0.112      0.112      -7.0 to +4.0
+Ring out        9     29.044       29.035       29.044       29.035       0.145      0.147      -9.3 to +7.8
+Downlink ready  1     1.277        1.270        0.267        0.260        0.199      0.196      -6.8 to -0.9
+Downlink out    161   1.930        1.928        0.920        0.918        0.168      0.173      -13.8 to +11.6
+Scan in         9     5.180        5.176        4.170        4.166        0.089      0.090      -9.3 to +6.3
+Scan out        9     5.431        5.430        4.421        4.420        0.110      0.112      -9.0 to +6.1
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
 
 Setup slack is in ns at the slow corner. The flight revision's figures lie
-within 10 ps of these at both grades, and its differences range from -18.6
-to +16.1 ps. Every port keeps the same slack at both grades except those
+within 1 ps of these at both grades, and its differences range from -14.1
+to +11.8 ps. Every port keeps the same slack at both grades except those
 timed on ``clk`` through a register, which lose the 1.01 ns between the
 periods; the ring ports are timed on ``ring_clk``, which does not change.
 ``downlink_ready`` carries the block's worst port setup slack at both grades.
@@ -428,20 +430,22 @@ placement. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``.
 Each chain shifts from ``scan_in[n]`` to ``scan_out[n]`` while ``scan_en`` is 1,
 which also holds the clock gates open, and ``test_mode`` at 1 bypasses the
 reset synchronizers. Both clocks shift at 40 ns or slower. The chain lengths of the base
-are listed below (``stitch_scan.rpt`` of run F23). Release 1.2 adds the 45
-spare flip-flops to the clk chains, each of which holds 0 in function mode.
+are listed below (``stitch_scan.rpt`` of run F34). The 45 spare
+flip-flops are in the clk chains, each of which holds 0 in function mode.
+The compact base has 37 spare flip-flops, and each of its clk chains is one
+shorter.
 
 ===============  ============  ======================
 Chain            Clock         Flip-flops
 ===============  ============  ======================
-0, 4             ``clk``       509 each
-1 to 3, 5 to 7   ``clk``       510 each
+0, 1, 3, 4, 6    ``clk``       510 each
+2, 5, 7          ``clk``       511 each
 8                ``ring_clk``  410
 ===============  ============  ======================
 
 The late change reconnects no scan pin: the six spare flip-flops that hold
-its count keep their places in chain 5, so both revisions have the same
-chains. ``make scan-sim`` shifts a random pattern through every chain of the final
+its count keep their places in their chains, so both revisions have the
+same chains. ``make scan-sim`` shifts a random pattern through every chain of the final
 netlist and compares what leaves, and ``make eco-scan-sim`` does the same for
 the late change. A chain never ends on the first stage of a synchronizer.
 
@@ -480,8 +484,9 @@ Over the SRAM footprints, Metal1 to Metal4 also hold the macros' own layout.
 -----------
 
 The drawn density of each layer is listed below. It was measured by
-``scripts/metal_density.py`` on the GDS of layout run F21, the GDS that
-sign-off S3 checked. ``make metal-density`` runs the script on the flow's GDS
+``scripts/metal_density.py`` on the GDS of layout run F34, the product base
+that sign-off S33 checked (``make metal-density`` at commit ``e2a31d3``, in
+the working tree). ``make metal-density`` runs the script on the flow's GDS
 and writes its table and the GDS's checksum into ``build/density``. A layer
 counts its drawn and filler shapes less its slits, as the kit's density deck
 forms it, over the outline of 2,073.60 x 1,357.02 um, of which the 13 SRAM
@@ -494,21 +499,22 @@ verdict.
 Layer      Block  Over SRAMs   Elsewhere    Windows
            (%)    (%)          (%)          (%)
 =========  =====  ===========  ===========  ===============
-Activ      31.59  36.09        29.42        30.25 to 33.98
-GatPoly    24.28  19.89        26.39        21.32 to 26.58
-Metal1     25.21  38.82        18.66        22.36 to 30.08
-Metal2     15.27  37.10        4.78         10.41 to 20.41
-Metal3     16.88  40.69        5.44         11.32 to 22.63
-Metal4     18.46  47.54        4.48         11.80 to 24.87
-Metal5     8.11   17.46        3.62         5.77 to 10.32
+Activ      31.71  36.09        29.61        30.53 to 34.01
+GatPoly    24.14  19.89        26.18        21.27 to 25.94
+Metal1     25.43  38.82        19.00        22.83 to 30.12
+Metal2     15.41  37.10        4.99         10.41 to 20.54
+Metal3     17.10  40.69        5.76         11.14 to 22.76
+Metal4     18.77  47.54        4.94         11.72 to 25.01
+Metal5     8.45   17.55        4.07         6.19 to 10.83
 TopMetal1  5.68   5.82         5.61         5.69 to 6.06
 TopMetal2  0.00   0.00         0.00         0.00
 =========  =====  ===========  ===========  ===============
 
-The kit's density deck, run once by hand on the same GDS, printed the same
-global figures. On the block alone it marks AFil.g, M1.j to M5.j, TM1.c and
-TM2.c, M1Fil.h in 7 of the 15 windows and M2Fil.h to M5Fil.h in all 15, and
-no maximum rule. The script finds no metal plate that holds a square of
+The kit's density deck (its DRC runner with ``--density_only``), run once
+by hand on the same GDS, printed the same global figures. On the block alone
+it marks AFil.g, M1.j to M5.j, TM1.c and TM2.c, M1Fil.h in 6 of the 15
+windows, M4Fil.h in 14, and M2Fil.h, M3Fil.h and M5Fil.h in all 15, and no
+maximum rule. The script finds no metal plate that holds a square of
 35 x 35 um on any layer, so the block needs no slits (Slt.i).
 
 9.3 Rules
@@ -530,7 +536,8 @@ TopMetal2              TM2.c >= 25%, TM2.d <= 70%
 =====================  ==========================  ======================
 
 Every layer of the block is below its global minimum except GatPoly, and
-Metal2 to Metal5 are below the window minimum in every window. Metal1 to
+Metal2, Metal3 and Metal5 are below the window minimum in every window,
+Metal4 in 14 of the 15. Metal1 to
 Metal5 therefore need fill over each copy to meet the window rules. Activ,
 TopMetal1 and TopMetal2 meet their window rules or have none, but the chip's
 fill must make up the block's share of their global minimum.
@@ -557,13 +564,13 @@ the SRAMs.
 ======  ===================  =================
 Layer   Outside SRAMs (%)    Fill (%)
 ======  ===================  =================
-Metal1  33.2                 14.5
-Metal2  34.0                 29.2
-Metal3  32.3                 26.8
-Metal4  29.0                 24.5
+Metal1  33.2                 14.2
+Metal2  34.0                 29.0
+Metal3  32.3                 26.5
+Metal4  29.0                 24.0
 ======  ===================  =================
 
-To reach their global minimum over the copy, Metal5 needs fill on 26.9% of
+To reach their global minimum over the copy, Metal5 needs fill on 26.6% of
 the outline and TopMetal1 on 19.3%, and both may lie over the SRAMs.
 TopMetal1 fill must keep 3 um (TM1Fil.c) from the block's stripes, which
 leave gaps of 35.6 um between each other.
@@ -581,9 +588,9 @@ alone, and must meet TM2.c and TM2.d like any other part of the die.
 No fill was drawn over the block, and neither DRC nor timing was run with
 fill. The block's views and its extraction assume none. Fill adds coupling
 capacitance to the signal wires on Metal1 to Metal5, and its effect on the
-block's timing has not been measured. The block's worst slack without fill is
-+0.393 ns for setup at 130 MHz, +1.403 ns at 115 MHz, and +0.067 ns for hold
-(S7 and S8, release 1.3).
+block's timing has not been measured. The product base's worst slack without fill
+is +0.267 ns for setup at 130 MHz, +1.277 ns at 115 MHz, and +0.068 ns for
+hold (S33 and S34, release run R8).
 
 10 Known limits
 ===============
@@ -617,7 +624,7 @@ block's timing has not been measured. The block's worst slack without fill is
 
 The compact derivative is the same block in an outline of 1,874.88 x
 1,224.72 um (2,296,203 um2) at 64.9% utilization, against the product's
-2,073.60 x 1,357.02 um at 52.9%. It departs by design from the requirements'
+2,073.60 x 1,357.02 um at 53.0%. It departs by design from the requirements'
 outline, about 3:2 at 52%, which the product outline meets, and it is
 delivered beside the product for a chip that needs the area: each copy is
 517,714 um2 smaller, 2,070,855 um2 over the four copies. Netlist, pins by name
@@ -656,7 +663,8 @@ compact block must check its share of the drop again (section 5).
 
 The compact block carries no fill either, and its sign-off DRC leaves the
 density rules out as the product's does (section 9). ``make OUTLINE=compact
-metal-density`` measured the drawn density below on the GDS of run F32, over
+metal-density`` measured the drawn density below on the GDS of run F35 (at
+commit ``e2a31d3``, in the working tree), over
 the compact outline, of which the SRAM footprints take 39.8%. The windows are
 12 of 800 x 800 um at a 400 um step.
 
@@ -664,13 +672,13 @@ the compact outline, of which the SRAM footprints take 39.8%. The windows are
 Layer      Block  Over SRAMs   Elsewhere    Windows
            (%)    (%)          (%)          (%)
 =========  =====  ===========  ===========  ===============
-Activ      32.65  36.09        30.37        32.33 to 33.93
-GatPoly    21.92  19.89        23.27        20.77 to 22.58
-Metal1     28.54  38.82        21.75        28.01 to 30.77
-Metal2     18.72  37.10        6.58         16.53 to 21.76
-Metal3     21.11  40.69        8.17         18.37 to 24.64
-Metal4     22.75  47.54        6.37         19.84 to 26.68
-Metal5     10.76  17.91        6.04         9.66 to 12.86
+Activ      32.67  36.09        30.41        32.43 to 34.25
+GatPoly    21.90  19.89        23.24        21.05 to 22.35
+Metal1     28.58  38.82        21.81        28.69 to 30.57
+Metal2     18.87  37.10        6.82         16.60 to 21.80
+Metal3     21.05  40.69        8.08         18.22 to 24.97
+Metal4     22.83  47.54        6.51         19.88 to 27.07
+Metal5     10.62  17.88        5.82         8.91 to 13.33
 TopMetal1  5.65   5.82         5.53         5.69 to 5.82
 TopMetal2  0.00   0.00         0.00         0.00
 =========  =====  ===========  ===========  ===============
@@ -693,25 +701,25 @@ all R0, with the product's channels of 100.80 and 102.06 um, on a die of
 3,951.36 x 2,657.34 um (against the product's 4,348.80 x 2,921.94 um), and
 the revision check on the compact pair. Both compact revisions passed at both
 grades in the release run R6 (run A5), against sign-off's slack check on the
-same databases, and again on the layouts of release 1.5 (run A6). The port
-timing of the compact base of release 1.5 is compared below in the form of
-section 7.3.
+same databases, and on the layouts of release 1.6 in the release run R8.
+The port timing of the compact base of run F35 in R8 is compared below in
+the form of section 7.3.
 
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
 Group           Pins  Setup flat   Setup view   Setup flat   Setup view   Hold flat  Hold view  Difference
                       115 MHz      115 MHz      130 MHz      130 MHz      fast (ns)  fast (ns)  (ps)
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
-Samples         21    3.345        3.347        2.336        2.337        0.119      0.117      -7.8 to +5.0
-Ring in         9     28.901       28.890       28.901       28.890       0.091      0.091      -10.8 to +7.4
-Ring out        9     28.692       28.689       28.692       28.689       0.177      0.178      -6.3 to +4.7
-Downlink ready  1     1.338        1.331        0.328        0.321        0.242      0.240      -6.7 to +1.7
-Downlink out    161   1.799        1.781        0.789        0.771        0.167      0.172      -19.9 to +17.4
-Scan in         9     5.288        5.289        4.278        4.279        0.087      0.089      -16.0 to +10.8
-Scan out        9     5.198        5.199        4.188        4.189        0.178      0.180      -14.8 to +12.8
+Samples         21    3.336        3.340        2.326        2.330        0.124      0.122      -10.3 to +7.3
+Ring in         9     28.963       28.965       28.963       28.965       0.113      0.112      -4.2 to +3.0
+Ring out        9     29.116       29.106       29.116       29.106       0.127      0.129      -9.5 to +7.6
+Downlink ready  1     1.305        1.298        0.295        0.288        0.112      0.110      -8.9 to -1.3
+Downlink out    161   1.767        1.773        0.757        0.763        0.175      0.177      -19.8 to +17.8
+Scan in         9     5.245        5.245        4.235        4.235        0.077      0.075      -8.3 to +4.7
+Scan out        9     5.362        5.353        4.352        4.343        0.182      0.184      -18.1 to +14.6
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
 
-The compact flight revision's figures lie within 4 ps of these at both
-grades, and its differences range from -20.0 to +17.4 ps, inside the 25 ps
+The compact flight revision's figures lie within 1 ps of these at both
+grades, and its differences range from -19.9 to +17.9 ps, inside the 25 ps
 tolerance. ``downlink_ready`` carries the worst port setup slack of the
 compact block at both grades, as of the product.
 
@@ -736,26 +744,30 @@ hold at the bound at both corners, in every mode and at both grades; on the
 flow's extraction it does not (below). The port groups of the two bases
 read as below (nominal / bound, in ns, at the slow corner for setup and the
 fast corner for hold); the flight revisions' port figures differ from their
-base's by 3 ps or less.
+base's by 2 ps or less. The lowest figures at the bound are +0.193 ns of
+setup at 130 MHz (product flight; compact +0.186 ns), +0.066 ns of hold at
+the fast corner and +0.269 ns at the slow corner.
 
 ====================  ==========  ===============  ===============  ===============
 Group                 Outline     Setup 115 MHz    Setup 130 MHz    Hold, fast
 ====================  ==========  ===============  ===============  ===============
-Samples (inputs)      product     +3.308 / +3.290  +2.298 / +2.280  +0.182 / +0.181
-Samples (inputs)      compact     +3.361 / +3.349  +2.350 / +2.339  +0.113 / +0.102
-``downlink_ready``    product     +1.392 / +1.350  +0.382 / +0.340  +0.188 / +0.179
-``downlink_ready``    compact     +1.353 / +1.288  +0.343 / +0.278  +0.236 / +0.227
-Downlink outputs      product     +1.821 / +1.714  +0.811 / +0.704  +0.099 / +0.095
-Downlink outputs      compact     +1.674 / +1.625  +0.664 / +0.615  +0.125 / +0.122
+Samples (inputs)      product     +3.300 / +3.289  +2.290 / +2.279  +0.123 / +0.118
+Samples (inputs)      compact     +3.293 / +3.270  +2.283 / +2.260  +0.124 / +0.123
+``downlink_ready``    product     +1.297 / +1.252  +0.287 / +0.242  +0.160 / +0.158
+``downlink_ready``    compact     +1.262 / +1.196  +0.252 / +0.186  +0.113 / +0.101
+Downlink outputs      product     +1.781 / +1.675  +0.771 / +0.665  +0.153 / +0.151
+Downlink outputs      compact     +1.753 / +1.550  +0.743 / +0.540  +0.118 / +0.111
 ====================  ==========  ===============  ===============  ===============
 
-The figures are the product's release 1.4 layout (run B1) and the compact
-layout of release 1.5 (run B2). The bound covers the couplings that sign-off's
+The figures are those of the release run R8 on the layouts of runs F34 and
+F35 (``runs/R8_si_timing_product.txt``, ``runs/R8_si_timing_compact.txt``).
+The bound covers the couplings that sign-off's
 extraction keeps, and that extraction keeps only some of them. Its rules (the
 kit's extraction rules for the open extractor) give a coupling term on Metal2
 to Metal5 only at the smallest spacing of each table, and none on Metal1: a
 neighbour one or two free tracks away is counted as capacitance to ground.
-Run B6 (``make si-extraction-compare``) measured this on both bases. Wires on
+Run B6 (``make si-extraction-compare``) measured this on both bases of
+release 1.5, laid out by the same flow as those of release 1.6. Wires on
 adjacent tracks couple at 0.078 fF/um (vertical layers, 0.48 um pitch) and
 0.112 fF/um (horizontal layers, 0.42 um pitch) in sign-off's extraction, and
 at 0.093 to 0.116 fF/um in the flow's. With one free track between,
@@ -770,26 +782,31 @@ A two-dimensional field solution of two Metal3 wires on the kit's stack
 the rules' adjacent-track coupling within 2%. The couplings that sign-off's
 rules leave out are therefore physical. The bound's release figures are
 optimistic for wires with free tracks between them, and the figures on the
-flow's extraction are the nearer ones (run B1, section 3; run B2):
+flow's extraction are the nearer ones (``make si-timing SI_SOURCE=flow`` on
+runs F34 to E17, ``runs/F34_si_timing_flow_product.txt`` and
+``runs/F35_si_timing_flow_compact.txt``):
 
-* Setup at 130 MHz misses at the bound on every revision: product -0.643 ns
-  (201 endpoints, both revisions), compact base -0.263 ns and flight
-  -0.587 ns.
+* Setup at 130 MHz misses at the bound on every revision: product -0.705 ns
+  (322 endpoints on the base, 365 on the flight revision), compact
+  -0.845 ns (173 and 177).
 * Hold at the fast corner misses at both grades and in the shift mode:
-  product -0.063 ns on 7 window-store SRAM inputs (5 data, 2 address),
-  compact -0.037 ns on 7.
-* Setup at 115 MHz passes: product +0.367 ns, compact +0.423 ns or more.
+  product -0.094 ns on 19 endpoints (window-store SRAM address inputs and
+  scan inputs of flip-flops), compact -0.124 ns on 35.
+* Hold at the slow corner misses on the window store's SRAM address inputs:
+  product -0.197 ns (3 endpoints), compact -0.229 ns (12).
+* Setup at 115 MHz passes: product +0.305 ns, compact +0.165 ns.
 
-With the couplings across free tracks grounded, the flow's extraction gives
-the product -0.104 ns (5 endpoints of the corrector's candidate bits) and
-+0.060 ns of hold, and with each pair's coupling cut to sign-off's value
-+0.059 and +0.066 ns (run B6, section 5): those couplings cause most of the
-difference. A chip analysis at this bound that starts from the hand-off SPEF,
-or from any extraction that couples wires beyond the adjacent track, should
-expect the figures of the list above. Counting once the couplings whose
-aggressor cannot switch while the victim does recovers 0.15 to 0.21 ns on the
-20 worst setup paths and closes none of them (run B5), because most
-aggressors are launched on the same clock edge as their victims.
+On release 1.5's product base, with the couplings across free tracks
+grounded, the flow's extraction gave -0.104 ns (5 endpoints of the
+corrector's candidate bits) and +0.060 ns of hold, and with each pair's
+coupling cut to sign-off's value +0.059 and +0.066 ns (run B6, section 5):
+those couplings cause most of the difference. A chip analysis at this bound
+that starts from the hand-off SPEF, or from any extraction that couples
+wires beyond the adjacent track, should expect the figures of the list
+above. On that layout, counting once the couplings whose aggressor cannot
+switch while the victim does recovered 0.15 to 0.21 ns on the 20 worst setup
+paths and closed none of them (run B5), because most aggressors are
+launched on the same clock edge as their victims.
 
 12.2 What the views carry
 -------------------------
@@ -798,12 +815,13 @@ The Liberty views of section 2.1 and the chip top's acceptance run of
 section 7 time every coupling as a capacitance to ground, as sign-off does,
 so neither carries the bound. The hand-off SPEF keeps its couplings for the
 chip's own crosstalk analysis: each corner's file holds them by net pair
-(``make handoff-couplings`` fails on a file without any; the compact base's
-files hold 871,054 coupling entries beside 201,634 grounded capacitances).
+(``make handoff-couplings`` fails on a file without any; in the release run
+R8 the product base's files held 802,826 coupling entries beside 200,897
+grounded capacitances, the compact base's 869,100 beside 202,052).
 These files come from the flow's extractor, which also couples wires one and
 two free tracks apart and so holds about twice sign-off's coupling
 (section 12.1, run B6). A crosstalk analysis on them at the bound of this
-section finds the misses of run B1's flow-extraction figures.
+section finds the misses of section 12.1's flow-extraction figures.
 
 12.3 Grid current density
 -------------------------
@@ -818,22 +836,22 @@ currents come from a power and drop run of each revision at the fast corner
 than the typical corner. The kit's process specification gives these limits
 for 11 years at 105 C and no rule for 125 C, so they apply unchanged.
 
-No wire or via of the four revisions exceeds its limit. The worst use of each
-layer is listed below, for the base of each outline; each flight revision
-reads the same to 0.01 points.
+No wire or via of the four revisions exceeds its limit (release run R8).
+The worst use of each layer is listed below, for the base of each outline;
+each flight revision reads the same to 0.01 points.
 
 ===========  =============================  ===================
-Layer        Product (power 17.42 mW)       Compact (17.03 mW)
+Layer        Product (power 17.51 mW)       Compact (17.52 mW)
 ===========  =============================  ===================
-Metal1       52.5% (0.231 mA, ``VSS``)      11.1%
-Via1 to 4    11.0% (5 cuts)                 1.8%
+Metal1       70.3% (0.309 mA, ``VSS``)      9.6%
+Via1 to 4    14.6% (5 cuts)                 2.2%
 Metal5       0.6%                           0.5%
-TopVia1      7.8% (2 cuts)                  1.3%
-TopMetal1    0.8%                           1.0%
+TopVia1      10.4% (2 cuts)                 1.6%
+TopMetal1    0.9%                           1.2%
 ===========  =============================  ===================
 
 The product's worst Metal1 segment lies on the ``VSS`` rail at y = 608.58 um,
-68 um inside the east core edge. The rails of the cells east of the memory
+about 52 um inside the east core edge. The rails of the cells east of the memory
 ``entry_high`` start 2.08 um short of the last full ``VSS`` stripe, so their
 ground current reaches the grid through the short ``VSS`` pin stripe at
 x = 2,026.28 um, one via stack and that one rail. The chip's strap at
