@@ -7,92 +7,80 @@ window's samples into four clusters with a one-cycle centroid loop, demodulates
 both replies of an overlapping pair, corrects DF17 and DF18 replies by flipping
 their five least confident bits, and hands every accepted message to the
 downlink as a 160-bit word. It is built in IHP SG13G2 with 13 SRAMs and about
-31,400 cells, and is signed off flat at two speed grades of its core clock:
+31,500 cells, and is signed off flat at two speed grades of its core clock:
 115 MHz, the product's, and 130 MHz. Two revisions are delivered: the base and
 a flight revision that carries a late functional change (centroid step 1/4 for
 the first 32 samples of each window's first pass) in metal and via masks only.
 
-Release 1.4 adds a compact derivative: the same netlist, pins, memories,
-revisions and grades in a second outline of 1,874.88 x 1,224.72 um at 64.9%
-utilization, 18.4% less die per copy than the product's 2,073.60 x
-1,357.02 um at 52.9%. The compact outline departs by design from the
-requirements' outline of about 3:2 at 52%, which the product outline meets
-and keeps. The product's layouts are release 1.3's, rebuilt from this tree
-and equal to them file for file and layer for layer (run P5). Release 1.4
-signed off the compact layout run F32 and its flight revision E14 in the
-release run R6, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-commit `bfea907` (both outlines side by side, 247 minutes): S17 to S20, and
-the product's four sign-offs again as S13 to S16, with the figures of
-release 1.3's S7 to S10.
-Release 1.3 is commit `a1d32c5` (local tag `v1.3` on `110da64`, which changes
-only its records) and still builds from there. Release 1.2 is commit
-`348dd18` (tag `v1.2` on `4c71370`), release 1.1 commit `2b94c21` (tag
-`v1.1`), release 1.0 commit `3fc2db0` (tag `v1.0`).
+Each revision is laid out in two outlines from one netlist: the product
+outline of 2,073.60 x 1,357.02 um at 53.0% utilization, which meets the
+requirements' outline of about 3:2 at 52%, and a compact derivative of
+1,874.88 x 1,224.72 um at 64.9%, 18.4% less die per copy, which departs
+from it by design. Pins, memories, revisions and grades are the same in both.
 
-Release 1.5 adds two checks that a tapeout hand-off carries and sign-off
-does not make: setup and hold at a crosstalk bound (every coupling counted
-twice on late paths and not at all on early ones, on sign-off's own corner
-extractions, `make si-timing`) and the current density of the supply grid at
-the fast corner's currents (`make em-check`). Release 1.4's product layouts
-passed the bound and are kept, equal to release 1.3's file for file. The
-compact base missed 130 MHz setup at the bound on one endpoint and was
-re-spun with 69 drivers resized in place (run B2); its flight revision was
-made again from it in metal and via masks only, and the compact outline's
-four sign-offs were made again (S21 to S24, SIGNOFF PASS, in the working
-tree). Release 1.4 is commit `0892da1` (local tag `v1.4`) and still builds
-from there, as does release 1.3 (both rebuilt from clean clones of their tags
-in run B4's checks). Release 1.5 was signed off in the release run R7,
-`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit `811bb02`
-(both outlines side by side, 286 minutes): S25 to S32, all eight SIGNOFF
-PASS, with every recorded figure equal to S13 to S16 and S21 to S24, and the
-bound, the hand-off couplings and the grid's current density passing on all
-four revisions with the figures of runs B1 to B3. Release 1.5 is commit
-`811bb02`; the local annotated tag `v1.5` stands on the commit that records
-R7, whose later changes add records, documents and analyses outside
-`make signoff`. The figures of this README come from R7 and from the runs
-that each cell names.
+Release 1.6 is the current release. Its demodulator holds CONF_SHIFT from
+`demod_start` for the whole window, as the specification (section 4.8) reads
+it, and sign-off holds the static drop of each rail to the block's 1.5% share
+of the chip's 3%. Both outlines were laid out again from synthesis with the
+flow unchanged (runs F34 and F35), and each flight revision was made again on
+its new base (E16 and E17). All eight configurations were signed off in the
+release run R8, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+commit `e2a31d3` (both outlines side by side, 258 minutes): S33 to S40,
+SIGNOFF PASS. Release 1.6 is commit `e2a31d3`; the local annotated tag
+`v1.6` stands on the commit that records R8, whose later changes touch
+records and documents only. The figures of this README come from R8 and from
+the runs that each names.
 
-![Routed base of the product outline, run F29](doc/images/orr_layout.png)
+Earlier releases build from their commits: 1.5 is `811bb02` (local tag
+`v1.5` on its record `819b5db`), 1.4 `0892da1` (`v1.4`), 1.3 `a1d32c5`
+(`v1.3` on `110da64`), 1.2 `348dd18` (`v1.2` on `4c71370`), 1.1 `2b94c21`
+(`v1.1` on `e979219`) and 1.0 `3fc2db0` (`v1.0`). Their layouts read
+CONF_SHIFT in every cycle of demodulation, so a value loaded during a
+window's demodulation changes that window's confidences (run record
+`runs/F34_F35_conf_shift.rst`).
 
-The compact layout of run B2 is pictured in the floorplan document, section
+![Routed base of the product outline, run F34](doc/images/orr_layout.png)
+
+The compact base of run F35 is pictured in the floorplan document, section
 11.2 (`doc/images/orr_compact_layout.png`).
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-on each revision of each outline at each grade, with the sign-off that
-measured it. A grade's setup target is slack of at least 0 at its period,
-8.70 ns or 7.69 ns; every other target is the same at both grades, except
-the outline, which the compact derivative leaves by design. Runs are listed
-in `runs/runs.csv` and the whole sign-offs are recorded in
-`runs/signoff.csv`.
+on each revision of each outline at each grade, with the sign-off of the
+release run R8 that measured it. A grade's setup target is slack of at least
+0 at its period, 8.70 ns or 7.69 ns; every other target is the same at both
+grades, except the outline, which the compact derivative leaves by design.
+Runs are listed in `runs/runs.csv` and the whole sign-offs are recorded in
+`runs/signoff.csv`; short excerpts of R8's reports are in
+`runs/R8_release.rst`.
 
-| Target | Required | Product base 115 MHz (S7, S13, S25) | Product base 130 MHz (S8, S14, S26) | Product flight 115 MHz (S9, S15, S27) | Product flight 130 MHz (S10, S16, S28) | Compact base 115 MHz (S21, S29) | Compact base 130 MHz (S22, S30) | Compact flight 115 MHz (S23, S31) | Compact flight 130 MHz (S24, S32) |
+| Target | Required | Product base 115 MHz (S33) | Product base 130 MHz (S34) | Product flight 115 MHz (S35) | Product flight 130 MHz (S36) | Compact base 115 MHz (S37) | Compact base 130 MHz (S38) | Compact flight 115 MHz (S39) | Compact flight 130 MHz (S40) |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | slack >= 0 at 8.70 ns (115 MHz) or 7.69 ns (130 MHz) | +1.403 ns | +0.393 ns | +1.403 ns | +0.393 ns | +1.338 ns | +0.328 ns | +1.336 ns | +0.326 ns |
-| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.067 ns | +0.067 ns | +0.067 ns | +0.067 ns | +0.087 ns | +0.087 ns | +0.087 ns | +0.087 ns |
-| Hold, slow corner | slack >= 0 | +0.283 ns | +0.283 ns | +0.283 ns | +0.283 ns | +0.298 ns | +0.298 ns | +0.298 ns | +0.298 ns |
+| Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | slack >= 0 at 8.70 ns (115 MHz) or 7.69 ns (130 MHz) | +1.277 ns | +0.267 ns | +1.277 ns | +0.267 ns | +1.305 ns | +0.295 ns | +1.304 ns | +0.294 ns |
+| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.068 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.077 ns | +0.077 ns | +0.076 ns | +0.076 ns |
+| Hold, slow corner | slack >= 0 | +0.273 ns | +0.273 ns | +0.273 ns | +0.273 ns | +0.292 ns | +0.292 ns | +0.292 ns | +0.292 ns |
 | Ring clock `ring_clk` | 50 ns | met | met | met | met | met | met | met | met |
-| Scan shift, both clocks, setup | 40 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.80 ns | +18.69 ns | +18.69 ns | +18.69 ns | +18.69 ns |
-| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | pass, skew 0.151 ns | pass, skew 0.151 ns | pass, skew 0.152 ns | pass, skew 0.152 ns | pass, skew 0.094 ns | pass, skew 0.094 ns | pass, skew 0.092 ns | pass, skew 0.092 ns |
-| Power on the `workload` run at the grade's period | <= 15.0 mW | 12.19 mW | 13.75 mW, upper bound | 12.21 mW | 13.77 mW, upper bound | 11.91 mW | 13.44 mW, upper bound | 11.93 mW | 13.46 mW, upper bound |
+| Scan shift, both clocks, setup | 40 ns | +18.75 ns | +18.75 ns | +18.75 ns | +18.75 ns | +18.96 ns | +18.96 ns | +18.96 ns | +18.96 ns |
+| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | pass, skew 0.162 ns | pass, skew 0.162 ns | pass, skew 0.162 ns | pass, skew 0.162 ns | pass, skew 0.084 ns | pass, skew 0.084 ns | pass, skew 0.082 ns | pass, skew 0.082 ns |
+| Power on the `workload` run at the grade's period | <= 15.0 mW | 12.25 mW | 13.82 mW, upper bound | 12.27 mW | 13.84 mW, upper bound | 12.25 mW | 13.82 mW, upper bound | 12.27 mW | 13.84 mW, upper bound |
 | Resolve time of a window | <= 3,200 cycles | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 |
-| Outline | about 3:2 at 52% (compact: 65% by design, die <= 2,330,000 um2) | die 2,073.60 x 1,357.02 um, 2,813,917 um2; 52.9% | the same layout | the same | the same layout | die 1,874.88 x 1,224.72 um, 2,296,203 um2; 64.9%, departs from 52% by design | the same layout | the same | the same layout |
-| Pins, pin order, layers | samples, ring west; downlink east; Metal1 to Metal5, TopMetal1 grid | identical to 1.3 | the same layout | identical | the same layout | the product's names, order, pitch and layers on the compact edges | the same layout | identical | the same layout |
-| Static IR drop | <= 3% per rail (block share 1.5%) | 0.57% | 0.65% | 0.57% | 0.65% | 0.08% | 0.09% | 0.08% | 0.09% |
-| Size | about 31,000 cells | 31,441 | 31,441 | 31,441 | 31,441 | 31,228 | 31,228 | 31,228 | 31,228 |
+| Outline | about 3:2 at 52% (compact: 65% by design, die <= 2,330,000 um2) | die 2,073.60 x 1,357.02 um, 2,813,917 um2; 53.0% | the same layout | the same | the same layout | die 1,874.88 x 1,224.72 um, 2,296,203 um2; 64.9%, departs from 52% by design | the same layout | the same | the same layout |
+| Pins, pin order, layers | samples, ring west; downlink east; Metal1 to Metal5, TopMetal1 grid | as the integration notes, section 3, list them | the same layout | identical | the same layout | the product's names, order, pitch and layers on the compact edges | the same layout | identical | the same layout |
+| Static IR drop, typical corner | <= 3% per rail, block share 1.5% (sign-off limit) | VDD 0.09%, VSS 0.68% | VDD 0.10%, VSS 0.77% | VDD 0.09%, VSS 0.68% | VDD 0.10%, VSS 0.77% | VDD 0.09%, VSS 0.05% | VDD 0.10%, VSS 0.05% | VDD 0.09%, VSS 0.05% | VDD 0.10%, VSS 0.05% |
+| Size | about 31,000 cells | 31,512 | 31,512 | 31,512 | 31,512 | 31,315 | 31,315 | 31,315 | 31,315 |
 | Spare cells | change set 1.5 times the mapped change, about 10,000 um2 | 581 spares and 145 tie cells, 10,255 um2 | the same | 145 spares used | the same | 501 spares (27 islands) and 128 tie cells, 8,970 um2 | the same | 145 spares used | the same |
 | Late change | at most 150 cells added, 300 moved or resized; base frozen |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | 0 added, 0 removed, 0 moved, 0 resized; frozen passes |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | 0 added, 0 removed, 0 moved, 0 resized; frozen passes |
-| Masks that the flight revision changes | metal and via only |  |  | Metal1 to Metal4, Via1 to Via3 | the same layout |  |  | Metal2 to Metal4, Via1 to Via3 | the same layout |
+| Masks that the flight revision changes | metal and via only |  |  | Metal1 to Metal4, Via1 to Via3 | the same layout |  |  | Metal1 to Metal4, Via1 to Via3 | the same layout |
 | Equivalence | netlist equal to its RTL | pass | pass | pass | pass | pass | pass | pass | pass |
 | DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | clean | clean |
-| Chip top accepts the views | four copies, pins and port timing agree | passes (A4, A5) | passes (A4, A5) | passes (A4, A5) | passes (A4, A5) | passes (A6) | passes (A6) | passes (A6) | passes (A6) |
-| Setup at the crosstalk bound, slow corner (couplings x2 on late paths, x0 on early, sign-off's extraction) | slack >= 0 at the grade's period | +1.083 ns (B1) | +0.073 ns (B1) | +1.083 ns (B1) | +0.073 ns (B1) | +1.285 ns (B2) | +0.275 ns (B2) | +1.053 ns (B2) | +0.043 ns (B2) |
-| Hold at the crosstalk bound, fast / slow corner | slack >= 0 | +0.065 / +0.277 ns | +0.065 / +0.277 ns | +0.065 / +0.264 ns | +0.065 / +0.264 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns | +0.080 / +0.282 ns |
-| Scan shift at the crosstalk bound, setup, slow corner | 40 ns | +18.63 ns | +18.63 ns | +18.63 ns | +18.63 ns | +18.58 ns | +18.58 ns | +18.58 ns | +18.58 ns |
-| Setup at the crosstalk bound on the flow's extraction, slow corner (couples wires across free tracks, B6) | slack >= 0 (not the measure the release was set; listed miss) | +0.367 ns (B1) | -0.643 ns, 201 endpoints (B1), miss | +0.367 ns (B1) | -0.643 ns, 235 endpoints (B1), miss | +0.747 ns (B2) | -0.263 ns, 36 endpoints (B2), miss | +0.423 ns (B2) | -0.587 ns, 84 endpoints (B2), miss |
-| Hold at the crosstalk bound on the flow's extraction, fast / slow corner | slack >= 0 (listed miss) | -0.063 / +0.019 ns (B1), miss | -0.063 / +0.019 ns (B1), miss | -0.063 / +0.019 ns (B1), miss | -0.063 / +0.019 ns (B1), miss | -0.037 / +0.001 ns (B2), miss | -0.037 / +0.001 ns (B2), miss | -0.037 / +0.001 ns (B2), miss | -0.037 / +0.001 ns (B2), miss |
-| Grid current density, worst use (fast corner, 1.32 V, 130 MHz workload) | <= 100% of the LEF's DC limit | 52.5%, Metal1 `VSS` at the east edge (B3) | 52.5% (B3) | 52.5% (B3) | 52.5% (B3) | 11.1%, Metal1 (B3) | 11.1% (B3) | 11.1% (B3) | 11.1% (B3) |
+| Chip top accepts the views | four copies, pins and port timing agree | passes | passes | passes | passes | passes | passes | passes | passes |
+| Setup at the crosstalk bound, slow corner (couplings x2 on late paths, x0 on early, sign-off's extraction) | slack >= 0 at the grade's period | +1.206 ns | +0.196 ns | +1.203 ns | +0.193 ns | +1.196 ns | +0.186 ns | +1.196 ns | +0.186 ns |
+| Hold at the crosstalk bound, fast / slow corner | slack >= 0 | +0.066 / +0.269 ns | +0.066 / +0.269 ns | +0.066 / +0.269 ns | +0.066 / +0.269 ns | +0.068 / +0.279 ns | +0.068 / +0.279 ns | +0.068 / +0.279 ns | +0.068 / +0.279 ns |
+| Scan shift at the crosstalk bound, setup, slow corner | 40 ns | +18.51 ns | +18.51 ns | +18.51 ns | +18.51 ns | +18.94 ns | +18.94 ns | +18.94 ns | +18.94 ns |
+| Setup at the crosstalk bound on the flow's extraction, slow corner (couples wires across free tracks) | slack >= 0 (listed miss) | +0.305 ns (F34) | -0.705 ns, 322 endpoints (F34), miss | +0.305 ns (E16) | -0.705 ns, 365 endpoints (E16), miss | +0.165 ns (F35) | -0.845 ns, 173 endpoints (F35), miss | +0.165 ns (E17) | -0.845 ns, 177 endpoints (E17), miss |
+| Hold at the crosstalk bound on the flow's extraction, fast / slow corner | slack >= 0 (listed miss) | -0.092 / -0.189 ns (F34), miss | -0.092 / -0.189 ns (F34), miss | -0.094 / -0.197 ns (E16), miss | -0.094 / -0.197 ns (E16), miss | -0.124 / -0.229 ns (F35), miss | -0.124 / -0.229 ns (F35), miss | -0.124 / -0.229 ns (F35), miss | -0.124 / -0.229 ns (F35), miss |
+| Grid current density, worst use (fast corner, 1.32 V, 130 MHz workload) | <= 100% of the LEF's DC limit | 70.3%, Metal1 `VSS` near the east edge | 70.3% | 70.3% | 70.3% | 9.6%, Metal1 | 9.6% | 9.6% | 9.6% |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 At 130 MHz the workload runs at 7.69 ns, and the testbench still paces eight
@@ -101,184 +89,137 @@ samples in 115 cycles, so it carries 9.05 Msps against the beamformer's
 outlines are checked by `make check-floorplan` and `make OUTLINE=compact
 check-floorplan`, each at its own utilization, and frozen in each flight
 revision; pins and pin order by `make check-revisions`. Sign-off's own
-`utilisation_pct` reads 58.5% on the product and 83.2% on the compact
+`utilisation_pct` reads 58.6% on the product and 83.3% on the compact
 outline, because it takes the core from the rows of the DEF and no row runs
 under the SRAM strips at the north and south core edges; the plan's figure,
-cells and macros over the floorplan core, is the one in the table.
+cells and macros over the floorplan core, is the one in the table. The
+crosstalk bound's figures are `make si-timing` in R8; the flow-extraction
+rows are `make si-timing SI_SOURCE=flow` on the same layouts in the working
+tree (runs F34 and F35); the grid current is `make em-check` in R8.
 
 The compact die saves 517,714 um2 per copy (18.4%) and 2,070,855 um2 over
 the payload ASIC's four copies.
 
 ## Status
 
-Closed in release 1.5 (`runs/B0_corner_scaling.rst` to
-`runs/B8_flow_bound_trial.rst` and `runs/R7_release.rst`):
+Closed in release 1.6 (`runs/F34_F35_conf_shift.rst`, `runs/R8_release.rst`):
 
-- `make si-timing` times both revisions of an outline at the crosstalk bound,
-  at both corners, in the function mode at both grades and in the shift mode,
-  by path class with the nominal figure beside each, on sign-off's corner
-  extractions (`SI_SOURCE=flow` on the flow's own, capacitance scaled). It
-  fails on a file without couplings, a loaded net without parasitics, or a
-  missing table or row (`make si-timing-broken`,
-  `make si-timing-broken-report`). `make si-victims` lists the worst paths'
-  nets and their largest couplings by net pair.
-- First record B1 on release 1.4's four layouts: the product passes every
-  check at the bound; the compact outline missed 130 MHz setup on one endpoint
-  (-0.260 ns), a drive-1 buffer on a 178 fF wire from `entry_high`. A stage
-  between detailed routing and finish (`flow/si_repair.tcl`) resized 69 weak
-  drivers on the compact base in place (421 um2, 64.9%); both compact
-  revisions now meet the bound (B2), and the compact sign-offs pass again
-  (S21 to S24). The product goes through the stage unchanged: its final DEF,
-  netlists and SPEF equal release 1.4's and its GDS equals them on all 35
-  layers, so S13 to S16 stand for it.
-- No hold repair was needed: on sign-off's extraction hold at the bound is
-  +0.065 ns or more at the fast corner and +0.264 ns or more at the slow one
-  on every revision. No spacing rule was used, so the flight revisions have no
-  extra spacing to keep.
-- The flow's corner scaling scales capacitance alone, as sign-off does (B0):
-  the product's 130 MHz setup reads +0.369 ns in place of +0.365 ns.
-- `make em-check` holds every `VDD` and `VSS` wire and via to the technology
-  LEF's DC limits at the fast corner's currents on the 130 MHz workload, each
-  revision in a sign-off configuration of its own (`signoff/*_em.toml`): worst
-  use 52.5% on a product Metal1 rail at the east core edge, 11.1% on the
-  compact outline, none over (B3). The kit gives the limits at 105 C and no
-  125 C rule, and no AC limit for signal wires. `make em-check-broken` fails.
-- The hand-off SPEF keeps its couplings for the chip's own crosstalk analysis
-  (`make handoff-couplings`, and its `-broken` case). Integration notes
-  section 12, review rows X1 to X5 (design review section 9), specification
-  section 9.
-- Release run R7 (`runs/R7_release.rst`): `make signoff
-  SIGNOFF_FLAGS=--record` on a clean clone of `811bb02` signed off all eight
-  configurations (S25 to S32, SIGNOFF PASS), recorded `runs/signoff.csv`
-  equal to this repository's byte for byte (492 figures), and passed the
-  bound, the hand-off couplings and the current density on all four
-  revisions with the figures of B1 to B3, the proofs, scan shifts, reset
-  simulations, floorplan checks, mask comparisons, acceptance at both grades
-  and the revision checks. Local annotated tag `v1.5`.
-- `make signoff` runs both checks and the hand-off coupling check for both
-  revisions of each outline; CI adds the product's bound and the refused cases
-  of both checks, and passed on clean clones of `0f4410b` (10 passed, 0
-  failed, 19 minutes) and `5be77ec` (10 passed, 0 failed, 34 minutes beside
-  the release run) with an empty HOME.
+- The demodulator loads CONF_SHIFT into a register of its own at
+  `demod_start` and shifts every magnitude of the window by it, so a value
+  that the core loads during demodulation takes effect from the next window
+  on. The same cause was looked for in every stage: the detector reads its
+  enable and THRESHOLD at every sample, as the specification says, and no
+  other stage reads a configuration value. Release 1.0's copy of the
+  demodulator, against which `make rtl-equiv` proves the gated units, takes
+  the same hold (`equivalence/conf_shift_hold.patch`); all three groups
+  prove equal from reset.
+- `make conf-shift-bench` runs the test `demod_shift` in a patched copy of
+  the testbench (`tests/conf_shift/`): six windows of DF17 pairs, a new
+  CONF_SHIFT loaded in each between `demod_start` and the end of
+  demodulation (in the last after it, as a control), every word and counter
+  compared with the model. It passes on the base RTL with four and two lanes
+  and on the flight RTL (run T3). `make conf-shift-bench-broken` runs it on
+  the same three RTLs without the hold and succeeds only because all three
+  fail (13 errors each). CI runs both.
+- Sign-off's limits hold the static drop of each rail to 1.5%, the block's
+  share of the chip's 3% (integration notes, section 5). Every configuration
+  meets it: the product's worst rail is `VSS` at 0.68% (115 MHz) and
+  0.77% (130 MHz), with `VDD` at 0.09% and 0.10%, and the compact
+  outline's worst is `VDD` at 0.09% and 0.10%, with `VSS` at 0.05% (S33 to
+  S40).
+- The specification and the interface document give the edge at which the
+  demodulator takes CONF_SHIFT (`C + 3,083`), the edges at which each reply
+  is counted and its entry written, the sample at which the detector first
+  uses a new THRESHOLD, the flight revision's step, the final centroids as
+  the demodulator's reference, the age of a counter copy, the downlink's
+  drain rate, the ring's view of a core reset, a cut-short frame, and the
+  first ring edge at which a counter read after a ring reset returns the
+  core's values.
+- Release run R8 (`runs/R8_release.rst`): `make signoff
+  SIGNOFF_FLAGS=--record` on a clean clone of `e2a31d3` signed off all
+  eight configurations (S33 to S40, SIGNOFF PASS) and passed the crosstalk bound on sign-off's extractions, the
+  hand-off couplings and the grid's current density on all four revisions,
+  the proofs, scan shifts, reset simulations, floorplan checks, mask
+  comparisons, acceptance at both grades and the revision checks, in 258
+  minutes, inside the 4.5 hours allowed. Local annotated tag `v1.6`. CI
+  passed on a clean clone of `e2a31d3` with an empty HOME (11 passed, 0
+  failed, 46 minutes beside the release run).
 
-Open in release 1.5, each with its reason:
+Open, each with its reason:
 
-- The release run took 286 minutes, 16 more than the 4.5 hours allowed for
-  it (R7). The machine also carried trial layouts and a CI run during it, so
-  the figure is an upper bound; the run alone was not timed again.
 - The bound is met on sign-off's extraction, and that extraction couples
   only wires on adjacent tracks: the kit's extraction rules that it reads
   give Metal2 to Metal5 a coupling term at the smallest spacing alone, and
   Metal1 none, so a neighbour one or two free tracks away is counted as
-  ground (run B6, `make si-extraction-compare`). The flow's extractor also
-  couples those neighbours (0.034 to 0.052 fF/um across one free track,
-  where sign-off's reads 0) and so holds about twice the coupling for nearly
-  the same total (49.1 pF against 23.9 pF on the product base, each pair
-  counted once). On it the bound misses: product -0.643 ns at 130 MHz (201
-  endpoints) and hold -0.063 ns at the fast corner (7 window-store SRAM
-  inputs, 5 data and 2 address); compact base -0.263 ns (36 endpoints),
-  compact flight -0.587 ns (84), hold -0.037 ns (B1, B2). With the
-  couplings across free tracks grounded, the product reads -0.104 ns
-  (5 endpoints) and hold +0.060 ns, and with each pair cut to sign-off's
-  value +0.059 and +0.066 ns (`make si-coupling-variants`, B6). The hand-off SPEF
-  is the flow's extraction, so a chip analysis at this bound on it finds
-  these misses. A two-dimensional field solution on the kit's stack
-  (`scripts/field_solve_2d.py`, B6 section 6) gives 0.042 to 0.065 fF/um
-  across one free track and matches the rules' adjacent-track coupling
-  within 2%: the left-out couplings are physical, so the flow-extraction
-  figures are the nearer ones, and they stand as listed misses of the
-  130 MHz grade's setup (every revision) and of fast-corner hold (both
-  grades, both outlines). Trials outside the release, not signed off (B7,
-  B8, patch `runs/B8_trial.diff`): sizing of buffers, inverters and simple
-  gates, a few buffers, a second pass, drive 2 on the `elapsed` registers
-  that the late change extends, and delay cells at the fast corner's bound
-  close hold on all four revisions (+0.004 ns or more) and the product
-  base's setup (+0.021 ns); the product flight keeps -0.080 ns, the compact
-  base -0.078 ns on `downlink_ready`'s kept trunk and the compact flight
-  -0.361 ns behind a drive-1 gate on a net that the step selects read.
-- The compact flight revision keeps +0.043 ns at 130 MHz at the bound, on a
-  path from `u_cluster.elapsed[8]` (rewired by the late change) through an
-  `o21ai_1` driving a 148 fF wire; a metal-only revision cannot resize it.
-- The bound's timing sessions read within 15 ps of sign-off's nominal
-  figures, not equal to them (B1, section 5).
-- The bound counts every coupling at the full factor. An analysis by
-  switching windows on the product's flow-extraction misses (run B5,
-  `make si-windows`) counts 742 of 4,398 fF once on the 20 worst setup paths
-  and recovers 0.15 to 0.21 ns each: the worst goes from -0.643 to
-  -0.439 ns, and none of the 20 setup or 7 hold endpoints passes, because
-  most aggressors are launched on the same edge as their victims.
-- The product's worst grid current (52.5%) sits on one `VSS` rail east of
-  `entry_high`, whose rails start 2.08 um short of the last full `VSS`
-  stripe; sign-off's feed points do not include the short pin stripe there.
-
-Closed in release 1.4 (`runs/F30_F33_compact.rst`,
-`runs/P5_product_unchanged.rst`, `runs/R6_release.rst`):
-
-- The outline is a setting of the flow: `flow/outline_product.tcl` and
-  `flow/outline_compact.tcl` hold each outline's core size and macro
-  arrangement, `flow/floorplan_product.tcl` and `flow/floorplan_compact.tcl`
-  its macro rows and keep-outs. `make OUTLINE=compact` builds in
-  `build/compact` from the product's netlist. The product's netlists, DEF,
-  SPEF and GDS equal release 1.3's (P5, and again in R6).
-- Compact floorplan: the plan's arrangement (north and south strips of three
-  banks and one confidence memory, the label spine beside the clustering
-  engine, the candidate group at mid-height in the east), judged at global
-  routing with `make region-report`. The outline was fixed from the cell area
-  of the first run, F30. The east passage then held most of the overflow and
-  the worst path, and was widened from 83 to 113 um (F31 to F32: 8 to 3 gcell
-  edges over capacity, +0.327 to +0.469 ns at global routing). West region
-  39.4%, every macro R0 or MX, grid and pitches of the product, 27 spare
-  islands on the 205 um grid, the change set of release 1.3. The floorplan
-  document's section 11 derives the outline and gives macros, regions, pins,
-  grid, spares, clock trees and the timing budgets at both grades.
-- All four compact sign-offs pass (S17 to S20, SIGNOFF PASS). The compact
-  flight revision adds, removes, moves and resizes no cell, is proved equal to
-  the changed RTL, shifts through all chains, and differs from its base only
-  in metal and via masks. The chip top's acceptance of four compact copies
-  passes for both revisions at both grades, and `make check-revisions` passes
-  on the compact pair (A5).
-- `make signoff` runs both outlines side by side (`make signoff-product`,
-  `make signoff-compact` one alone); CI adds the compact flow through scan
-  stitching with its floorplan check and early sign-off.
-- The review findings C1 to C5 have their covering runs and checks
-  (review document, section 8).
-- Hold cells are named: the record's 1,073 cells (14,098 um2) on F29 are every
-  cell of hold repair, 710 delay cells and 363 buffers; the power split's 795
-  are every delay cell outside the spares, 710 of hold repair and 85 resized
-  repair buffers. The F29 record's cone of `downlink_ready` is 475 cells ahead
-  of 163 register pins.
-
-Known limits and open items of the compact derivative, each with its reason:
-
-- The outline is 64.9% and not the requirements' 52%, by design; the product
-  outline is the one that meets requirement 4.
-- The downlink pins keep the product's order, so only bits 127:64 face their
-  memory (entry_mid). A group stacked in the pins' order (F33) shorted the
-  Metal4 supply bars of entry_low and entry_high where they meet, and was
-  slower; a gap between them was not tried.
-- Two of the 96 step selects stand 45.0 and 57.1 um from their adder bits,
-  beyond the plan's 30 um: the late change's nearest-free pairing, which is
-  the product's and was left unchanged, gives the sign-bit pairs the selects
-  that the other bits left. The flight revision's update path keeps +0.393 ns
-  at 130 MHz against the base's +0.417 ns (flow's class timing, E14).
-- The compact outline's static drop (0.09% at 130 MHz) is lower than the
-  product's (0.65%) although its power density is higher. The product's worst
-  point, on VSS at the east core edge beside the downlink's output buffers,
-  lies 68 um past its last VSS stripe, while the compact outline's last
-  stripes stand 21 um (VSS) and 59 um (VDD) from its east core edge. Both rest
-  on the chip straps assumed in the integration notes (sections 5 and 11.3).
-- The placed fallback of the late change was not run on the compact base.
-
-Carried from release 1.3 and earlier:
-
-- Hold margin at the fast corner is +0.067 ns on the product (+0.087 ns
-  on the compact outline), after the hold aim on flip-flop paths was lowered
-  to keep the product's utilization below 53%.
+  ground. The flow's extractor also couples those neighbours and holds about
+  twice the coupling for nearly the same total, and a two-dimensional field
+  solution on the kit's stack gives those couplings as the flow's extractor
+  does (run B6, on release 1.5's layouts; `make si-extraction-compare`,
+  `scripts/field_solve_2d.py`). The hand-off SPEF is the flow's extraction.
+  On it the bound misses (`make si-timing SI_SOURCE=flow`, runs F34 and F35,
+  `runs/F34_si_timing_flow_product.txt`, `runs/F35_si_timing_flow_compact.txt`):
+  setup at 130 MHz on the product base -0.705 ns (322 endpoints) and flight
+  (365), on the compact base -0.845 ns (173) and flight (177); hold at the
+  fast corner -0.092 ns on the product base and -0.094 ns on its flight
+  revision (19 endpoints each, window-store SRAM address inputs and scan
+  inputs of flip-flops) and -0.124 ns on the compact outline (35); hold at
+  the slow corner on window-store SRAM address inputs -0.189 and -0.197 ns
+  (product, 3) and -0.229 ns (compact, 12).
+  Setup at 115 MHz passes (+0.305 ns product, +0.165 ns compact). These
+  stand as listed misses of the 130 MHz grade's setup and of hold at both
+  corners, every revision. On release 1.5's layouts, counting once the
+  couplings whose aggressor cannot switch while the victim does recovered
+  0.15 to 0.21 ns on the 20 worst setup paths and closed none (run B5,
+  `make si-windows`), and a trial repair outside the release closed hold and
+  the product base's setup but not the rest (run B8, patch
+  `runs/B8_trial.diff`, which applies to commit `2814f0b` and is not run by
+  the build or CI). Neither was repeated on F34 and F35.
+- The bound's timing sessions read up to 43 ps from sign-off's nominal
+  figures (R8: at 130 MHz the product's nominal session reads +0.287 ns
+  against sign-off's +0.267 ns, the compact outline's +0.252 ns against
+  +0.295 ns), so the bound's margins carry that much uncertainty.
+- The reference model takes CONF_SHIFT when a window completes, not at
+  `demod_start`, so the CONF_SHIFT test keeps its loads out of the 3,083
+  cycles between them, and a hold that loaded too early there would pass it.
+  A load lands within about one ring clock of its aim: the earliest load
+  lands 5 cycles after `demod_start` (17 with two lanes), so a hold that
+  loaded a few cycles late would also pass. The test runs in the simulator
+  of the team's own targets only, and it is the only run of the testbench
+  with two lanes.
+- With words waiting and `downlink_ready` held at 1, a word moves at least
+  every third cycle, except that an entry written to the candidate list can
+  delay the next word by one cycle (interface document, section 5): a short
+  simulation found a gap of four cycles.
+- The product's worst grid current is 70.3% of the DC limit (R8), on one
+  `VSS` Metal1 rail near the east core edge, east of `entry_high`, whose
+  rails start 2.08 um short of the last full `VSS` stripe; its current
+  leaves through the short pin stripe there, which sign-off's feed points
+  do not include (integration notes, section 12.3). It passes, with less
+  margin than release 1.5's 52.5% at the same place.
+- The compact outline's downlink pins keep the product's order, so only bits
+  127:64 face their memory (`entry_mid`). A group stacked in the pins' order
+  (run F33) shorted the Metal4 supply bars of `entry_low` and `entry_high`
+  where they meet, and was slower; a gap between them was not tried.
+- Two of the 96 step selects of the compact flight revision stood 45.0 and
+  57.1 um from their adder bits, beyond the plan's 30 um, on run E14: the
+  late change's nearest-free pairing, the product's, gives the sign-bit pairs
+  the selects that the other bits left. It was not measured again on E17.
+- The compact outline's static drop is lower than the product's although its
+  power density is higher: the product's worst point lies east of its last
+  `VSS` stripe beside the downlink's output buffers, while the compact
+  outline's last stripes stand nearer its east core edge. Both rest on the
+  chip straps assumed in the integration notes (sections 5 and 11.3).
+- The placed fallback of the late change (`make eco-placed`) was not run on
+  the compact base.
+- Hold margin at the fast corner is +0.068 ns on the product and
+  +0.076 ns on the compact outline, after the hold aim on flip-flop paths
+  was lowered to keep the product's utilization at or below 53%.
 - The fanout of `downlink_ready` was not split by hand near its register
   groups; with the trunk held off hold repair it keeps margin at 130 MHz on
   both outlines.
-- Spares shut in by base wires are passed over by the flight routing, and the
-  islands' spares have not been tried.
+- Spares shut in by base wires are passed over by the flight routing (6 on
+  the product, 4 on the compact outline), and the islands' spares have not
+  been tried.
 - The demodulator's pipeline stages (171 flip-flops), its control registers
   and the downlink's head stay on the free clock (specification, section 8.3).
   A gate on the pipeline stages passed the testbench, but its proof against
@@ -308,14 +249,13 @@ Carried from release 1.3 and earlier:
   corners (integration notes, section 2.2).
 - Sign-off's DRC did not check density rules, and neither outline has metal
   fill of its own (integration notes, sections 9 and 11.4).
-- Branch coverage is 99.51% (406 of 408 in S17): the test-mode bypass of the
+- Branch coverage is 99.51% (409 of 411 in S33 to S40): the test-mode bypass of the
   reset synchronizer (`rtl/orr_reset_sync.sv`, line 23), which the scan shift
   simulation runs through, and the empty else of the confidence word's load
-  while a read holds it (`rtl/orr_demod.sv`, line 581) are not reached by the
-  function testbench. Release 1.3's README gave 99.7% with the first of them
-  alone; the figure above is this sign-off version's.
-- Sign-off's rtl check rests 108 compare points of 15,774, all products of
-  the demodulator lanes, on 20,000 random cycles rather than on a proof.
+  while a read holds it (`rtl/orr_demod.sv`, line 592) are not reached by the
+  function testbench.
+- Sign-off's rtl check rests 107 to 109 of about 15,800 compare points (S33 to S40) on 20,000 random cycles rather
+  than on a proof, all products of the demodulator lanes.
 
 ### Delivery shares of the bench runs
 
@@ -331,9 +271,9 @@ simulator of sign-off's bench, because the workload's traffic depends on the
 simulator's order of evaluating arguments (tool notes in `tools/`,
 section 1).
 
-The figures below are those of the bench at commit `2808831`. `make
-delivery-split` at commit `bc9beda`, whose RTL has all sixteen clock gates,
-printed the same tables. The table gives the outcome of each reply.
+The figures below are those of `make delivery-split` at commit `e2a31d3`,
+release 1.6, in the working tree; the bench at commit `2808831` printed the
+same tables. The table gives the outcome of each reply.
 
 | Outcome | `workload` reply A | `workload` reply B | `overlap` reply A | `overlap` reply B |
 |---|---|---|---|---|
@@ -383,6 +323,7 @@ and was not examined further.
 | `rtl/` | SystemVerilog RTL, one module per file, file list `rtl/files.f` |
 | `tb/` | reference model, testbench, clock-gate simulation model |
 | `tests/cases/` | test inputs of the directed tests (locked) |
+| `tests/conf_shift/` | the CONF_SHIFT test: testbench patch, the patch that removes the hold for its refused case, make rules |
 | `equivalence/` | release 1.0 texts of the gated units, proof shells and the SRAM read model for `make rtl-equiv` |
 | `eco/` | the late change's RTL and testbench patches |
 | `designs/` | the late change's design description for sign-off |
@@ -407,10 +348,11 @@ The test command is `.ci/run`. The table lists the main targets.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the continuous-integration test: bench, coverage and mutants, flow through scan stitching at 130 MHz with the floorplan check, equivalence, RTL against release 1.0, early sign-off at 130 MHz, the flight revision with its proof, the compact outline through scan stitching with its floorplan check and early sign-off, and the product at the crosstalk bound with the refused cases of the bound and the grid's current check |
+| `.ci/run` | the continuous-integration test: bench, coverage and mutants, the CONF_SHIFT test and its refused case, flow through scan stitching at 130 MHz with the floorplan check, equivalence, RTL against release 1.0, early sign-off at 130 MHz, the flight revision with its proof, the compact outline through scan stitching with its floorplan check and early sign-off, and the product at the crosstalk bound with the refused cases of the bound and the grid's current check |
 | `make ci-flow` | synthesis and layout through scan stitching, with the floorplan and scan check |
 | `make eqcheck` | the stitched netlist proved equal to the RTL |
 | `make rtl-equiv` | the units gated in release 1.1 proved equal to their release 1.0 text |
+| `make conf-shift-bench`, `make conf-shift-bench-broken` | the CONF_SHIFT test on the base RTL with four and two lanes and on the flight RTL; the same without the hold, which succeeds only if all three fail |
 | `make delivery-split`, `make metal-density` | delivery of each reply in the bench's `workload` and `overlap` runs; drawn density by layer of the final GDS |
 | `make gds` | the whole flow to the final DEF, netlist and GDS |
 | `make handoff`, `make eco-handoff` | each revision's GDS, LEF, Liberty for three corners, SPEF, netlist, SDC of each mode and grade, and pin order |
