@@ -722,4 +722,7 @@ F31    compact outline fixed from F30's final cells
 F32    compact corrector room 270 um, east passage 113 um
 F33    compact group stacked in the pin groups' order, not taken
 B2     release 1.5: compact drivers resized against the crosstalk bound
+F34    release 1.6: the product laid out again after the CONF_SHIFT hold
+       (five flip-flops), settings unchanged
+F35    release 1.6: the compact outline likewise, 61 drivers resized
 =====  ====================================================================
