@@ -395,7 +395,9 @@ early-def: $(BUILD)/stitch_scan.odb
 # Every view to GDS, the sign-off command at both speed grades, and the
 # project's own checks on the final netlist and DEF, for both revisions of
 # one outline, then the chip top's acceptance of both, and both revisions at
-# the crosstalk bound and against the grid's current limits.
+# the crosstalk bound (on sign-off's extractions at or above 0, on the flow's,
+# which is the hand-off SPEF's, at or above each check's floor) and against
+# the grid's current limits.
 # SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -413,6 +415,7 @@ signoff-outline: gds handoff
 	$(MAKE) mask-diff
 	$(MAKE) acceptance
 	$(MAKE) si-timing
+	$(MAKE) si-timing SI_SOURCE=flow
 	$(MAKE) handoff-couplings
 	$(MAKE) em-check
 

@@ -7,15 +7,21 @@
 # both grades and in the shift mode. SI_SOURCE=signoff (the release figures)
 # times sign-off's own corner extractions, made by its parasitics check;
 # SI_SOURCE=flow times the flow's nominal extraction with its capacitance
-# scaled to each corner, for closure.
+# scaled to each corner, which is also the hand-off SPEF's; there a check
+# passes at or above its floor in SI_FLOORS (0 where none is listed), the
+# figure at which release 1.5 listed its miss. Each source keeps its results
+# in a folder of its own.
 SI_BUILD   := $(OUTLINE_BUILD)/si
 SI_SOURCE  ?= signoff
+SI_RESULTS  = $(if $(filter flow,$(SI_SOURCE)),$(SI_BUILD)/flow,$(SI_BUILD))
+SI_FLOORS  := flow/si_flow_floors.tsv
+SI_REPORT_FLOORS = $(if $(filter flow,$(SI_SOURCE)),$(SI_FLOORS) $(OUTLINE))
 SI_JOBS    := 6
 # Each session on two threads; the layout stages keep the outline's count
 SI_LAYOUT  = $(subst -threads $(LAYOUT_THREADS),-threads 2,$(LAYOUT))
 SI_MODES   := func_115:constraints/orr_func.sdc func_130:constraints/orr_func_130.sdc shift:constraints/orr_shift.sdc
 SI_CORNERS := slow:slow_1p08V_125C:1.12 fast:fast_1p32V_m40C:0.88
-SI_SCRIPTS := flow/si_timing.tcl flow/settings.tcl scripts/si_report.py
+SI_SCRIPTS := flow/si_timing.tcl flow/settings.tcl scripts/si_report.py $(SI_FLOORS)
 
 si_db_base     = $(BUILD)/finish.odb
 si_db_flight   = $(ECO_BUILD)/eco.odb
@@ -24,7 +30,7 @@ si_spef_flight = $(ECO_BUILD)/final/orr.spef
 si_config_base   = $(SIGNOFF_NAME)
 si_config_flight = $(SIGNOFF_NAME)_eco
 
-.PHONY: si-timing si-extract si-sessions si-timing-broken si-timing-broken-report
+.PHONY: si-timing si-extract si-sessions si-timing-broken si-timing-broken-report si-timing-broken-floors
 
 # Sign-off's corner extractions of each revision, made again when the final
 # DEF or the configuration changed in content
@@ -47,12 +53,12 @@ ifeq ($(SI_SOURCE),signoff)
 endif
 
 si-sessions: si-extract $(SI_SCRIPTS)
-	@mkdir -p $(SI_BUILD)
-	rm -f $(SI_BUILD)/sessions.txt
+	@mkdir -p $(SI_RESULTS)
+	rm -f $(SI_RESULTS)/sessions.txt
 	for revision in base flight; do \
 	  for corner in $(SI_CORNERS); do \
 	    for mode in $(SI_MODES); do \
-	      echo $$revision $$corner $$mode | tr ':' ' ' >> $(SI_BUILD)/sessions.txt; \
+	      echo $$revision $$corner $$mode | tr ':' ' ' >> $(SI_RESULTS)/sessions.txt; \
 	    done; \
 	  done; \
 	done
@@ -60,15 +66,15 @@ si-sessions: si-extract $(SI_SCRIPTS)
 	  revision=$$0 corner=$$1 name=$$2 scale=$$3 mode=$$4 sdc=$$5; \
 	  if [ $$revision = base ]; then db=$(si_db_base); spef=$(si_spef_base); else db=$(si_db_flight); spef=$(si_spef_flight); fi; \
 	  if [ $(SI_SOURCE) = signoff ]; then spef=$(SI_BUILD)/$$revision/signoff/parasitics/$$name.spef; scale=; fi; \
-	  out=$(SI_BUILD)/$$revision/$${corner}_$$mode; mkdir -p $(SI_BUILD)/$$revision; \
+	  out=$(SI_RESULTS)/$$revision/$${corner}_$$mode; mkdir -p $(SI_RESULTS)/$$revision; \
 	  SI_DB=$$db SI_SPEF=$$spef SI_CAP_SCALE=$$scale SI_CORNER=$$corner SI_SDC=$$sdc SI_OUT=$$out \
 	    $(SI_LAYOUT) flow/si_timing.tcl > $$out.log 2>&1 \
 	    || { echo "si-timing: session $$out failed"; tail -n 3 $$out.log; exit 255; }' \
-	  < $(SI_BUILD)/sessions.txt
+	  < $(SI_RESULTS)/sessions.txt
 
 si-timing: si-sessions
-	python3 scripts/si_report.py $(SI_BUILD) $(SI_SOURCE) > $(SI_BUILD)/si_timing.txt || { cat $(SI_BUILD)/si_timing.txt; exit 1; }
-	cat $(SI_BUILD)/si_timing.txt
+	python3 scripts/si_report.py $(SI_RESULTS) $(SI_SOURCE) $(SI_REPORT_FLOORS) > $(SI_RESULTS)/si_timing.txt || { cat $(SI_RESULTS)/si_timing.txt; exit 1; }
+	cat $(SI_RESULTS)/si_timing.txt
 
 # A copy of the base's slow extraction with its couplings removed, which the
 # session refuses
@@ -91,6 +97,22 @@ si-timing-broken-report:
 	done
 	head -n 5 $(SI_BUILD)/base/fast_shift.tsv > $(SI_BUILD)/broken_report/base/fast_shift.tsv
 	python3 scripts/si_report.py $(SI_BUILD)/broken_report $(SI_SOURCE)
+
+# The flow-extraction summary on a copy of its results in which the base's
+# worst setup at 130 MHz at the bound is 1 ps below its floor, which it
+# refuses
+si-timing-broken-floors:
+	rm -rf $(SI_BUILD)/broken_floors
+	for revision in base flight; do \
+	  mkdir -p $(SI_BUILD)/broken_floors/$$revision; \
+	  cp $(SI_BUILD)/flow/$$revision/*.tsv $(SI_BUILD)/flow/$$revision/*.endpoints $(SI_BUILD)/broken_floors/$$revision/; \
+	done
+	floor=$$(awk -F'\t' -v o=$(OUTLINE) '$$1 == o && $$2 == "base" && $$3 == "func_130" && $$4 == "slow" && $$5 == "setup" {print $$6}' $(SI_FLOORS)); \
+	  test -n "$$floor" || { echo "no floor for the base's setup at 130 MHz"; exit 2; }; \
+	  awk -F'\t' -v OFS='\t' -v w=$$(awk -v f=$$floor 'BEGIN {printf "%.3f", f - 0.001}') \
+	    '$$1 == "all" && $$2 == "setup" && $$3 == "bound" {$$4 = w} {print}' \
+	    $(SI_BUILD)/flow/base/slow_func_130.tsv > $(SI_BUILD)/broken_floors/base/slow_func_130.tsv
+	python3 scripts/si_report.py $(SI_BUILD)/broken_floors flow $(SI_FLOORS) $(OUTLINE)
 
 # The worst paths of the base at the bound, their nets and each net's
 # largest couplings by net pair: setup at the slow corner at 130 MHz, hold at

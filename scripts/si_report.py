@@ -4,12 +4,15 @@
 # Summary of setup and hold at the crosstalk bound
 # ------------------------------------------------------------------------------
 
-"""Usage: si_report.py SI_BUILD SOURCE
+"""Usage: si_report.py SI_BUILD SOURCE [FLOORS OUTLINE]
 
 Reads the session tables that flow/si_timing.tcl wrote for both revisions,
 both corners and the three modes, prints the worst slack nominal and at the
-bound by path class, and the failing endpoints. Exits 1 when any slack at
-the bound is negative, 2 when a table, row or figure is missing or unread.
+bound by path class, and the failing endpoints. Each check's worst slack at
+the bound must be at or above its floor: 0, or with FLOORS (a table of
+outline, revision, mode, corner, check and floor, as flow/si_flow_floors.tsv)
+the floor listed there for OUTLINE, where one is. Exits 1 when a figure is
+below its floor, 2 when a table, row, figure or floor is missing or unread.
 """
 
 import sys
@@ -30,6 +33,44 @@ LISTED = 12
 
 class Unread(Exception):
     pass
+
+
+FLOOR_HEADER = ["outline", "revision", "mode", "corner", "check", "floor"]
+
+
+def read_floors(path, outline):
+    """Floors of one outline by (revision, mode, corner, check); 0 where none"""
+    if not path.is_file():
+        raise Unread(f"missing floors {path}")
+    lines = [line for line in path.read_text().splitlines()
+             if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split("\t") != FLOOR_HEADER:
+        raise Unread(f"{path}: header is not {' '.join(FLOOR_HEADER)}")
+    floors = {}
+    outlines = set()
+    for line in lines[1:]:
+        words = line.split("\t")
+        if len(words) != len(FLOOR_HEADER):
+            raise Unread(f"{path}: unread line: {line}")
+        name, revision, mode, corner, check, floor = words
+        if (revision not in REVISIONS or (mode != "*" and mode not in MODES)
+                or corner not in CORNERS or check not in CHECKS):
+            raise Unread(f"{path}: unknown revision, mode, corner or check: {line}")
+        try:
+            value = float(floor)
+        except ValueError:
+            raise Unread(f"{path}: unread floor: {line}")
+        outlines.add(name)
+        if name != outline:
+            continue
+        for each in (MODES if mode == "*" else [mode]):
+            key = (revision, each, corner, check)
+            if key in floors:
+                raise Unread(f"{path}: a second floor for {' '.join(key)}: {line}")
+            floors[key] = value
+    if outline not in outlines:
+        raise Unread(f"{path}: no floor for outline {outline}")
+    return floors
 
 
 def read_table(path):
@@ -92,14 +133,17 @@ def text(value):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 5):
         print(__doc__)
         return 2
     build = Path(sys.argv[1])
     source = sys.argv[2]
     tables = {}
     endpoints = {}
+    floors = {}
     try:
+        if len(sys.argv) == 5:
+            floors = read_floors(Path(sys.argv[3]), sys.argv[4])
         for revision in REVISIONS:
             for corner in CORNERS:
                 for mode in MODES:
@@ -112,11 +156,14 @@ def main():
 
     print(f"# Setup and hold at the crosstalk bound, {build}")
     print(f"# extraction: {source}; couplings x2 on late paths, x0 on early paths; times in ns")
+    if len(sys.argv) == 5:
+        print(f"# floors: {sys.argv[3]}, outline {sys.argv[4]}; 0 where none is listed")
     print()
     print("## Worst slack over all endpoints")
     print()
-    print(f"{'revision':<8} {'mode':<9} {'corner':<6} {'check':<6} {'nominal':>8} {'bound':>8} {'cost':>7} {'tns':>9} {'failing':>7}")
+    print(f"{'revision':<8} {'mode':<9} {'corner':<6} {'check':<6} {'nominal':>8} {'bound':>8} {'cost':>7} {'tns':>9} {'failing':>7} {'floor':>7} verdict")
     misses = 0
+    listed = 0
     for revision in REVISIONS:
         for mode in MODES:
             for corner in CORNERS:
@@ -125,10 +172,17 @@ def main():
                     nominal = rows[("all", check, "nominal")]
                     bound = rows[("all", check, "bound")]
                     cost = nominal["wns"] - bound["wns"]
-                    if bound["wns"] < 0:
+                    floor = floors.get((revision, mode, corner, check), 0.0)
+                    if bound["wns"] < floor:
                         misses += 1
+                        verdict = "below floor"
+                    elif bound["wns"] < 0:
+                        listed += 1
+                        verdict = "listed miss"
+                    else:
+                        verdict = "met"
                     print(f"{revision:<8} {mode:<9} {corner:<6} {check:<6} {nominal['wns']:+8.3f} {bound['wns']:+8.3f} "
-                          f"{cost:7.3f} {bound['tns']:9.3f} {bound['failing']:7d}")
+                          f"{cost:7.3f} {bound['tns']:9.3f} {bound['failing']:7d} {floor:+7.3f} {verdict}")
     print()
     print("## Worst slack by path class, nominal / bound")
     print()
@@ -160,10 +214,15 @@ def main():
         if len(found) > LISTED:
             print(f"  and {len(found) - LISTED} more")
     print()
+    total = len(REVISIONS) * len(MODES) * len(CORNERS) * len(CHECKS)
     if misses:
-        print(f"SI-TIMING MISS: {misses} of {len(REVISIONS) * len(MODES) * len(CORNERS) * len(CHECKS)} checks below 0 at the bound")
+        print(f"SI-TIMING MISS: {misses} of {total} checks below their floor at the bound")
         return 1
-    print(f"SI-TIMING PASS: {len(REVISIONS) * len(MODES) * len(CORNERS) * len(CHECKS)} checks at or above 0 at the bound")
+    if listed:
+        print(f"SI-TIMING PASS: {total} checks at or above their floor at the bound, "
+              f"{listed} of them below 0 within a listed miss")
+    else:
+        print(f"SI-TIMING PASS: {total} checks at or above 0 at the bound")
     return 0
 
 
