@@ -110,7 +110,10 @@ $(eval $(call layout_stage,cts,$(BUILD)/detailed_place.odb flow/clock_tree_table
 $(eval $(call layout_stage,global_route,$(BUILD)/cts.odb flow/eco_queries.tcl $(ROUTER_HOOKS)))
 $(eval $(call layout_stage,detailed_route,$(BUILD)/global_route.odb))
 $(eval $(call layout_stage,si_repair,$(BUILD)/detailed_route.odb))
-$(eval $(call layout_stage,finish,$(BUILD)/si_repair.odb))
+$(eval $(call layout_stage,si_hold,$(BUILD)/si_repair.odb))
+$(eval $(call layout_stage,si_hold_slow,$(BUILD)/si_hold.odb flow/si_hold.tcl))
+$(eval $(call layout_stage,si_hold2,$(BUILD)/si_hold_slow.odb flow/si_hold.tcl))
+$(eval $(call layout_stage,finish,$(BUILD)/si_hold2.odb))
 
 place: detailed_place
 

@@ -357,7 +357,7 @@ E12), each with its Metal1 enclosure. Those enclosures, and the Via1 cuts of
 the tie-offs that the change removes, are why the Metal1 mask differs between
 the revisions, although no Metal1 wire is drawn.
 
-The picture shows the change set in the flight layout of run E16. Spares that
+The picture shows the change set in the flight layout of run E18. Spares that
 the change uses are red, spares left free orange, the adder cells that the
 step selects drive blue and all other cells grey. It is written by
 ``scripts/spare_picture.py`` (``make doc/images/orr_change_set.png``).
@@ -510,10 +510,10 @@ the group's east end, 40 um above entry_low, whose pins face that channel. The
 corrector's room between the spine and the group is 270.56 um, and the east
 passage between the group and the east core edge is 112.70 um, against at
 least 77 um in the plan. The picture shows the routed compact base of
-release 1.6, run F35, whose crosstalk stage resized 61 drivers.
+release 1.7, run F37.
 
 .. image:: images/orr_compact_layout.png
-   :alt: Routed compact base, run F35
+   :alt: Routed compact base, run F37
 
 11.3 Regions and channels
 -------------------------
@@ -671,15 +671,35 @@ registers and is measured here, not carried over: +0.439 ns against F29's
 11.9 Crosstalk repair
 ---------------------
 
-At the crosstalk bound (integration notes, section 12) the compact base of
-F32 missed 130 MHz setup on one candidate bit, whose read data crossed the
-group from entry_high through a drive-1 buffer on a 178 fF wire. Bits 159:128
-do not face their memory in this outline (section 11.4), so such wires are
-long and mostly coupling. A stage between detailed routing and finish
-(``flow/si_repair.tcl``) resizes the weak buffers and inverters of paths that
-miss at the bound to drive 4, in place, and routes their nets again: 69 cells
-and 421 um2 on the compact base (run B2), 64.9% as before. The product's
-routed block passes the bound and goes through the stage unchanged.
+Four stages between detailed routing and finish repair both outlines
+against the crosstalk bound (integration notes, section 12) on the flow's
+own extraction, which is also the hand-off SPEF's and couples wires across
+free tracks. Each times one corner in a session of its own, with the
+extraction's capacitance scaled to the corner and couplings counted twice on
+late paths and not at all on early ones.
+
+- ``flow/si_repair.tcl``, slow corner, 130 MHz: on every path below 0 it
+  resizes, in place, each buffer, inverter or simple gate with a larger size
+  whose stage takes more than 0.25 ns, in up to three rounds; a logic gate
+  without a larger size that still takes more than 0.6 ns gets one
+  ``sg13g2_buf_8`` beside it. The twelve registers of the window's elapsed
+  count, whose outputs the late change extends in metal alone, get drive 2
+  here, since the flight revision cannot resize them (section 7). Clock
+  tree, spares and the ``downlink_ready`` trunk stay as routed.
+- ``flow/si_hold.tcl`` at the fast corner, ``flow/si_hold_slow.tcl`` at the
+  slow corner and ``flow/si_hold2.tcl`` at the fast corner again: each
+  endpoint below 0.01 ns gets one ``sg13g2_dlygate4sd1_1`` before its pin,
+  or an ``sg13g2_buf_1`` where the deficit is 0.02 ns or less, placed beside
+  the pin. Ports are left to the chip's budget.
+
+Only the changed cells move, and only their nets are routed again. On the
+product base (run F36) the stages resized 112 drivers and 12 registers and
+added 1 buffer and 28 hold cells, +903 um2 of cells against a layout without
+them, which leaves the outline at 53.0% with 83 um2 below its upper bound of
+53%; that is why the sizing leaves passing paths alone and small deficits
+take the smaller buffer. On the compact base (run F37) they resized 121
+drivers and 12 registers and added 1 buffer and 45 hold cells, +809 um2,
+65.0%. Every stage reported 0 router and 0 antenna violations.
 
 12 Runs
 =======
@@ -725,4 +745,6 @@ B2     release 1.5: compact drivers resized against the crosstalk bound
 F34    release 1.6: the product laid out again after the CONF_SHIFT hold
        (five flip-flops), settings unchanged
 F35    release 1.6: the compact outline likewise, 61 drivers resized
+F36    release 1.7: the product with the crosstalk stages of section 11.9
+F37    release 1.7: the compact outline likewise
 =====  ====================================================================

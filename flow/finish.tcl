@@ -3,7 +3,7 @@
 # Fillers, final views and extracted timing of the routed block
 # ------------------------------------------------------------------------------
 
-set stage_input si_repair
+set stage_input si_hold2
 set ::clock_tree_built 1
 source flow/read_design.tcl
 

@@ -15,14 +15,16 @@ set summary [open $build/si_repair.rpt w]
 # Settings
 # ------------------------------------------------------------------------------
 
-# The product's routed block passes the bound on sign-off's extraction and
-# keeps its released layout, so only the compact outline is repaired.
-set repair_outlines {compact}
+# Both outlines are repaired against the bound on the flow's extraction,
+# which couples wires across free tracks as a field solution does.
+set repair_outlines {compact product}
 
 # Late paths below this slack at the bound, on the flow's extraction at the
 # slow corner (capacitance scaled, couplings doubled), are repaired. A stage
-# is resized where its driver is a weak buffer or inverter and its delay at
-# the bound exceeds repair_stage_ns.
+# is resized where its driver is a buffer, inverter or simple gate with a
+# larger size and its delay at the bound exceeds repair_stage_ns. Paths
+# that pass are left alone: the product outline has little area left under
+# its utilization bound.
 set repair_margin   0.0
 set repair_stage_ns 0.25
 set repair_rounds   3
@@ -31,6 +33,21 @@ set repair_sizes {
   sg13g2_buf_2 sg13g2_buf_4
   sg13g2_inv_1 sg13g2_inv_4
   sg13g2_inv_2 sg13g2_inv_4
+  sg13g2_nand2_1  sg13g2_nand2_2
+  sg13g2_nand2b_1 sg13g2_nand2b_2
+  sg13g2_nor2_1   sg13g2_nor2_2
+  sg13g2_nor2b_1  sg13g2_nor2b_2
+  sg13g2_nor3_1   sg13g2_nor3_2
+  sg13g2_nor4_1   sg13g2_nor4_2
+  sg13g2_and2_1   sg13g2_and2_2
+  sg13g2_and3_1   sg13g2_and3_2
+  sg13g2_and4_1   sg13g2_and4_2
+  sg13g2_or2_1    sg13g2_or2_2
+  sg13g2_or3_1    sg13g2_or3_2
+  sg13g2_or4_1    sg13g2_or4_2
+  sg13g2_a21o_1   sg13g2_a21o_2
+  sg13g2_a21oi_1  sg13g2_a21oi_2
+  sg13g2_mux2_1   sg13g2_mux2_2
 }
 
 if {$::env(FLOW_OUTLINE) ni $repair_outlines} {
@@ -107,6 +124,20 @@ global_route -start_incremental
 
 set block [ord::get_db_block]
 set resized [dict create]
+# The late change extends the outputs of the window's elapsed count to its
+# count decode in metal alone, so their registers get the larger drive in the
+# base, where a flight revision cannot resize them
+set change_sources {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_cluster\.elapsed\[\d+\]} [string map {\\ ""} [$inst getName]]] && [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    lappend change_sources [$inst getName]
+  }
+}
+foreach name $change_sources {
+  replace_cell [get_cells $name] sg13g2_sdfrbpq_2
+  dict set resized $name sg13g2_sdfrbpq_2
+}
+puts $summary "[llength $change_sources] registers read by the late change given drive 2"
 for {set round 1} {$round <= $repair_rounds} {incr round} {
   set paths [find_timing_paths -scenes bound -path_delay max -group_path_count 100000 \
                -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $repair_margin]
@@ -136,6 +167,43 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   puts $summary [format "round %d: %d cells resized, worst setup %+.3f ns, %d endpoints below 0" \
                    $round [dict size $chosen] $worst $failing]
 }
+
+# A logic gate without a larger size that still takes more than
+# repair_buffer_ns at the bound on a late path drives a long wire: one
+# buffer beside it takes the wire, once, after the sizing rounds
+set repair_buffer_ns   0.6
+set repair_buffer_cell sg13g2_buf_8
+set buffered [dict create]
+set paths [find_timing_paths -scenes bound -path_delay max -group_path_count 100000 \
+             -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $repair_margin]
+foreach path $paths {
+  set previous ""
+  foreach point [$path points] {
+    set pin  [$point pin]
+    set time [sta::time_sta_ui [$point arrival]]
+    if {$previous ne "" && [$pin is_driver] && ![$pin is_top_level_port]} {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $repair_sizes $master] && ![string match sg13g2_buf_* $master]
+          && ![string match sg13g2_inv_* $master] && ![string match *df* $master]
+          && [resizable $inst] && $time - $previous > $repair_buffer_ns} {
+        dict set buffered [get_full_name $pin] [$inst getName]
+      }
+    }
+    set previous $time
+  }
+}
+dict for {pin_name name} $buffered {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set box [[$block findInst $name] getBBox]
+  set unit [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+  set new [insert_buffer -buffer_cell $repair_buffer_cell -net $net -location [list $x $y] -buffer_name si_buffer]
+  dict set resized [get_full_name $new] $repair_buffer_cell
+  puts $summary "  buffer [get_full_name $new] after $pin_name"
+}
+puts $summary "[dict size $buffered] buffers after gates slower than $repair_buffer_ns ns"
 
 # ------------------------------------------------------------------------------
 # Legalization and routes of the resized cells
