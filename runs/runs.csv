@@ -122,3 +122,8 @@ S38,2026-12-25,sign-off,0.295,0.000,0.077,0,0,535849,"release run R8, orr_compac
 S39,2026-12-25,sign-off,1.304,0.000,0.076,0,0,535849,"release run R8, orr_compact_eco on the compact flight revision (E17): SIGNOFF PASS, 30 checks; static drop VDD 0.090%, VSS 0.047% against 1.5%; power 12.27 mW"
 S40,2026-12-25,sign-off,0.294,0.000,0.076,0,0,535849,"release run R8, orr_compact_eco_130: SIGNOFF PASS, 30 checks; static drop VDD 0.102%, VSS 0.053% against 1.5%; power 13.84 mW"
 R8,2026-12-25,release (clean clone),0.267,0.000,0.068,0,0,,"make signoff SIGNOFF_FLAGS=--record on a clean clone of e2a31d3, both outlines side by side, limits with ir_drop_pct 1.5: S33 to S40 SIGNOFF PASS; runs/signoff.csv written (56 of 492 figures changed by the new layouts); si-timing passes on both outlines (lowest 130 MHz setup +0.186 ns, fast hold +0.066 ns), handoff-couplings and em-check pass (worst 70.3%, product Metal1 VSS); scan shift, reset simulation, floorplan checks, proofs, mask comparisons (7 of 35 layers, metal and via), acceptance at both grades and check-revisions pass; 258 minutes (15,490 s) beside a CI run; runs/R8_release.rst"
+B9,2026-12-26,crosstalk bound check,-0.705,,-0.092,,0,,"make si-timing SI_SOURCE=flow with the floors of flow/si_flow_floors.tsv (release 1.5's listed figures) on release 1.6's layouts, in the working tree: refused, 14 of 24 checks below their floor on each outline (product F34/E16: 130 MHz setup -0.705 ns, fast hold -0.092/-0.094, slow hold -0.189/-0.197; compact F35/E17: -0.845, -0.124, -0.229); runs/B9_si_floors_product.txt, runs/B9_si_floors_compact.txt, runs/F36_F37_flow_bound.rst"
+F36,2026-12-26,finish,0.278,0.000,0.089,1,0,539987,"product base with the crosstalk stages on the flow's extraction (flow/si_repair.tcl on both outlines, flow/si_hold*.tcl): 112 drivers and the 12 elapsed registers resized, 1 buffer and 28 hold cells added; 53.0% (83 um2 under 53%); at the bound on the flow's extraction 130 MHz setup -0.227 ns (136 endpoints, listed, floor -0.643), fast hold +0.010, slow hold +0.101; 0 router and antenna violations; runs/F36_F37_flow_bound.rst"
+E18,2026-12-26,finish,0.311,0.000,0.083,0,0,539987,"product flight revision made again on F36: 145 spares used, 6 shut-in spares passed over, 328 nets touched, 0 cells added, removed, moved or resized; at the bound on the flow's extraction -0.376 ns (171 endpoints, listed, floor -0.643), fast hold +0.010, slow +0.098"
+F37,2026-12-26,finish,0.256,0.000,0.083,6,0,536658,"compact base with the same stages: 121 drivers and the 12 elapsed registers resized, 1 buffer and 45 hold cells added; 65.0%; at the bound on the flow's extraction -0.258 ns (168 endpoints, listed, floor -0.263), fast hold +0.010, slow hold +0.048; 0 router and antenna violations"
+E19,2026-12-26,finish,0.280,0.000,0.082,0,0,536658,"compact flight revision made again on F37: 145 spares used, 4 shut-in spares passed over, 331 nets touched, 0 cells added, removed, moved or resized; at the bound on the flow's extraction -0.258 ns (170 endpoints, listed, floor -0.587), fast hold +0.010, slow +0.047"
