@@ -174,10 +174,35 @@ Before the release run, on F36 to E19:
 - The compact base's 5 ps above its floor and the product's 83 um2 under its
   utilization bound leave little room for a later change to these layouts.
 
-7 Not run
+7 Trial W1, the clock tree's upper levels spaced wider
+======================================================
+
+After the release run had started, a trial in a scratch copy of the
+working tree's build gave the 39 clock nets that carry the tree's
+non-default rule (its upper levels) a rule of six times each layer's
+spacing on Metal2 to Metal5, about three free tracks each side, before
+global routing, and ran the flow from there with the stages of section 4.
+At the bound on the flow's extraction, 130 MHz:
+
+==================  =====================  =====================
+Revision            F36 to E19             Trial W1
+==================  =====================  =====================
+Product base        -0.227 ns (136)        -0.267 ns (93)
+Product flight      -0.376 ns (171)        -0.330 ns (112)
+Compact base        -0.258 ns (168)        -0.117 ns (148)
+Compact flight      -0.258 ns (170)        -0.117 ns (149)
+==================  =====================  =====================
+
+Hold stayed met. The compact outline gained 0.141 ns on its ``downlink_ready``
+paths, as section 6 expects, but its global routing left 18 edges over
+capacity (6 before). The product lost nominal setup at 130 MHz on the flow's
+extraction, +0.268 to +0.184 ns, and its base's worst got worse. The trial
+was not signed off and is not in the flow.
+
+8 Not run
 =========
 
-Wider spacing or shielding of the clock tree's upper levels, and sizing of
-the ``downlink_ready`` trunk, were not tried. The placed fallback of the
-late change was not run on either base. No layout of the trials was signed
-off.
+Shielding of the clock tree's upper levels, the wider rule on the compact
+outline alone, and sizing of the ``downlink_ready`` trunk were not tried.
+The placed fallback of the late change was not run on either base. No
+layout of the trials was signed off.

@@ -127,3 +127,4 @@ F36,2026-12-26,finish,0.278,0.000,0.089,1,0,539987,"product base with the crosst
 E18,2026-12-26,finish,0.311,0.000,0.083,0,0,539987,"product flight revision made again on F36: 145 spares used, 6 shut-in spares passed over, 328 nets touched, 0 cells added, removed, moved or resized; at the bound on the flow's extraction -0.376 ns (171 endpoints, listed, floor -0.643), fast hold +0.010, slow +0.098"
 F37,2026-12-26,finish,0.256,0.000,0.083,6,0,536658,"compact base with the same stages: 121 drivers and the 12 elapsed registers resized, 1 buffer and 45 hold cells added; 65.0%; at the bound on the flow's extraction -0.258 ns (168 endpoints, listed, floor -0.263), fast hold +0.010, slow hold +0.048; 0 router and antenna violations"
 E19,2026-12-26,finish,0.280,0.000,0.082,0,0,536658,"compact flight revision made again on F37: 145 spares used, 4 shut-in spares passed over, 331 nets touched, 0 cells added, removed, moved or resized; at the bound on the flow's extraction -0.258 ns (170 endpoints, listed, floor -0.587), fast hold +0.010, slow +0.047"
+W1,2026-12-26,crosstalk bound trial,-0.267,,0.015,,0,,"trial in a scratch copy of the working tree's build, not signed off and not in the flow: the 39 clock nets with the tree's non-default rule given six times each layer's spacing on Metal2 to Metal5 before global routing, then the stages of F36/F37; at the bound on the flow's extraction at 130 MHz product base -0.267 ns (93 endpoints), flight -0.330 (112), compact -0.117 (148, 149); hold met; compact global routing 18 edges over capacity (6 before); product nominal 130 MHz setup on the flow's extraction +0.184 ns (+0.268 before); runs/F36_F37_flow_bound.rst, section 7"
