@@ -89,16 +89,17 @@ a number: an input delay is the budget plus the clock arrival at the register
 nearest the mean, and an output delay is the budget less that arrival. A
 ``-max`` delay takes the late arrival and a ``-min`` delay the early one, as
 sign-off's timer applies them. The arrivals of the base in function mode are
-listed below (``make handoff`` on the database of run F34, in release run
-R8). Those of the late change (run E16) differ by 2 ps at most, and those of
-``shift`` mode and of the 130 MHz grade are the same.
+listed below (``make handoff`` on the database of run F36, in the working
+tree at commit ``e5e0567``). Those of the late change (run E18, ``make
+eco-handoff``) differ by 2 ps at most, and those of ``shift`` mode and of the
+130 MHz grade are the same.
 
 ======  ============  ===========  ==========
 Corner  Clock         Early (ns)   Late (ns)
 ======  ============  ===========  ==========
 slow    ``clk``       1.631        1.803
 slow    ``ring_clk``  0.937        1.036
-typ     ``clk``       1.069        1.182
+typ     ``clk``       1.070        1.182
 typ     ``ring_clk``  0.597        0.660
 fast    ``clk``       0.743        0.821
 fast    ``ring_clk``  0.404        0.447
@@ -162,7 +163,8 @@ at 7.69 ns against the beamformer's 8 Msps.
 Port budgets count from the mean arrival of each clock at the block's
 registers, so the chip top balances its own flip-flops on the same interface to
 that arrival. Sign-off measured a mean latency of 1.700 ns and a skew of
-0.273 ns at the slow corner on the product base (run S33). Section 2.3
+0.276 ns at the slow corner on the product base (S41, measured by sign-off's
+clocks check on run F36 in the working tree at commit ``e5e0567``). Section 2.3
 gives the early and late arrival of the register nearest the mean at each
 corner, which the hand-off constraints use. Release 1.1 clocks 1,543
 flip-flops more through clock gates than release 1.0 (floorplan document,
@@ -229,9 +231,10 @@ port timing                     section 7.3              within 4 ps of the
 ``make mask-diff`` compares the two revisions' GDS layer by layer on the
 flattened top cell and writes the list to ``build/eco/handoff/orr_masks.txt``.
 It fails if any layer other than the metals and vias differs. On the product
-base of run F34 and its flight revision E16 (release run R8) it compared 35
-layers and found these seven masks changed, and on the compact pair of runs
-F35 and E17 the same seven:
+base of run F36 and its flight revision E18 it compared 35 layers and found
+these seven masks changed, and on the compact pair of runs F37 and E19 (``make
+OUTLINE=compact mask-diff``) the same seven, both in the working tree at
+commit ``e5e0567``:
 
 ==========  ==========  ================
 Layer       GDS         Changed
@@ -261,11 +264,11 @@ GDS with a 2 um square on Activ, and fails as it should::
 
 ``make check-revisions`` compares the two revisions' abstracts and pin orders:
 the outline of 2,073.60 x 1,357.02 um, all 227 pins with their direction, use
-and shapes, the six obstructed layers and the pin order. It passed on F34 and
-E16 and on the compact pair F35 and E17 (release run R8), on the base
-of run F23 and the flight revision of run E7, and between the base views of
-releases 1.1 (F22) and 1.2, so release 1.2's views replace release 1.1's
-without a change at the chip top. The base of release 1.2 draws 12.11 mW on
+and shapes, the six obstructed layers and the pin order. It passed on F36 and
+E18 and on the compact pair F37 and E19 (in the working tree at commit
+``e5e0567``), on the base of run F23 and the flight revision of run E7, and
+between the base views of releases 1.1 (F22) and 1.2, so release 1.2's views
+replace release 1.1's without a change at the chip top. The base of release 1.2 draws 12.11 mW on
 the workload, 0.36 mW more than release 1.1, of which the spares draw 0.18 mW
 and the clock tree buffers of the spare flip-flops most of the rest.
 ``make check-revisions-broken`` runs it on a copy
@@ -344,10 +347,11 @@ between table points, the flat sign-off its own extraction and timer.
 7.3 Results
 -----------
 
-Both revisions of release 1.6 passed at both grades in the release run R8:
-``make acceptance`` on the base of run F34 and the flight revision of run
-E16, against sign-off's slack check on the same databases at each grade. The table
-is printed by ``scripts/acceptance_table.py`` from the run's slack files. The
+Both revisions of release 1.7 pass at both grades: ``make acceptance`` on the
+base of run F36 and the flight revision of run E18, in the working tree at
+commit ``e5e0567``, against sign-off's slack check on the same databases at
+each grade. The table is printed by ``scripts/acceptance_table.py`` from the
+run's slack files. The
 port timing of the base is compared below, by port group: the worst setup
 slack at the slow corner at each grade and the worst hold slack at the fast
 corner, flat and on the Liberty view at the top, and the range of the largest
@@ -357,18 +361,18 @@ difference (view less flat) of each check over the three corners.
 Group           Pins  Setup flat   Setup view   Setup flat   Setup view   Hold flat  Hold view  Difference
                       115 MHz      115 MHz      130 MHz      130 MHz      fast (ns)  fast (ns)  (ps)
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
-Samples         21    3.280        3.275        2.270        2.265        0.162      0.162      -7.0 to +3.4
+Samples         21    3.280        3.276        2.270        2.266        0.162      0.162      -6.8 to +3.3
 Ring in         9     28.749       28.745       28.749       28.745       0.112      0.112      -7.0 to +4.0
 Ring out        9     29.044       29.035       29.044       29.035       0.145      0.147      -9.3 to +7.8
-Downlink ready  1     1.277        1.270        0.267        0.260        0.199      0.196      -6.8 to -0.9
-Downlink out    161   1.930        1.928        0.920        0.918        0.168      0.173      -13.8 to +11.6
-Scan in         9     5.180        5.176        4.170        4.166        0.089      0.090      -9.3 to +6.3
-Scan out        9     5.431        5.430        4.421        4.420        0.110      0.112      -9.0 to +6.1
+Downlink ready  1     1.277        1.271        0.267        0.261        0.199      0.196      -6.8 to -0.9
+Downlink out    161   1.929        1.927        0.919        0.917        0.168      0.173      -13.8 to +11.6
+Scan in         9     5.180        5.174        4.170        4.164        0.089      0.090      -10.4 to +6.9
+Scan out        9     5.431        5.430        4.421        4.420        0.110      0.112      -8.9 to +6.1
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
 
 Setup slack is in ns at the slow corner. The flight revision's figures lie
-within 1 ps of these at both grades, and its differences range from -14.1
-to +11.8 ps. Every port keeps the same slack at both grades except those
+within 1 ps of these at both grades, and its differences range from -14.6
+to +12.3 ps. Every port keeps the same slack at both grades except those
 timed on ``clk`` through a register, which lose the 1.01 ns between the
 periods; the ring ports are timed on ``ring_clk``, which does not change.
 ``downlink_ready`` carries the block's worst port setup slack at both grades.
@@ -409,11 +413,11 @@ their own, pass.
     FAIL  downlink_ready has no label in the GDS
     FAIL  downlink_rdy in the netlist is no signal pin of the LEF
     FAIL  pins: 10 faults
-    FAIL  downlink_ready setup: flat 1.230699, model timed on 0 copies
+    FAIL  downlink_ready setup: flat 1.277353, model timed on 0 copies
     FAIL  timing slow: 2 faults over 436 port checks
     FAIL  downlink_ready setup timed in the flat sign-off, not here
     FAIL  flat func slow: 2 faults over 438 port checks
-    ACCEPTANCE FAIL renamed_pin: build/acceptance/renamed_pin
+    ACCEPTANCE FAIL renamed_pin at 115 MHz: build/acceptance/renamed_pin
 
 The floorplan step also holds the abstract to the outline frozen with the
 RTL, on which the chip's floorplan is planned. ``make acceptance-broken-outline``
@@ -430,7 +434,7 @@ placement. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``.
 Each chain shifts from ``scan_in[n]`` to ``scan_out[n]`` while ``scan_en`` is 1,
 which also holds the clock gates open, and ``test_mode`` at 1 bypasses the
 reset synchronizers. Both clocks shift at 40 ns or slower. The chain lengths of the base
-are listed below (``stitch_scan.rpt`` of run F34). The 45 spare
+are listed below (``stitch_scan.rpt`` of run F36). The 45 spare
 flip-flops are in the clk chains, each of which holds 0 in function mode.
 The compact base has 37 spare flip-flops, and each of its clk chains is one
 shorter.
@@ -484,9 +488,9 @@ Over the SRAM footprints, Metal1 to Metal4 also hold the macros' own layout.
 -----------
 
 The drawn density of each layer is listed below. It was measured by
-``scripts/metal_density.py`` on the GDS of layout run F34, the product base
-that sign-off S33 checked (``make metal-density`` at commit ``e2a31d3``, in
-the working tree). ``make metal-density`` runs the script on the flow's GDS
+``scripts/metal_density.py`` on the GDS of layout run F36, the product base
+of release 1.7 (``make metal-density`` at commit ``e5e0567``, in the working
+tree). ``make metal-density`` runs the script on the flow's GDS
 and writes its table and the GDS's checksum into ``build/density``. A layer
 counts its drawn and filler shapes less its slits, as the kit's density deck
 forms it, over the outline of 2,073.60 x 1,357.02 um, of which the 13 SRAM
@@ -499,23 +503,27 @@ verdict.
 Layer      Block  Over SRAMs   Elsewhere    Windows
            (%)    (%)          (%)          (%)
 =========  =====  ===========  ===========  ===============
-Activ      31.71  36.09        29.61        30.53 to 34.01
-GatPoly    24.14  19.89        26.18        21.27 to 25.94
-Metal1     25.43  38.82        19.00        22.83 to 30.12
-Metal2     15.41  37.10        4.99         10.41 to 20.54
-Metal3     17.10  40.69        5.76         11.14 to 22.76
-Metal4     18.77  47.54        4.94         11.72 to 25.01
+Activ      31.72  36.09        29.62        30.54 to 34.02
+GatPoly    24.13  19.89        26.17        21.27 to 25.92
+Metal1     25.44  38.82        19.01        22.83 to 30.13
+Metal2     15.42  37.10        4.99         10.42 to 20.55
+Metal3     17.10  40.69        5.76         11.16 to 22.77
+Metal4     18.77  47.54        4.94         11.71 to 25.00
 Metal5     8.45   17.55        4.07         6.19 to 10.83
 TopMetal1  5.68   5.82         5.61         5.69 to 6.06
 TopMetal2  0.00   0.00         0.00         0.00
 =========  =====  ===========  ===========  ===============
 
-The kit's density deck (its DRC runner with ``--density_only``), run once
-by hand on the same GDS, printed the same global figures. On the block alone
-it marks AFil.g, M1.j to M5.j, TM1.c and TM2.c, M1Fil.h in 6 of the 15
-windows, M4Fil.h in 14, and M2Fil.h, M3Fil.h and M5Fil.h in all 15, and no
-maximum rule. The script finds no metal plate that holds a square of
-35 x 35 um on any layer, so the block needs no slits (Slt.i).
+The kit's density deck (its DRC runner with ``--density_only``) was run once,
+outside ``make``, on the GDS of run F34 of release 1.6, whose figures differ
+from these by 0.02 points or less, and printed the script's global figures of
+that GDS. On the block alone it marks AFil.g, M1.j to M5.j, TM1.c and TM2.c,
+M1Fil.h in 6 of the 15 windows, M4Fil.h in 14, and M2Fil.h, M3Fil.h and
+M5Fil.h in all 15, and no maximum rule. The script's windows on the GDS of
+run F36 (its window function run once outside ``make``) hold Metal1 below
+25% in 6 and Metal4 in 14 (its densest window at 25.004%). The script finds
+no metal plate that holds a square of 35 x 35 um on any layer, so the block
+needs no slits (Slt.i).
 
 9.3 Rules
 ---------
@@ -589,8 +597,9 @@ No fill was drawn over the block, and neither DRC nor timing was run with
 fill. The block's views and its extraction assume none. Fill adds coupling
 capacitance to the signal wires on Metal1 to Metal5, and its effect on the
 block's timing has not been measured. The product base's worst slack without fill
-is +0.267 ns for setup at 130 MHz, +1.277 ns at 115 MHz, and +0.068 ns for
-hold (S33 and S34, release run R8).
+is +0.267 ns for setup at 130 MHz, +1.277 ns at 115 MHz, and +0.080 ns for
+hold (S41 and S42, measured by sign-off's slack check on run F36 in the
+working tree at commit ``e5e0567``).
 
 10 Known limits
 ===============
@@ -612,9 +621,10 @@ hold (S33 and S34, release run R8).
   rules over it and keep out of the SRAMs on Metal1 to Metal4 (section 9).
 * The views time couplings as grounded capacitance. The block meets setup
   and hold at a crosstalk bound on sign-off's extraction, whose rules couple
-  only wires on adjacent tracks, and not on the flow's extraction, which also
-  couples wires one and two free tracks apart. The chip's own crosstalk
-  analysis starts from the hand-off SPEF, which is the flow's (section 12).
+  only wires on adjacent tracks. On the flow's extraction, which also couples
+  wires one and two free tracks apart, it meets hold but not setup at
+  130 MHz. The chip's own crosstalk analysis starts from the hand-off SPEF,
+  which is the flow's (section 12).
 
 11 Compact outline
 ==================
@@ -623,8 +633,9 @@ hold (S33 and S34, release run R8).
 ----------------------
 
 The compact derivative is the same block in an outline of 1,874.88 x
-1,224.72 um (2,296,203 um2) at 64.9% utilization, against the product's
-2,073.60 x 1,357.02 um at 53.0%. It departs by design from the requirements'
+1,224.72 um (2,296,203 um2) at 65.0% utilization, against the product's
+2,073.60 x 1,357.02 um at 53.0% (``make check-floorplan`` on the final DEF of
+runs F37 and F36). It departs by design from the requirements'
 outline, about 3:2 at 52%, which the product outline meets, and it is
 delivered beside the product for a chip that needs the area: each copy is
 517,714 um2 smaller, 2,070,855 um2 over the four copies. Netlist, pins by name
@@ -663,8 +674,8 @@ compact block must check its share of the drop again (section 5).
 
 The compact block carries no fill either, and its sign-off DRC leaves the
 density rules out as the product's does (section 9). ``make OUTLINE=compact
-metal-density`` measured the drawn density below on the GDS of run F35 (at
-commit ``e2a31d3``, in the working tree), over
+metal-density`` measured the drawn density below on the GDS of run F37 (at
+commit ``e5e0567``, in the working tree), over
 the compact outline, of which the SRAM footprints take 39.8%. The windows are
 12 of 800 x 800 um at a 400 um step.
 
@@ -672,21 +683,22 @@ the compact outline, of which the SRAM footprints take 39.8%. The windows are
 Layer      Block  Over SRAMs   Elsewhere    Windows
            (%)    (%)          (%)          (%)
 =========  =====  ===========  ===========  ===============
-Activ      32.67  36.09        30.41        32.43 to 34.25
-GatPoly    21.90  19.89        23.24        21.05 to 22.35
-Metal1     28.58  38.82        21.81        28.69 to 30.57
-Metal2     18.87  37.10        6.82         16.60 to 21.80
-Metal3     21.05  40.69        8.08         18.22 to 24.97
-Metal4     22.83  47.54        6.51         19.88 to 27.07
-Metal5     10.62  17.88        5.82         8.91 to 13.33
+Activ      32.68  36.09        30.42        32.45 to 34.26
+GatPoly    21.90  19.89        23.22        21.03 to 22.35
+Metal1     28.59  38.82        21.83        28.69 to 30.59
+Metal2     18.87  37.10        6.82         16.60 to 21.82
+Metal3     21.07  40.69        8.11         18.23 to 25.01
+Metal4     22.84  47.54        6.52         19.87 to 27.08
+Metal5     10.61  17.88        5.81         8.90 to 13.31
 TopMetal1  5.65   5.82         5.53         5.69 to 5.82
 TopMetal2  0.00   0.00         0.00         0.00
 =========  =====  ===========  ===========  ===============
 
 The denser cells raise every metal layer over the product's figures. Every
 layer but GatPoly still stays below its global minimum of section 9.3.
-Metal1 now meets the window minimum of 25% in every window, Metal4 in some,
-and Metal2, Metal3 and Metal5 in none. The chip's fill duty over a compact
+Metal1 meets the window minimum of 25% in every window, Metal4 in 6 of the 12,
+Metal3 in one (at 25.01%), and Metal2 and Metal5 in none (the script's
+windows of run F37, from its window function run once outside ``make``). The chip's fill duty over a compact
 copy is therefore that of section 9: Metal1 to Metal5 for the global rules
 and Metal2 to Metal5 for the window rules, the global share of Activ,
 TopMetal1 and TopMetal2, and the SRAM keep-outs of section 9.4. No metal
@@ -699,27 +711,26 @@ plate holds a square of 35 x 35 um, so the block needs no slits.
 views: four copies placed from the compact LEF in two columns and two rows,
 all R0, with the product's channels of 100.80 and 102.06 um, on a die of
 3,951.36 x 2,657.34 um (against the product's 4,348.80 x 2,921.94 um), and
-the revision check on the compact pair. Both compact revisions passed at both
-grades in the release run R6 (run A5), against sign-off's slack check on the
-same databases, and on the layouts of release 1.6 in the release run R8.
-The port timing of the compact base of run F35 in R8 is compared below in
-the form of section 7.3.
+the revision check on the compact pair. Both compact revisions pass at both
+grades, against sign-off's slack check on the same databases, on runs F37
+and E19 in the working tree at commit ``e5e0567``. The port timing of the
+compact base of run F37 is compared below in the form of section 7.3.
 
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
 Group           Pins  Setup flat   Setup view   Setup flat   Setup view   Hold flat  Hold view  Difference
                       115 MHz      115 MHz      130 MHz      130 MHz      fast (ns)  fast (ns)  (ps)
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
-Samples         21    3.336        3.340        2.326        2.330        0.124      0.122      -10.3 to +7.3
+Samples         21    3.345        3.349        2.335        2.338        0.124      0.123      -10.5 to +7.5
 Ring in         9     28.963       28.965       28.963       28.965       0.113      0.112      -4.2 to +3.0
 Ring out        9     29.116       29.106       29.116       29.106       0.127      0.129      -9.5 to +7.6
-Downlink ready  1     1.305        1.298        0.295        0.288        0.112      0.110      -8.9 to -1.3
-Downlink out    161   1.767        1.773        0.757        0.763        0.175      0.177      -19.8 to +17.8
-Scan in         9     5.245        5.245        4.235        4.235        0.077      0.075      -8.3 to +4.7
-Scan out        9     5.362        5.353        4.352        4.343        0.182      0.184      -18.1 to +14.6
+Downlink ready  1     1.304        1.298        0.294        0.288        0.200      0.198      -6.9 to -1.3
+Downlink out    161   1.767        1.773        0.757        0.763        0.175      0.177      -19.9 to +17.9
+Scan in         9     5.244        5.245        4.234        4.235        0.114      0.113      -7.0 to +2.9
+Scan out        9     5.363        5.354        4.353        4.343        0.182      0.184      -18.2 to +14.7
 ==============  ====  ===========  ===========  ===========  ===========  =========  =========  ==============
 
 The compact flight revision's figures lie within 1 ps of these at both
-grades, and its differences range from -19.9 to +17.9 ps, inside the 25 ps
+grades, and its differences range from -19.9 to +18.0 ps, inside the 25 ps
 tolerance. ``downlink_ready`` carries the worst port setup slack of the
 compact block at both grades, as of the product.
 
@@ -741,33 +752,35 @@ couplings.
 
 On sign-off's extractions every revision of both outlines meets setup and
 hold at the bound at both corners, in every mode and at both grades; on the
-flow's extraction it does not (below). The port groups of the two bases
-read as below (nominal / bound, in ns, at the slow corner for setup and the
-fast corner for hold); the flight revisions' port figures differ from their
-base's by 2 ps or less. The lowest figures at the bound are +0.193 ns of
-setup at 130 MHz (product flight; compact +0.186 ns), +0.066 ns of hold at
-the fast corner and +0.269 ns at the slow corner.
+flow's extraction it meets hold but not setup at 130 MHz (below). The port
+groups of the two bases read as below (nominal / bound, in ns, at the slow
+corner for setup and the fast corner for hold); the flight revisions' port
+figures differ from their base's by 2 ps or less. The lowest figures at the
+bound are +0.144 ns of setup at 130 MHz (product flight revision; product
+base +0.243 ns, compact +0.186 ns), +0.078 ns of hold at the fast corner and
++0.279 ns at the slow corner.
 
 ====================  ==========  ===============  ===============  ===============
 Group                 Outline     Setup 115 MHz    Setup 130 MHz    Hold, fast
 ====================  ==========  ===============  ===============  ===============
-Samples (inputs)      product     +3.300 / +3.289  +2.290 / +2.279  +0.123 / +0.118
-Samples (inputs)      compact     +3.293 / +3.270  +2.283 / +2.260  +0.124 / +0.123
-``downlink_ready``    product     +1.297 / +1.252  +0.287 / +0.242  +0.160 / +0.158
-``downlink_ready``    compact     +1.262 / +1.196  +0.252 / +0.186  +0.113 / +0.101
-Downlink outputs      product     +1.781 / +1.675  +0.771 / +0.665  +0.153 / +0.151
+Samples (inputs)      product     +3.300 / +3.289  +2.291 / +2.279  +0.123 / +0.118
+Samples (inputs)      compact     +3.303 / +3.290  +2.293 / +2.280  +0.125 / +0.123
+``downlink_ready``    product     +1.298 / +1.253  +0.288 / +0.243  +0.160 / +0.158
+``downlink_ready``    compact     +1.262 / +1.196  +0.252 / +0.186  +0.200 / +0.187
+Downlink outputs      product     +1.780 / +1.675  +0.770 / +0.665  +0.153 / +0.151
 Downlink outputs      compact     +1.753 / +1.550  +0.743 / +0.540  +0.118 / +0.111
 ====================  ==========  ===============  ===============  ===============
 
-The figures are those of the release run R8 on the layouts of runs F34 and
-F35 (``runs/R8_si_timing_product.txt``, ``runs/R8_si_timing_compact.txt``).
-The bound covers the couplings that sign-off's
-extraction keeps, and that extraction keeps only some of them. Its rules (the
-kit's extraction rules for the open extractor) give a coupling term on Metal2
-to Metal5 only at the smallest spacing of each table, and none on Metal1: a
-neighbour one or two free tracks away is counted as capacitance to ground.
+The figures are those of ``make si-timing`` and ``make OUTLINE=compact
+si-timing`` on runs F36 to E19, in the working tree at commit ``e5e0567``.
+The bound covers the couplings that sign-off's extraction keeps, and that
+extraction keeps only some of them. Its rules (the kit's extraction rules for
+the open extractor) give a coupling term on Metal2 to Metal5 only at the
+smallest spacing of each table, and none on Metal1: a neighbour one or two
+free tracks away is counted as capacitance to ground.
 Run B6 (``make si-extraction-compare``) measured this on both bases of
-release 1.5, laid out by the same flow as those of release 1.6. Wires on
+release 1.5, routed by the same stages as those of release 1.7, which then
+add the crosstalk repair of the floorplan document, section 11.9. Wires on
 adjacent tracks couple at 0.078 fF/um (vertical layers, 0.48 um pitch) and
 0.112 fF/um (horizontal layers, 0.42 um pitch) in sign-off's extraction, and
 at 0.093 to 0.116 fF/um in the flow's. With one free track between,
@@ -783,18 +796,22 @@ the rules' adjacent-track coupling within 2%. The couplings that sign-off's
 rules leave out are therefore physical. The bound's release figures are
 optimistic for wires with free tracks between them, and the figures on the
 flow's extraction are the nearer ones (``make si-timing SI_SOURCE=flow`` on
-runs F34 to E17, ``runs/F34_si_timing_flow_product.txt`` and
-``runs/F35_si_timing_flow_compact.txt``):
+runs F36 to E19 in the working tree at commit ``e5e0567``,
+``runs/F36_si_timing_flow_product.txt`` and
+``runs/F37_si_timing_flow_compact.txt``):
 
-* Setup at 130 MHz misses at the bound on every revision: product -0.705 ns
-  (322 endpoints on the base, 365 on the flight revision), compact
-  -0.845 ns (173 and 177).
-* Hold at the fast corner misses at both grades and in the shift mode:
-  product -0.094 ns on 19 endpoints (window-store SRAM address inputs and
-  scan inputs of flip-flops), compact -0.124 ns on 35.
-* Hold at the slow corner misses on the window store's SRAM address inputs:
-  product -0.197 ns (3 endpoints), compact -0.229 ns (12).
-* Setup at 115 MHz passes: product +0.305 ns, compact +0.165 ns.
+* Setup at 130 MHz misses at the bound on every revision: product -0.227 ns
+  on the base (136 endpoints, the centroid registers of the clustering
+  engine and the downlink's data registers behind ``downlink_ready``) and
+  -0.376 ns on the flight revision (171), compact -0.258 ns on the base
+  (168, the downlink's data registers) and on the flight revision (170).
+* Hold is met at the fast corner at both grades and in the shift mode, at
+  +0.010 ns on every revision.
+* Hold is met at the slow corner: product +0.101 ns (base) and +0.098 ns
+  (flight), the least on the window store's SRAM inputs, and compact
+  +0.048 and +0.047 ns, the least on paths from the sample inputs.
+* Setup at 115 MHz passes: product +0.783 ns (base) and +0.634 ns (flight),
+  compact +0.752 ns.
 
 On release 1.5's product base, with the couplings across free tracks
 grounded, the flow's extraction gave -0.104 ns (5 endpoints of the
@@ -815,9 +832,10 @@ The Liberty views of section 2.1 and the chip top's acceptance run of
 section 7 time every coupling as a capacitance to ground, as sign-off does,
 so neither carries the bound. The hand-off SPEF keeps its couplings for the
 chip's own crosstalk analysis: each corner's file holds them by net pair
-(``make handoff-couplings`` fails on a file without any; in the release run
-R8 the product base's files held 802,826 coupling entries beside 200,897
-grounded capacitances, the compact base's 869,100 beside 202,052).
+(``make handoff-couplings`` fails on a file without any; on runs F36 and F37,
+in the working tree at commit ``e5e0567``, the product base's files hold
+802,600 coupling entries beside 201,010 grounded capacitances, the compact
+base's 871,406 beside 202,257).
 These files come from the flow's extractor, which also couples wires one and
 two free tracks apart and so holds about twice sign-off's coupling
 (section 12.1, run B6). A crosstalk analysis on them at the bound of this
@@ -836,9 +854,10 @@ currents come from a power and drop run of each revision at the fast corner
 than the typical corner. The kit's process specification gives these limits
 for 11 years at 105 C and no rule for 125 C, so they apply unchanged.
 
-No wire or via of the four revisions exceeds its limit (release run R8).
-The worst use of each layer is listed below, for the base of each outline;
-each flight revision reads the same to 0.01 points.
+No wire or via of the four revisions exceeds its limit (``make em-check`` and
+``make OUTLINE=compact em-check`` on runs F36 to E19, in the working tree at
+commit ``e5e0567``). The worst use of each layer is listed below, for the
+base of each outline; each flight revision reads the same to 0.01 points.
 
 ===========  =============================  ===================
 Layer        Product (power 17.51 mW)       Compact (17.52 mW)
