@@ -128,3 +128,11 @@ E18,2026-12-26,finish,0.311,0.000,0.083,0,0,539987,"product flight revision made
 F37,2026-12-26,finish,0.256,0.000,0.083,6,0,536658,"compact base with the same stages: 121 drivers and the 12 elapsed registers resized, 1 buffer and 45 hold cells added; 65.0%; at the bound on the flow's extraction -0.258 ns (168 endpoints, listed, floor -0.263), fast hold +0.010, slow hold +0.048; 0 router and antenna violations"
 E19,2026-12-26,finish,0.280,0.000,0.082,0,0,536658,"compact flight revision made again on F37: 145 spares used, 4 shut-in spares passed over, 331 nets touched, 0 cells added, removed, moved or resized; at the bound on the flow's extraction -0.258 ns (170 endpoints, listed, floor -0.587), fast hold +0.010, slow +0.047"
 W1,2026-12-26,crosstalk bound trial,-0.267,,0.015,,0,,"trial in a scratch copy of the working tree's build, not signed off and not in the flow: the 39 clock nets with the tree's non-default rule given six times each layer's spacing on Metal2 to Metal5 before global routing, then the stages of F36/F37; at the bound on the flow's extraction at 130 MHz product base -0.267 ns (93 endpoints), flight -0.330 (112), compact -0.117 (148, 149); hold met; compact global routing 18 edges over capacity (6 before); product nominal 130 MHz setup on the flow's extraction +0.184 ns (+0.268 before); runs/F36_F37_flow_bound.rst, section 7"
+S41,2026-12-26,sign-off,1.277,0.000,0.080,0,0,539987,"release run R9, orr on the product base (F36): SIGNOFF PASS, 29 checks; static drop VDD 0.091%, VSS 0.679% against 1.5%; power 12.26 mW"
+S42,2026-12-26,sign-off,0.267,0.000,0.080,0,0,539987,"release run R9, orr_130: SIGNOFF PASS, 29 checks; static drop VDD 0.103%, VSS 0.768% against 1.5%; power 13.82 mW"
+S43,2026-12-26,sign-off,1.277,0.000,0.080,0,0,539987,"release run R9, orr_eco on the product flight revision (E18): SIGNOFF PASS, 30 checks; static drop VDD 0.091%, VSS 0.679% against 1.5%; power 12.27 mW"
+S44,2026-12-26,sign-off,0.267,0.000,0.080,0,0,539987,"release run R9, orr_eco_130: SIGNOFF PASS, 30 checks; static drop VDD 0.103%, VSS 0.768% against 1.5%; power 13.84 mW"
+S45,2026-12-26,sign-off,1.305,0.000,0.082,0,0,536658,"release run R9, orr_compact on the compact base (F37): SIGNOFF PASS, 29 checks; static drop VDD 0.090%, VSS 0.047% against 1.5%; power 12.26 mW"
+S46,2026-12-26,sign-off,0.295,0.000,0.082,0,0,536658,"release run R9, orr_compact_130: SIGNOFF PASS, 29 checks; static drop VDD 0.102%, VSS 0.054% against 1.5%; power 13.83 mW"
+S47,2026-12-26,sign-off,1.304,0.000,0.082,0,0,536658,"release run R9, orr_compact_eco on the compact flight revision (E19): SIGNOFF PASS, 30 checks; static drop VDD 0.090%, VSS 0.047% against 1.5%; power 12.27 mW"
+S48,2026-12-26,sign-off,0.294,0.000,0.082,0,0,536658,"release run R9, orr_compact_eco_130: SIGNOFF PASS, 30 checks; static drop VDD 0.102%, VSS 0.054% against 1.5%; power 13.84 mW"
