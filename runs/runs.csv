@@ -136,3 +136,4 @@ S45,2026-12-26,sign-off,1.305,0.000,0.082,0,0,536658,"release run R9, orr_compac
 S46,2026-12-26,sign-off,0.295,0.000,0.082,0,0,536658,"release run R9, orr_compact_130: SIGNOFF PASS, 29 checks; static drop VDD 0.102%, VSS 0.054% against 1.5%; power 13.83 mW"
 S47,2026-12-26,sign-off,1.304,0.000,0.082,0,0,536658,"release run R9, orr_compact_eco on the compact flight revision (E19): SIGNOFF PASS, 30 checks; static drop VDD 0.090%, VSS 0.047% against 1.5%; power 12.27 mW"
 S48,2026-12-26,sign-off,0.294,0.000,0.082,0,0,536658,"release run R9, orr_compact_eco_130: SIGNOFF PASS, 30 checks; static drop VDD 0.102%, VSS 0.054% against 1.5%; power 13.84 mW"
+R9,2026-12-26,release (clean clone),0.267,0.000,0.080,0,0,,"make signoff SIGNOFF_FLAGS=--record on a clean clone of e5e0567, both outlines side by side, limits with ir_drop_pct 1.5: S41 to S48 SIGNOFF PASS; runs/signoff.csv written (40 of 492 figures changed by the repaired layouts); si-timing passes on sign-off's extractions (lowest 130 MHz setup +0.144 ns, product flight; fast hold +0.078 ns) and on the flow's against release 1.5's floors (130 MHz setup -0.227/-0.376 product, -0.258 compact, listed; hold +0.010 fast, +0.047 slow or more); handoff-couplings and em-check pass (worst 70.3%, product Metal1 VSS); scan shift, reset simulation, floorplan checks, proofs, mask comparisons (7 of 35 layers), acceptance at both grades and check-revisions pass; final DEFs equal the working tree's; 273 minutes (16,402 s) beside a CI run and trial W1; runs/R9_release.rst"

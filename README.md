@@ -15,71 +15,78 @@ the first 32 samples of each window's first pass) in metal and via masks only.
 Each revision is laid out in two outlines from one netlist: the product
 outline of 2,073.60 x 1,357.02 um at 53.0% utilization, which meets the
 requirements' outline of about 3:2 at 52%, and a compact derivative of
-1,874.88 x 1,224.72 um at 64.9%, 18.4% less die per copy, which departs
+1,874.88 x 1,224.72 um at 65.0%, 18.4% less die per copy, which departs
 from it by design. Pins, memories, revisions and grades are the same in both.
 
-Release 1.6 is the current release. Its demodulator holds CONF_SHIFT from
-`demod_start` for the whole window, as the specification (section 4.8) reads
-it, and sign-off holds the static drop of each rail to the block's 1.5% share
-of the chip's 3%. Both outlines were laid out again from synthesis with the
-flow unchanged (runs F34 and F35), and each flight revision was made again on
-its new base (E16 and E17). All eight configurations were signed off in the
-release run R8, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-commit `e2a31d3` (both outlines side by side, 258 minutes): S33 to S40,
-SIGNOFF PASS. Release 1.6 is commit `e2a31d3`; the local annotated tag
-`v1.6` stands on the commit that records R8, whose later changes touch
-records and documents only. The figures of this README come from R8 and from
-the runs that each names.
+Release 1.7 is the current release. It repairs both outlines against the
+crosstalk bound on the flow's own extraction, which is also the hand-off
+SPEF's: driver sizing and hold cells at both corners between detailed
+routing and finish (runs F36 and F37, flight revisions E18 and E19), so
+that hold at the bound is met everywhere and every remaining 130 MHz setup
+miss there is shallower than release 1.5's listed figure, which `make
+signoff` now enforces. Its demodulator holds CONF_SHIFT from `demod_start`
+for the whole window, as the specification (section 4.8) reads it, and
+sign-off holds the static drop of each rail to the block's 1.5% share of
+the chip's 3%. All eight configurations were signed off in the release run
+R9, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
+`e5e0567` (both outlines side by side, 273 minutes): S41 to S48,
+SIGNOFF PASS. Release 1.7 is commit `e5e0567`; the local annotated tag
+`v1.7` stands on the commit that records R9, whose later changes touch
+records and documents only. The figures of this README come from R9 and
+from the runs that each names.
 
-Earlier releases build from their commits: 1.5 is `811bb02` (local tag
+Earlier releases build from their commits: 1.6 is `e2a31d3` (local tag
+`v1.6` on its record `a824f93`), 1.5 is `811bb02` (local tag
 `v1.5` on its record `819b5db`), 1.4 `0892da1` (`v1.4`), 1.3 `a1d32c5`
 (`v1.3` on `110da64`), 1.2 `348dd18` (`v1.2` on `4c71370`), 1.1 `2b94c21`
-(`v1.1` on `e979219`) and 1.0 `3fc2db0` (`v1.0`). Their layouts read
-CONF_SHIFT in every cycle of demodulation, so a value loaded during a
+(`v1.1` on `e979219`) and 1.0 `3fc2db0` (`v1.0`). The layouts of 1.5 and
+earlier read CONF_SHIFT in every cycle of demodulation, so a value loaded during a
 window's demodulation changes that window's confidences (run record
-`runs/F34_F35_conf_shift.rst`).
+`runs/F34_F35_conf_shift.rst`). Release 1.6's layouts miss the crosstalk
+bound on the flow's extraction by more than release 1.5 listed, and fail
+hold there at both corners (run B9, `runs/F36_F37_flow_bound.rst`).
 
-![Routed base of the product outline, run F34](doc/images/orr_layout.png)
+![Routed base of the product outline, run F36](doc/images/orr_layout.png)
 
-The compact base of run F35 is pictured in the floorplan document, section
+The compact base of run F37 is pictured in the floorplan document, section
 11.2 (`doc/images/orr_compact_layout.png`).
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
 on each revision of each outline at each grade, with the sign-off of the
-release run R8 that measured it. A grade's setup target is slack of at least
+release run R9 that measured it. A grade's setup target is slack of at least
 0 at its period, 8.70 ns or 7.69 ns; every other target is the same at both
 grades, except the outline, which the compact derivative leaves by design.
 Runs are listed in `runs/runs.csv` and the whole sign-offs are recorded in
-`runs/signoff.csv`; short excerpts of R8's reports are in
-`runs/R8_release.rst`.
+`runs/signoff.csv`; short excerpts of R9's reports are in
+`runs/R9_release.rst`.
 
-| Target | Required | Product base 115 MHz (S33) | Product base 130 MHz (S34) | Product flight 115 MHz (S35) | Product flight 130 MHz (S36) | Compact base 115 MHz (S37) | Compact base 130 MHz (S38) | Compact flight 115 MHz (S39) | Compact flight 130 MHz (S40) |
+| Target | Required | Product base 115 MHz (S41) | Product base 130 MHz (S42) | Product flight 115 MHz (S43) | Product flight 130 MHz (S44) | Compact base 115 MHz (S45) | Compact base 130 MHz (S46) | Compact flight 115 MHz (S47) | Compact flight 130 MHz (S48) |
 |---|---|---|---|---|---|---|---|---|---|
 | Core clock `clk`, setup at slow corner, OCV 5%, 0.26 ns uncertainty | slack >= 0 at 8.70 ns (115 MHz) or 7.69 ns (130 MHz) | +1.277 ns | +0.267 ns | +1.277 ns | +0.267 ns | +1.305 ns | +0.295 ns | +1.304 ns | +0.294 ns |
-| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.068 ns | +0.068 ns | +0.068 ns | +0.068 ns | +0.077 ns | +0.077 ns | +0.076 ns | +0.076 ns |
-| Hold, slow corner | slack >= 0 | +0.273 ns | +0.273 ns | +0.273 ns | +0.273 ns | +0.292 ns | +0.292 ns | +0.292 ns | +0.292 ns |
+| Hold, fast corner, 0.05 ns uncertainty | slack >= 0 | +0.080 ns | +0.080 ns | +0.080 ns | +0.080 ns | +0.082 ns | +0.082 ns | +0.082 ns | +0.082 ns |
+| Hold, slow corner | slack >= 0 | +0.316 ns | +0.316 ns | +0.316 ns | +0.316 ns | +0.292 ns | +0.292 ns | +0.292 ns | +0.292 ns |
 | Ring clock `ring_clk` | 50 ns | met | met | met | met | met | met | met | met |
 | Scan shift, both clocks, setup | 40 ns | +18.75 ns | +18.75 ns | +18.75 ns | +18.75 ns | +18.96 ns | +18.96 ns | +18.96 ns | +18.96 ns |
-| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | pass, skew 0.162 ns | pass, skew 0.162 ns | pass, skew 0.162 ns | pass, skew 0.162 ns | pass, skew 0.084 ns | pass, skew 0.084 ns | pass, skew 0.082 ns | pass, skew 0.082 ns |
-| Power on the `workload` run at the grade's period | <= 15.0 mW | 12.25 mW | 13.82 mW, upper bound | 12.27 mW | 13.84 mW, upper bound | 12.25 mW | 13.82 mW, upper bound | 12.27 mW | 13.84 mW, upper bound |
+| Port budgets (sample 3.9 ns, ring 20 ns, downlink 5.65 ns) | against mean arrival | pass, skew 0.162 ns | pass, skew 0.162 ns | pass, skew 0.162 ns | pass, skew 0.162 ns | pass, skew 0.085 ns | pass, skew 0.085 ns | pass, skew 0.083 ns | pass, skew 0.083 ns |
+| Power on the `workload` run at the grade's period | <= 15.0 mW | 12.26 mW | 13.82 mW, upper bound | 12.27 mW | 13.84 mW, upper bound | 12.26 mW | 13.83 mW, upper bound | 12.27 mW | 13.84 mW, upper bound |
 | Resolve time of a window | <= 3,200 cycles | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 | 3,082 |
-| Outline | about 3:2 at 52% (compact: 65% by design, die <= 2,330,000 um2) | die 2,073.60 x 1,357.02 um, 2,813,917 um2; 53.0% | the same layout | the same | the same layout | die 1,874.88 x 1,224.72 um, 2,296,203 um2; 64.9%, departs from 52% by design | the same layout | the same | the same layout |
+| Outline | about 3:2 at 52% (compact: 65% by design, die <= 2,330,000 um2) | die 2,073.60 x 1,357.02 um, 2,813,917 um2; 53.0% | the same layout | the same | the same layout | die 1,874.88 x 1,224.72 um, 2,296,203 um2; 65.0%, departs from 52% by design | the same layout | the same | the same layout |
 | Pins, pin order, layers | samples, ring west; downlink east; Metal1 to Metal5, TopMetal1 grid | as the integration notes, section 3, list them | the same layout | identical | the same layout | the product's names, order, pitch and layers on the compact edges | the same layout | identical | the same layout |
 | Static IR drop, typical corner | <= 3% per rail, block share 1.5% (sign-off limit) | VDD 0.09%, VSS 0.68% | VDD 0.10%, VSS 0.77% | VDD 0.09%, VSS 0.68% | VDD 0.10%, VSS 0.77% | VDD 0.09%, VSS 0.05% | VDD 0.10%, VSS 0.05% | VDD 0.09%, VSS 0.05% | VDD 0.10%, VSS 0.05% |
-| Size | about 31,000 cells | 31,512 | 31,512 | 31,512 | 31,512 | 31,315 | 31,315 | 31,315 | 31,315 |
+| Size | about 31,000 cells | 31,541 | 31,541 | 31,541 | 31,541 | 31,361 | 31,361 | 31,361 | 31,361 |
 | Spare cells | change set 1.5 times the mapped change, about 10,000 um2 | 581 spares and 145 tie cells, 10,255 um2 | the same | 145 spares used | the same | 501 spares (27 islands) and 128 tie cells, 8,970 um2 | the same | 145 spares used | the same |
 | Late change | at most 150 cells added, 300 moved or resized; base frozen |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | 0 added, 0 removed, 0 moved, 0 resized; frozen passes |  |  | 0 added, 0 removed, 0 moved, 0 resized; frozen passes | 0 added, 0 removed, 0 moved, 0 resized; frozen passes |
 | Masks that the flight revision changes | metal and via only |  |  | Metal1 to Metal4, Via1 to Via3 | the same layout |  |  | Metal1 to Metal4, Via1 to Via3 | the same layout |
 | Equivalence | netlist equal to its RTL | pass | pass | pass | pass | pass | pass | pass | pass |
 | DRC, LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | clean | clean |
 | Chip top accepts the views | four copies, pins and port timing agree | passes | passes | passes | passes | passes | passes | passes | passes |
-| Setup at the crosstalk bound, slow corner (couplings x2 on late paths, x0 on early, sign-off's extraction) | slack >= 0 at the grade's period | +1.206 ns | +0.196 ns | +1.203 ns | +0.193 ns | +1.196 ns | +0.186 ns | +1.196 ns | +0.186 ns |
-| Hold at the crosstalk bound, fast / slow corner | slack >= 0 | +0.066 / +0.269 ns | +0.066 / +0.269 ns | +0.066 / +0.269 ns | +0.066 / +0.269 ns | +0.068 / +0.279 ns | +0.068 / +0.279 ns | +0.068 / +0.279 ns | +0.068 / +0.279 ns |
+| Setup at the crosstalk bound, slow corner (couplings x2 on late paths, x0 on early, sign-off's extraction) | slack >= 0 at the grade's period | +1.253 ns | +0.243 ns | +1.154 ns | +0.144 ns | +1.196 ns | +0.186 ns | +1.196 ns | +0.186 ns |
+| Hold at the crosstalk bound, fast / slow corner | slack >= 0 | +0.079 / +0.306 ns | +0.079 / +0.306 ns | +0.079 / +0.303 ns | +0.079 / +0.303 ns | +0.078 / +0.279 ns | +0.078 / +0.279 ns | +0.078 / +0.279 ns | +0.078 / +0.279 ns |
 | Scan shift at the crosstalk bound, setup, slow corner | 40 ns | +18.51 ns | +18.51 ns | +18.51 ns | +18.51 ns | +18.94 ns | +18.94 ns | +18.94 ns | +18.94 ns |
-| Setup at the crosstalk bound on the flow's extraction, slow corner (couples wires across free tracks) | slack >= 0 (listed miss) | +0.305 ns (F34) | -0.705 ns, 322 endpoints (F34), miss | +0.305 ns (E16) | -0.705 ns, 365 endpoints (E16), miss | +0.165 ns (F35) | -0.845 ns, 173 endpoints (F35), miss | +0.165 ns (E17) | -0.845 ns, 177 endpoints (E17), miss |
-| Hold at the crosstalk bound on the flow's extraction, fast / slow corner | slack >= 0 (listed miss) | -0.092 / -0.189 ns (F34), miss | -0.092 / -0.189 ns (F34), miss | -0.094 / -0.197 ns (E16), miss | -0.094 / -0.197 ns (E16), miss | -0.124 / -0.229 ns (F35), miss | -0.124 / -0.229 ns (F35), miss | -0.124 / -0.229 ns (F35), miss | -0.124 / -0.229 ns (F35), miss |
+| Setup at the crosstalk bound on the flow's extraction, slow corner (couples wires across free tracks) | slack >= 0; a listed miss at or above release 1.5's figure (-0.643 ns product, -0.263 ns compact base, -0.587 ns compact flight) | +0.783 ns (F36) | -0.227 ns, 136 endpoints (F36), listed miss | +0.634 ns (E18) | -0.376 ns, 171 endpoints (E18), listed miss | +0.752 ns (F37) | -0.258 ns, 168 endpoints (F37), listed miss | +0.752 ns (E19) | -0.258 ns, 170 endpoints (E19), listed miss |
+| Hold at the crosstalk bound on the flow's extraction, fast / slow corner | slack >= 0 | +0.010 / +0.101 ns (F36) | +0.010 / +0.101 ns (F36) | +0.010 / +0.098 ns (E18) | +0.010 / +0.098 ns (E18) | +0.010 / +0.048 ns (F37) | +0.010 / +0.048 ns (F37) | +0.010 / +0.047 ns (E19) | +0.010 / +0.047 ns (E19) |
 | Grid current density, worst use (fast corner, 1.32 V, 130 MHz workload) | <= 100% of the LEF's DC limit | 70.3%, Metal1 `VSS` near the east edge | 70.3% | 70.3% | 70.3% | 9.6%, Metal1 | 9.6% | 9.6% | 9.6% |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
@@ -93,14 +100,46 @@ revision; pins and pin order by `make check-revisions`. Sign-off's own
 outline, because it takes the core from the rows of the DEF and no row runs
 under the SRAM strips at the north and south core edges; the plan's figure,
 cells and macros over the floorplan core, is the one in the table. The
-crosstalk bound's figures are `make si-timing` in R8; the flow-extraction
+crosstalk bound's figures are `make si-timing` in R9; the flow-extraction
 rows are `make si-timing SI_SOURCE=flow` on the same layouts in the working
-tree (runs F34 and F35); the grid current is `make em-check` in R8.
+tree (runs F36 to E19), which R9 repeated; the grid current is `make
+em-check` in R9.
 
 The compact die saves 517,714 um2 per copy (18.4%) and 2,070,855 um2 over
 the payload ASIC's four copies.
 
 ## Status
+
+Closed in release 1.7 (`runs/F36_F37_flow_bound.rst`, `runs/R9_release.rst`):
+
+- Both outlines are repaired against the crosstalk bound on the flow's
+  extraction, the hand-off SPEF's, by stages between detailed routing and
+  finish (floorplan document, section 11.9): driver sizing at the slow
+  corner, and hold cells at the fast corner, the slow corner and the fast
+  corner again, each in a session of its own. Runs F36 (product), F37
+  (compact) and their flight revisions E18 and E19. Hold at the bound is met
+  at both corners on all four revisions (fast +0.010 ns; slow +0.101 and
+  +0.098 ns product, +0.048 and +0.047 ns compact), and every 130 MHz setup
+  miss is shallower than release 1.5's listed figure (table above). The
+  flight revisions were made again on the new bases with the same change
+  set and add, remove, move and resize no cell. No ECO script or metal
+  patch became unused.
+- `make signoff` holds the bound on the flow's extraction to release 1.5's
+  listed figures (`flow/si_flow_floors.tsv`; 0 for every other check) and
+  fails on a figure below its floor. On release 1.6's layouts it fails 14
+  of 24 checks on each outline (run B9). CI runs it on the product, with a
+  copy of the results 1 ps below a floor that it must refuse
+  (`make si-timing-broken-floors`).
+- Release run R9 (`runs/R9_release.rst`): `make signoff
+  SIGNOFF_FLAGS=--record` on a clean clone of `e5e0567` signed off all eight
+  configurations (S41 to S48, SIGNOFF PASS) and passed the crosstalk bound
+  on both extractions, the hand-off couplings and the grid's current
+  density on all four revisions, the proofs, scan shifts, reset
+  simulations, floorplan checks, mask comparisons, acceptance at both
+  grades and the revision checks, in 273 minutes, 3 more than the 4.5 hours
+  planned. Local annotated
+  tag `v1.7`. CI passed on a clean clone of `e5e0567` with an empty HOME
+  (11 passed, 0 failed, 47 minutes beside the release run).
 
 Closed in release 1.6 (`runs/F34_F35_conf_shift.rst`, `runs/R8_release.rst`):
 
@@ -123,10 +162,7 @@ Closed in release 1.6 (`runs/F34_F35_conf_shift.rst`, `runs/R8_release.rst`):
   fail (13 errors each). CI runs both.
 - Sign-off's limits hold the static drop of each rail to 1.5%, the block's
   share of the chip's 3% (integration notes, section 5). Every configuration
-  meets it: the product's worst rail is `VSS` at 0.68% (115 MHz) and
-  0.77% (130 MHz), with `VDD` at 0.09% and 0.10%, and the compact
-  outline's worst is `VDD` at 0.09% and 0.10%, with `VSS` at 0.05% (S33 to
-  S40).
+  meets it (table above).
 - The specification and the interface document give the edge at which the
   demodulator takes CONF_SHIFT (`C + 3,083`), the edges at which each reply
   is counted and its entry written, the sample at which the detector first
@@ -135,15 +171,8 @@ Closed in release 1.6 (`runs/F34_F35_conf_shift.rst`, `runs/R8_release.rst`):
   drain rate, the ring's view of a core reset, a cut-short frame, and the
   first ring edge at which a counter read after a ring reset returns the
   core's values.
-- Release run R8 (`runs/R8_release.rst`): `make signoff
-  SIGNOFF_FLAGS=--record` on a clean clone of `e2a31d3` signed off all
-  eight configurations (S33 to S40, SIGNOFF PASS) and passed the crosstalk bound on sign-off's extractions, the
-  hand-off couplings and the grid's current density on all four revisions,
-  the proofs, scan shifts, reset simulations, floorplan checks, mask
-  comparisons, acceptance at both grades and the revision checks, in 258
-  minutes, inside the 4.5 hours allowed. Local annotated tag `v1.6`. CI
-  passed on a clean clone of `e2a31d3` with an empty HOME (11 passed, 0
-  failed, 46 minutes beside the release run).
+- Release run R8 (`runs/R8_release.rst`) signed off release 1.6's eight
+  configurations (S33 to S40); local annotated tag `v1.6`.
 
 Open, each with its reason:
 
@@ -156,26 +185,37 @@ Open, each with its reason:
   solution on the kit's stack gives those couplings as the flow's extractor
   does (run B6, on release 1.5's layouts; `make si-extraction-compare`,
   `scripts/field_solve_2d.py`). The hand-off SPEF is the flow's extraction.
-  On it the bound misses (`make si-timing SI_SOURCE=flow`, runs F34 and F35,
-  `runs/F34_si_timing_flow_product.txt`, `runs/F35_si_timing_flow_compact.txt`):
-  setup at 130 MHz on the product base -0.705 ns (322 endpoints) and flight
-  (365), on the compact base -0.845 ns (173) and flight (177); hold at the
-  fast corner -0.092 ns on the product base and -0.094 ns on its flight
-  revision (19 endpoints each, window-store SRAM address inputs and scan
-  inputs of flip-flops) and -0.124 ns on the compact outline (35); hold at
-  the slow corner on window-store SRAM address inputs -0.189 and -0.197 ns
-  (product, 3) and -0.229 ns (compact, 12).
-  Setup at 115 MHz passes (+0.305 ns product, +0.165 ns compact). These
-  stand as listed misses of the 130 MHz grade's setup and of hold at both
-  corners, every revision. On release 1.5's layouts, counting once the
-  couplings whose aggressor cannot switch while the victim does recovered
-  0.15 to 0.21 ns on the 20 worst setup paths and closed none (run B5,
-  `make si-windows`), and a trial repair outside the release closed hold and
-  the product base's setup but not the rest (run B8, patch
-  `runs/B8_trial.diff`, which applies to commit `2814f0b` and is not run by
-  the build or CI). Neither was repeated on F34 and F35.
+  On it setup at 130 MHz misses (`make si-timing SI_SOURCE=flow`, runs F36
+  to E19, `runs/F36_si_timing_flow_product.txt`,
+  `runs/F37_si_timing_flow_compact.txt`): -0.227 ns on the product base (136
+  endpoints: 47 centroid registers of `u_cluster`, 88 of
+  `u_downlink.downlink_data` and `event_sent`), -0.376 ns on its flight
+  revision (171, the worst `u_cluster.centroid_i[2][13]` behind a step
+  select), and -0.258 ns on both compact revisions (168 and 170: 160
+  `downlink_data` registers behind `downlink_ready`, `downlink_valid`,
+  `second_valid`, `event_sent`, and 5 corrector and candidate-list bits
+  within 0.04 ns). These stand as listed misses at or above release 1.5's
+  figures (-0.643 ns product, -0.263 ns compact base, -0.587 ns compact
+  flight), which `make signoff` holds them to; the compact base is 5 ps
+  above its figure. The product's worst paths are the 26-stage centroid
+  update, whose slowest stages have no larger cell; the compact outline's
+  lose 0.40 ns of their 0.49 ns on the clock tree's shared upper levels,
+  since a port path timed against a reference clock pin gets no
+  reconvergence credit (`runs/F36_F37_flow_bound.rst`, section 6). A
+  trial that spaced those levels three tracks apart (run W1) took the
+  compact outline to -0.117 ns but left 18 global-routing edges over
+  capacity and made the product worse (-0.267 ns, nominal 130 MHz setup
+  +0.184 ns); it is not in the flow. Hold at both corners
+  and setup at 115 MHz pass on all four revisions. The repair stages carry
+  trial B8's sizing with a smaller aim and its hold cells at both corners;
+  `runs/B8_trial.diff` and `runs/B8_trial_taps.diff` stay as the trial's
+  patches, which apply to commit `2814f0b` and are not run by the build or
+  CI.
+- The product outline stands 83 um2 of cells under its utilization bound of
+  53% (floorplan document, section 11.9), so the repair stages leave passing
+  paths alone and give small hold deficits a `buf_1`.
 - The bound's timing sessions read up to 43 ps from sign-off's nominal
-  figures (R8: at 130 MHz the product's nominal session reads +0.287 ns
+  figures (R9: at 130 MHz the product's nominal session reads +0.288 ns
   against sign-off's +0.267 ns, the compact outline's +0.252 ns against
   +0.295 ns), so the bound's margins carry that much uncertainty.
 - The reference model takes CONF_SHIFT when a window completes, not at
@@ -190,7 +230,7 @@ Open, each with its reason:
   every third cycle, except that an entry written to the candidate list can
   delay the next word by one cycle (interface document, section 5): a short
   simulation found a gap of four cycles.
-- The product's worst grid current is 70.3% of the DC limit (R8), on one
+- The product's worst grid current is 70.3% of the DC limit (R9), on one
   `VSS` Metal1 rail near the east core edge, east of `entry_high`, whose
   rails start 2.08 um short of the last full `VSS` stripe; its current
   leaves through the short pin stripe there, which sign-off's feed points
@@ -203,7 +243,7 @@ Open, each with its reason:
 - Two of the 96 step selects of the compact flight revision stood 45.0 and
   57.1 um from their adder bits, beyond the plan's 30 um, on run E14: the
   late change's nearest-free pairing, the product's, gives the sign-bit pairs
-  the selects that the other bits left. It was not measured again on E17.
+  the selects that the other bits left. It was not measured again on E19.
 - The compact outline's static drop is lower than the product's although its
   power density is higher: the product's worst point lies east of its last
   `VSS` stripe beside the downlink's output buffers, while the compact
@@ -211,9 +251,10 @@ Open, each with its reason:
   chip straps assumed in the integration notes (sections 5 and 11.3).
 - The placed fallback of the late change (`make eco-placed`) was not run on
   the compact base.
-- Hold margin at the fast corner is +0.068 ns on the product and
-  +0.076 ns on the compact outline, after the hold aim on flip-flop paths
-  was lowered to keep the product's utilization at or below 53%.
+- Hold margin at the fast corner is +0.080 ns on the product and
+  +0.082 ns on the compact outline (S41 to S48), after the hold aim on
+  flip-flop paths was lowered to keep the product's utilization at or below
+  53%.
 - The fanout of `downlink_ready` was not split by hand near its register
   groups; with the trunk held off hold repair it keeps margin at 130 MHz on
   both outlines.
@@ -249,12 +290,13 @@ Open, each with its reason:
   corners (integration notes, section 2.2).
 - Sign-off's DRC did not check density rules, and neither outline has metal
   fill of its own (integration notes, sections 9 and 11.4).
-- Branch coverage is 99.51% (409 of 411 in S33 to S40): the test-mode bypass of the
+- Branch coverage is 99.51% on the base RTL (409 of 411, S41, S42, S45, S46)
+  and 99.52% on the flight RTL (415 of 417, S43, S44, S47, S48): the test-mode bypass of the
   reset synchronizer (`rtl/orr_reset_sync.sv`, line 23), which the scan shift
   simulation runs through, and the empty else of the confidence word's load
   while a read holds it (`rtl/orr_demod.sv`, line 592) are not reached by the
   function testbench.
-- Sign-off's rtl check rests 107 to 109 of about 15,800 compare points (S33 to S40) on 20,000 random cycles rather
+- Sign-off's rtl check rests 107 to 109 of about 15,800 compare points (S41 to S48) on 20,000 random cycles rather
   than on a proof, all products of the demodulator lanes.
 
 ### Delivery shares of the bench runs
@@ -362,10 +404,10 @@ The test command is `.ci/run`. The table lists the main targets.
 | `make eco-placed` | release 1.1's placed late change on this base, the fallback flight revision |
 | `make eco-bench`, `make eco-eqcheck`, `make eco-scan-sim` | the late change's testbench, proof and scan shift |
 | `make acceptance`, `make check-revisions` | the chip top's acceptance of both revisions at 115 and 130 MHz; the two revisions' abstracts and pin orders compared |
-| `make signoff` | all of the above for both revisions of both outlines side by side, the eight sign-offs (`orr`, `orr_130`, `orr_eco`, `orr_eco_130` and the same with `orr_compact`) and the project's own checks, the crosstalk bound and the grid's current check included (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | all of the above for both revisions of both outlines side by side, the eight sign-offs (`orr`, `orr_130`, `orr_eco`, `orr_eco_130` and the same with `orr_compact`) and the project's own checks, the crosstalk bound on both extractions and the grid's current check included (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make signoff-product`, `make signoff-compact` | the same for one outline alone |
 | `make OUTLINE=compact TARGET` | any target above on the compact outline, built in `build/compact` from the product's netlist |
-| `make si-timing`, `make si-victims`, `make si-windows` | both revisions at the crosstalk bound by path class beside the nominal figure, at both corners, both grades and the shift mode; the worst paths' nets and their couplings by net pair; the product's flow-extraction misses refined by switching windows |
+| `make si-timing`, `make si-victims`, `make si-windows` | both revisions at the crosstalk bound by path class beside the nominal figure, at both corners, both grades and the shift mode (`SI_SOURCE=flow`: on the flow's extraction, each check against its floor in `flow/si_flow_floors.tsv`; `make si-timing-broken-floors` must fail); the worst paths' nets and their couplings by net pair; the product's flow-extraction misses refined by switching windows |
 | `make si-extraction-compare` | the base's coupling in the flow's extraction against sign-off's, the rules' coupling rows, and coupling per um of parallel run by layer and track separation (`-broken` fails on a SPEF without couplings) |
 | `make si-coupling-variants` | the base at the bound at 130 MHz on the flow's extraction, with the couplings across free tracks grounded, and with each pair's coupling cut to sign-off's value |
 | `make em-check`, `make handoff-couplings` | every supply wire and via against the LEF's DC current limits at the fast corner's currents; couplings kept in each hand-off SPEF |
